@@ -1,0 +1,341 @@
+Maesteg-FRM interface
+=====================
+
+This is what chip integration and firmware see of ``maesteg_frm``: its ports,
+the register ring protocol, the register map and the memory windows, and the
+outcome wherever two requests can meet on one address or resource. The
+arithmetic behind the results is in the plan (``doc/plan.rst``), sections
+*Averaging* and *Goertzel recurrence*. Everything here is what the testbench
+checks against.
+
+Ports
+-----
+
+Every input is sampled by a register next to its pin, and every output comes
+from a register.
+
+=================  =====  ========  ====  ===================================================
+Port               Dir    Clock     Edge  Meaning
+=================  =====  ========  ====  ===================================================
+core_clk           in               west  Core clock, 142 MHz
+core_rst_n         in     async     west  Core reset, active low
+ring_clk           in               west  Register ring clock, 25 MHz, asynchronous to core_clk
+ring_rst_n         in     async     west  Ring reset, active low
+ring_in_data[15:0] in     ring_clk  west  Ring beat from the previous node
+ring_in_valid      in     ring_clk  west  ring_in_data holds a beat
+ring_in_sop        in     ring_clk  west  The beat is the first of a packet
+ring_out_data[15:0] out   ring_clk  west  Ring beat to the next node
+ring_out_valid     out    ring_clk  west  ring_out_data holds a beat
+ring_out_sop       out    ring_clk  west  The beat is the first of a packet
+seq_start          in     core_clk  west  Start request from the test sequencer
+seq_done           out    core_clk  west  One-cycle pulse when a measurement's results are ready
+tx_data[63:0]      out    core_clk  south Two stimulus samples per cycle
+tx_valid           out    core_clk  south tx_data holds samples
+rx_data[63:0]      in     core_clk  south Two loopback samples per cycle
+rx_valid           in     core_clk  south rx_data holds samples
+scan_en            in               west  Scan shift enable
+test_mode          in               west  Scan test mode
+scan_in[7:0]       in               west  Scan chain inputs
+scan_out[7:0]      out              west  Scan chain outputs
+=================  =====  ========  ====  ===================================================
+
+In functional use ``scan_en`` and ``test_mode`` are tied to 0 and ``scan_in``
+may float at any level.
+
+Stream words
+~~~~~~~~~~~~
+
+A 64-bit stream word holds two complex samples, each a 16-bit two's-complement
+I and Q.
+
+=======  ===============
+Bits     Field
+=======  ===============
+15:0     I of sample 2k
+31:16    Q of sample 2k
+47:32    I of sample 2k+1
+63:48    Q of sample 2k+1
+=======  ===============
+
+South-edge pin order
+~~~~~~~~~~~~~~~~~~~~
+
+The front end sits directly south of the block and sets the order. From west
+to east, at one pitch: ``tx_data[0]`` to ``tx_data[63]``, ``tx_valid``,
+``rx_valid``, ``rx_data[0]`` to ``rx_data[63]``. Every other port is on the
+west edge.
+
+Measurement sequence
+--------------------
+
+A measurement is started by ``seq_start`` and ends with a ``seq_done`` pulse.
+It has two phases: capture, which plays the stimulus and averages the
+loopback into one accumulator set, and analysis, which runs the Goertzel
+lanes over that set and writes the result store.
+
+Starts
+~~~~~~
+
+Every core cycle in which ``seq_start`` is high counts as one start request,
+so the sequencer gives one-cycle pulses. A measurement counts as
+*outstanding* from its accepted start until its ``seq_done``.
+
+* With fewer than two measurements outstanding, the start is accepted. If the
+  capture side is idle, its capture begins; otherwise it is held as the
+  *pending* start and its capture begins as soon as the previous capture ends.
+  At most one start is ever pending, because with one measurement outstanding
+  the other accumulator set is always free.
+* With two measurements outstanding, the start is dropped and
+  ``STATUS.start_dropped`` is set. No ``seq_done`` will follow for it.
+* A start during core reset, or in the first two core cycles after
+  ``core_rst_n`` rises, is ignored without setting the flag.
+
+``seq_done`` pulses exactly once for every accepted start, in the order of the
+starts.
+
+Capture
+~~~~~~~
+
+When a capture begins, it takes the free accumulator set (A and B alternate)
+and latches ``CONTROL.periods`` and ``CAPTURE_DELAY``. The stimulus player
+starts at sample 0 and plays two samples per cycle, with ``tx_valid`` high in
+every cycle, wrapping from sample 1023 to sample 0, so one period is 512
+cycles. The first ``tx_valid`` cycle comes at most 8 cycles after the start
+is accepted or taken from pending.
+
+Call the first cycle in which ``tx_valid`` is high at the port cycle 0, and
+let D be the latched ``CAPTURE_DELAY``. The capture takes the first
+P x 512 words that arrive with ``rx_valid`` high at the port in cycle D or
+later, where P is the number of periods. Captured word w carries samples
+2w mod 1024 and 2w+1 mod 1024 of period w / 512. ``rx_valid`` may drop at any
+time and for any number of cycles. With a loopback of latency L cycles and
+``rx_valid`` following ``tx_valid``, D = L makes averaged sample n the
+response to stimulus sample n, and D = L + 512 m leaves m periods for the
+path to settle.
+
+The player keeps playing until the cycle in which the last captured word is at
+the ``rx`` port, and ``tx_valid`` falls within 8 cycles after it. While no
+capture runs, ``tx_valid`` and ``tx_data`` are 0.
+
+Analysis
+~~~~~~~~
+
+Analysis of a measurement begins when its capture has ended and
+``STATUS.results_free`` is 1. Beginning an analysis clears
+``results_free`` and latches ``CONTROL.tones``. Firmware sets it again by
+writing ``RELEASE`` once it has read the results and loaded the tone table
+for the next analysis. Reset sets it.
+
+With T tones and LANES lanes, the analysis makes ceil(T / (2 LANES)) passes
+over the averaged period. Pass p gives lane l the tones 2 LANES p + 2l and
+2 LANES p + 2l + 1. Each tone's four result words are written to the result
+store, and ``seq_done`` pulses after the last one is written. For 48 tones at
+6 lanes, ``seq_done`` comes at most 16,600 cycles after the cycle in which the
+last captured word was at the ``rx`` port, if ``results_free`` was already 1.
+
+The capture of the next measurement may run during an analysis. It uses the
+other accumulator set, which is free once its own analysis has ended.
+
+Register ring
+-------------
+
+The ring is a chain of nodes. Each node stores a whole packet and then
+forwards it, and the controller keeps one transaction outstanding. Beats are
+16 bits, one a ``ring_clk`` cycle while ``valid`` is high, and ``sop`` marks
+the first beat of each packet. Beats of one packet may have gaps between them.
+
+Packets
+~~~~~~~
+
+A request packet:
+
+====  =====================================================================
+Beat  Content
+====  =====================================================================
+0     [15:12] hop count, [11:8] opcode, [7:0] tag
+1     Address (32-bit word address)
+2     Write data [15:0] (writes only)
+3     Write data [31:16] (writes only)
+====  =====================================================================
+
+Opcodes are 1 (read, two beats) and 2 (write, four beats). A request with a
+hop count of 0 is for this node. A request with any other hop count is
+forwarded with the hop count one lower and every other bit unchanged.
+
+A response packet:
+
+====  =====================================================================
+Beat  Content
+====  =====================================================================
+0     [15:12] 0, [11:8] 8 for a read response or 9 for any other, [7:0] tag
+1     [3:0] status, [15:4] 0
+2     Read data [15:0] (read responses only, 0 unless the status is OK)
+3     Read data [31:16] (read responses only, 0 unless the status is OK)
+====  =====================================================================
+
+A response is forwarded unchanged by every node. The tag is the request's.
+
+======  ============  ===================================================
+Status  Name          Meaning
+======  ============  ===================================================
+0       OK            Done
+1       NOT_READY     The core side is in reset; nothing was done
+2       BUSY          The resource is in use by the measurement; nothing was done
+3       BAD_ADDRESS   Unmapped address, or a write to a read-only location
+4       BAD_OPCODE    An opcode other than 1 or 2; the response is two beats
+======  ============  ===================================================
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+* A beat with ``sop`` high always starts a new packet, and a packet cut short
+  by it is dropped.
+* Beats with ``sop`` low outside a packet are dropped.
+* A packet with an opcode of 8 or more is forwarded unchanged as a response
+  of two beats, or of four beats for opcode 8.
+* A request with hop count 0 and an opcode other than 1 or 2 is two beats long
+  and answered with BAD_OPCODE.
+* Beats that arrive while the node is still sending or executing are dropped.
+  The one-outstanding rule of the controller keeps this from happening.
+
+Timing
+~~~~~~
+
+The node starts to send a forwarded packet at most 4 ``ring_clk`` cycles after
+its last beat arrives, and sends its beats on consecutive cycles. A local
+request is answered within 16 ``ring_clk`` cycles of its last beat. After
+``ring_rst_n`` rises, the node accepts packets whose first beat comes 3 or
+more ``ring_clk`` cycles later; earlier beats are dropped.
+
+Register map
+------------
+
+Addresses are 32-bit word addresses on the ring. Bits not listed read 0 and
+are ignored on write.
+
+======  =============  ====  ========================================================
+Addr    Name           Acc   Fields
+======  =============  ====  ========================================================
+0x0000  ID             RO    [31:16] 0x4D46, [15:8] version 0x01, [7:0] LANES
+0x0001  CONTROL        RW    [9:0] periods - 1 (1 to 1,024), [21:16] tones - 1 (1 to 64)
+0x0002  CAPTURE_DELAY  RW    [15:0] D, in core cycles
+0x0003  STATUS         RO    see below; bit 8 is write-one-to-clear
+0x0004  RELEASE        WO    writing 1 to bit 0 sets STATUS.results_free; reads 0
+0x0005  OVERFLOW       RO    [0] accumulator saturation flag, reserved for the
+                             saturating revision; reads 0 and ignores writes here
+======  =============  ====  ========================================================
+
+A write to ID returns BAD_ADDRESS. Reset values are 0 for CONTROL and
+CAPTURE_DELAY.
+
+STATUS:
+
+====  ===============  ==========================================================
+Bit   Name             Meaning
+====  ===============  ==========================================================
+0     capturing        A capture runs
+1     analysing        An analysis runs
+2     start_pending    A start waits for the capture side
+3     results_free     An analysis may begin (set by reset and by RELEASE)
+5:4   outstanding      Measurements between accepted start and seq_done
+6     capture_set      Set of the running or last capture, 0 for A, 1 for B
+8     start_dropped    A start came with two measurements outstanding;
+                       sticky, cleared by writing 1
+====  ===============  ==========================================================
+
+Memory windows
+~~~~~~~~~~~~~~
+
+===============  =========  ====  ===============================================
+Range            Memory     Acc   Word
+===============  =========  ====  ===============================================
+0x1000-0x13FF    Stimulus   RW    sample n at 0x1000 + n: [15:0] I, [31:16] Q
+0x2000-0x207F    Tone table RW    tone t at 0x2000 + 2t (bits 31:0) and
+                                  0x2000 + 2t + 1 (bits 63:32)
+0x3000-0x30FF    Results    RO    tone t at 0x3000 + 4t + r, r = 0 direct I,
+                                  1 direct Q, 2 image I, 3 image Q
+===============  =========  ====  ===============================================
+
+A tone-table entry is 64 bits, but the ring writes 32. A write to the low word
+of any entry is held in one staging register, and a write to the high word of
+entry t writes entry t with the staged low word. Firmware therefore writes
+each entry low word first. Reads return the stored entry's half.
+
+Tone-table entry:
+
+======  ==========  ===================================================================
+Bits    Field       Meaning
+======  ==========  ===================================================================
+17:0    coef        Recurrence coefficient, two's complement
+35:18   sine        Sine term of the final step, two's complement
+39:36   coef_shift  Extra right shift of the coefficient product (offset forms)
+43:40   sine_shift  Extra right shift of the sine product
+47:44   in_shift    Right shift of the averaged sample at the recurrence input
+49:48   form        0 plain, 1 offset near bin 0, 2 offset near bin 512, 3 as 0
+63:50   reserved    Stored and read back, no effect
+======  ===================================================================
+
+How firmware derives each field from the tone's bin is in the plan, section
+*Tone-table fields*.
+
+Meeting requests
+----------------
+
+================================================  =====================================================
+Requests                                          Outcome
+================================================  =====================================================
+Ring access to stimulus while a capture runs      BUSY, nothing done; playback unaffected
+Ring access to tone table while analysing         BUSY, nothing done (staging register unchanged)
+Ring read of results while analysing              BUSY
+Ring write to CONTROL or CAPTURE_DELAY            Takes effect for the next capture or analysis to begin;
+during a measurement                              a running one keeps its latched values
+RELEASE while an analysis runs                    Sets results_free; the next analysis may then begin
+                                                  as soon as this one ends, overwriting its results
+seq_start with one measurement outstanding        Accepted; pending while its capture waits
+seq_start with two outstanding                    Dropped, start_dropped set
+seq_start in the same cycle as a seq_done          Counted after the done, so it is accepted
+Write to STATUS bit 8 and a drop in one cycle     The flag stays set
+================================================  =====================================================
+
+Resets
+------
+
+Both resets assert asynchronously and release on the second edge of their own
+clock. Each must be held low for at least 8 ``ring_clk`` cycles (320 ns),
+which covers both synchronisers, the ring handshake and the core pipelines.
+SRAM contents are kept through either reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every measurement ends without ``seq_done``: the capture and analysis stop,
+``tx_valid`` goes to 0, no start is pending and nothing is outstanding,
+``results_free`` is 1, and ``start_dropped``, CONTROL and CAPTURE_DELAY are 0.
+The ring node keeps forwarding packets, and answers requests for this node
+with NOT_READY while the core side is in reset and until it has seen the core
+come out of reset (at most 4 ``ring_clk`` cycles after ``core_rst_n`` rises).
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+The ring outputs go to 0 and a packet held in the node is lost. The
+measurement carries on. A request that has crossed to the core side is
+dropped there, but a write may already have been done.
+
+A transfer cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A local request crosses to the core side and back by a four-phase handshake.
+
+===================================================  ============================================
+Reset comes                                          Outcome
+===================================================  ============================================
+Core reset before the core side has seen the request  NOT_READY; nothing done
+Core reset after the core side has done the access    Either OK with the right read data, or
+                                                     NOT_READY; a write may have been done
+Ring reset at any step                                No response; a write may have been done
+Both together                                         No response; a write may have been done
+===================================================  ============================================
+
+Read data is never wrong: a response with status OK carries the data that the
+core side read.

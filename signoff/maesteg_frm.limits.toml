@@ -1,0 +1,88 @@
+# Maesteg-FRM sign-off limits, as the specification gives them
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# About 33,000 cells are planned; the bar is twice that
+cells = 66000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+# Ring/core handshake and asynchronous resets are bounded by one core period
+max_delay_ns = 7.042
+
+# Functional clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.042
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# Scan shift runs both clock ports at 50 MHz
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 1.0]
+
+# Receive and transmit streams, on core_clk
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["func"]
+output_ns = [0.0, 2.8]
+
+# Test sequencer, on core_clk
+[[timing.port]]
+name = ["seq_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Register ring, on ring_clk
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+load_ff = 50.0
+
+# Scan shift, 40% of the 50 MHz period each way
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Analysis of a 48-tone measurement, from the end of averaging to seq_done
+[[goal]]
+figure = "bench_analysis_cycles"
+max = 16600
