@@ -1,0 +1,318 @@
+// One Goertzel lane. It holds two tones and runs their four recurrences
+// (tone 0 I, tone 0 Q, tone 1 I, tone 1 Q) round-robin through one 30x18
+// multiplier, in a loop of four registers: state, operand, product and the
+// shifted product that meets the add. The bank drives every control input on
+// the cycle it is used, so the lane itself keeps no control state.
+module frm_goertzel_lane (
+  input  logic        clk,
+  input  logic        test_mode,
+
+  input  logic        run_enable,
+  input  logic        real_enable,
+  input  logic        imag_enable,
+  input  logic        coef_enable,
+  input  logic        sine_enable,
+  input  logic        swap_enable,
+
+  input  logic [49:0] tone_entry,
+  input  logic [23:0] sample_rail,
+  input  logic        x_tone,
+  input  logic        mult_tone,
+  input  logic        mult_sine,
+  input  logic        shift_tone,
+  input  logic        shift_sine,
+  input  logic        add_tone,
+  input  logic        add_final,
+  input  logic        add_clear,
+
+  input  logic        word_tone,
+  input  logic        word_odd,
+  output logic [29:0] word_real,
+  output logic [30:0] word_imag
+);
+
+  // Clock gates
+  logic run_clk;
+  logic real_clk;
+  logic imag_clk;
+  logic coef_clk;
+  logic sine_clk;
+  logic swap_clk;
+
+  frm_clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (run_enable),
+    .test_mode (test_mode),
+    .gated_clk (run_clk)
+  );
+
+  frm_clock_gate u_real_gate (
+    .clk       (clk),
+    .enable    (real_enable),
+    .test_mode (test_mode),
+    .gated_clk (real_clk)
+  );
+
+  frm_clock_gate u_imag_gate (
+    .clk       (clk),
+    .enable    (imag_enable),
+    .test_mode (test_mode),
+    .gated_clk (imag_clk)
+  );
+
+  frm_clock_gate u_coef_gate (
+    .clk       (clk),
+    .enable    (coef_enable),
+    .test_mode (test_mode),
+    .gated_clk (coef_clk)
+  );
+
+  frm_clock_gate u_sine_gate (
+    .clk       (clk),
+    .enable    (sine_enable),
+    .test_mode (test_mode),
+    .gated_clk (sine_clk)
+  );
+
+  frm_clock_gate u_swap_gate (
+    .clk       (clk),
+    .enable    (swap_enable),
+    .test_mode (test_mode),
+    .gated_clk (swap_clk)
+  );
+
+  // Tone parameters
+  // Each load enable stays high for two cycles, tone 0's entry first, so both
+  // parameter sets are two-entry shift registers and need no load muxes.
+  logic [27:0] shadow [2];
+  logic [27:0] active [2];
+  logic [21:0] sine_set [2];
+
+  always_ff @(posedge coef_clk) begin
+    shadow[1] <= {tone_entry[49:44], tone_entry[39:36], tone_entry[17:0]};
+    shadow[0] <= shadow[1];
+  end
+
+  always_ff @(posedge swap_clk) begin
+    active[0] <= shadow[0];
+    active[1] <= shadow[1];
+  end
+
+  always_ff @(posedge sine_clk) begin
+    sine_set[1] <= {tone_entry[43:40], tone_entry[35:18]};
+    sine_set[0] <= sine_set[1];
+  end
+
+  logic signed [17:0] coef [2];
+  logic        [3:0]  coef_shift [2];
+  logic        [3:0]  in_shift [2];
+  logic        [1:0]  form [2];
+  logic signed [17:0] sine [2];
+  logic        [3:0]  sine_shift [2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_fields
+    assign coef[t]       = active[t][17:0];
+    assign coef_shift[t] = active[t][21:18];
+    assign in_shift[t]   = active[t][25:22];
+    assign form[t]       = active[t][27:26];
+    assign sine[t]       = sine_set[t][17:0];
+    assign sine_shift[t] = sine_set[t][21:18];
+  end
+
+  // Input scaling
+  logic signed [23:0] x_q;
+
+  always_ff @(posedge run_clk) begin
+    x_q <= $signed(sample_rail) >>> in_shift[x_tone];
+  end
+
+  // Loop registers
+  logic signed [29:0] state_s1;
+  logic signed [29:0] state_s2;
+  logic signed [29:0] operand_s1;
+  logic signed [29:0] operand_s2;
+  logic signed [17:0] operand_mult;
+  logic        [31:0] product_sum;
+  logic        [31:0] product_carry;
+  logic               product_low_carry;
+  logic signed [29:0] product_s1;
+  logic signed [29:0] product_s2;
+  logic signed [30:0] shifted_p;
+  logic signed [29:0] shifted_s1;
+  logic signed [29:0] shifted_s2;
+
+  // Operand select
+  always_ff @(posedge run_clk) begin
+    operand_s1   <= state_s1;
+    operand_s2   <= state_s2;
+    operand_mult <= mult_sine ? sine[mult_tone] : coef[mult_tone];
+  end
+
+  // Booth radix-4 partial products
+  // Each row is sign-extended by the usual inverted sign bit, and the constant
+  // row below takes back the ones that this adds above bit 31.
+  localparam logic [47:0] SIGN_CORRECTION = 48'h5555_8000_0000;
+
+  logic [47:0] booth_row [9];
+  logic [47:0] booth_negate;
+
+  always_comb begin
+    booth_negate = '0;
+    for (int i = 0; i < 9; i++) begin
+      logic        high;
+      logic        middle;
+      logic        low;
+      logic        one;
+      logic        two;
+      logic [31:0] magnitude;
+      logic [31:0] row;
+
+      high   = operand_mult[2*i+1];
+      middle = operand_mult[2*i];
+      low    = (i == 0) ? 1'b0 : operand_mult[2*i-1];
+      one    = middle ^ low;
+      two    = (high & ~middle & ~low) | (~high & middle & low);
+
+      if (two) begin
+        magnitude = {operand_s1[29], operand_s1, 1'b0};
+      end else if (one) begin
+        magnitude = {{2{operand_s1[29]}}, operand_s1};
+      end else begin
+        magnitude = '0;
+      end
+
+      row               = magnitude ^ {32{high}};
+      booth_row[i]      = {16'd0, ~row[31], row[30:0]} << (2 * i);
+      booth_negate[2*i] = high;
+    end
+  end
+
+  // Carry-save tree, eleven rows to two
+  function automatic logic [47:0] csa_sum(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [47:0] csa_carry(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    return {(a[46:0] & b[46:0]) | (a[46:0] & c[46:0]) | (b[46:0] & c[46:0]), 1'b0};
+  endfunction
+
+  logic [47:0] level1 [6];
+  logic [47:0] level2 [6];
+  logic [47:0] level3 [4];
+  logic [47:0] level4 [3];
+  logic [47:0] tree_sum;
+  logic [47:0] tree_carry;
+  logic [16:0] tree_low;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      level1[2*i]   = csa_sum(booth_row[3*i], booth_row[3*i+1], booth_row[3*i+2]);
+      level1[2*i+1] = csa_carry(booth_row[3*i], booth_row[3*i+1], booth_row[3*i+2]);
+    end
+
+    level2[0] = csa_sum(level1[0], level1[1], level1[2]);
+    level2[1] = csa_carry(level1[0], level1[1], level1[2]);
+    level2[2] = csa_sum(level1[3], level1[4], level1[5]);
+    level2[3] = csa_carry(level1[3], level1[4], level1[5]);
+    level2[4] = booth_negate;
+    level2[5] = SIGN_CORRECTION;
+
+    level3[0] = csa_sum(level2[0], level2[1], level2[2]);
+    level3[1] = csa_carry(level2[0], level2[1], level2[2]);
+    level3[2] = csa_sum(level2[3], level2[4], level2[5]);
+    level3[3] = csa_carry(level2[3], level2[4], level2[5]);
+
+    level4[0] = csa_sum(level3[0], level3[1], level3[2]);
+    level4[1] = csa_carry(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+
+    tree_sum   = csa_sum(level4[0], level4[1], level4[2]);
+    tree_carry = csa_carry(level4[0], level4[1], level4[2]);
+    tree_low   = {1'b0, tree_sum[15:0]} + {1'b0, tree_carry[15:0]};
+  end
+
+  always_ff @(posedge run_clk) begin
+    product_sum       <= tree_sum[47:16];
+    product_carry     <= tree_carry[47:16];
+    product_low_carry <= tree_low[16];
+    product_s1        <= operand_s1;
+    product_s2        <= operand_s2;
+  end
+
+  // Product sum and shift
+  logic signed [31:0] product_high;
+  logic        [4:0]  product_shift;
+
+  always_comb begin
+    product_high = product_sum + product_carry + {31'd0, product_low_carry};
+    if (shift_sine) begin
+      product_shift = {1'b0, sine_shift[shift_tone]} + 5'd1;
+    end else begin
+      product_shift = {1'b0, coef_shift[shift_tone]};
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    shifted_p  <= 31'(product_high >>> product_shift);
+    shifted_s1 <= product_s1;
+    shifted_s2 <= product_s2;
+  end
+
+  // Recurrence add
+  logic [29:0] offset_term;
+  logic        offset_negate;
+  logic [29:0] next_state;
+
+  always_comb begin
+    offset_negate = form[add_tone] == 2'd2;
+    if (form[add_tone] == 2'd1 || form[add_tone] == 2'd2) begin
+      offset_term = {shifted_s1[28:0], 1'b0} ^ {30{offset_negate}};
+    end else begin
+      offset_term = '0;
+    end
+    next_state = 30'(x_q) + offset_term + {29'd0, offset_negate} - shifted_s2 + shifted_p[29:0];
+  end
+
+  // The last turn parks s[1023] in state_s1 for the sine product and s[1024]
+  // in state_s2 for the cosine term.
+  always_ff @(posedge run_clk) begin
+    if (add_clear) begin
+      state_s1 <= '0;
+      state_s2 <= '0;
+    end else if (add_final) begin
+      state_s1 <= shifted_s1;
+      state_s2 <= next_state;
+    end else begin
+      state_s1 <= next_state;
+      state_s2 <= shifted_s1;
+    end
+  end
+
+  // Final step capture
+  logic signed [29:0] oldest_state;
+  logic signed [30:0] cosine_difference;
+  logic signed [29:0] real_part [4];
+  logic signed [30:0] imag_part [4];
+
+  assign cosine_difference = 31'(state_s2) - 31'(oldest_state);
+
+  always_ff @(posedge real_clk) begin
+    oldest_state <= shifted_s2;
+    real_part[3] <= cosine_difference[30:1];
+    real_part[2] <= real_part[3];
+    real_part[1] <= real_part[2];
+    real_part[0] <= real_part[1];
+  end
+
+  always_ff @(posedge imag_clk) begin
+    imag_part[3] <= shifted_p;
+    imag_part[2] <= imag_part[3];
+    imag_part[1] <= imag_part[2];
+    imag_part[0] <= imag_part[1];
+  end
+
+  // Result operands, one word at a time
+  assign word_real = real_part[{word_tone, word_odd}];
+  assign word_imag = imag_part[{word_tone, ~word_odd}];
+
+endmodule
