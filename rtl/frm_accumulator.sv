@@ -151,7 +151,6 @@ module frm_accumulator (
   logic [7:0]  sample_hit;
   logic [7:0]  bank_enable;
   logic [7:0]  bank_write;
-  logic [7:0]  bank_address [8];
   logic [47:0] bank_rdata [8];
   logic [47:0] bank_dout [8];
 
@@ -239,7 +238,9 @@ module frm_accumulator (
 
   // Banks
   for (genvar k = 0; k < 8; k++) begin : g_bank
-    logic [7:0] next_address;
+    logic [7:0]  address;
+    logic [7:0]  next_address;
+    logic [47:0] dout;
 
     assign next_address = sample_hit[k] ? sample_index[9:2]
                         : write_hit[k]  ? add_index[8:1]
@@ -247,20 +248,22 @@ module frm_accumulator (
 
     always_ff @(posedge set_clock[k / 4]) begin
       if (read_hit[k] | write_hit[k] | sample_hit[k]) begin
-        bank_address[k] <= next_address;
+        address <= next_address;
       end
     end
 
     // DOUT holds between reads, so the register can load on every gated edge
     always_ff @(posedge set_clock[k / 4]) begin
-      bank_dout[k] <= bank_rdata[k];
+      dout <= bank_rdata[k];
     end
+
+    assign bank_dout[k] = dout;
 
     frm_sram_256x48 u_sram (
       .clk    (clk),
       .enable (bank_enable[k]),
       .write  (bank_write[k]),
-      .addr   (bank_address[k]),
+      .addr   (address),
       .wdata  ((k % 2 == 1) ? odd_write_data : even_write_data),
       .rdata  (bank_rdata[k])
     );

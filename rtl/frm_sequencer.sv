@@ -1,0 +1,137 @@
+// Measurement sequencer.
+// It counts the outstanding measurements, at most two, and holds one start
+// pending while the capture side is busy. Captures alternate between sets A
+// and B, and each captured set waits for results_free before its analysis
+// begins, in the order of the starts.
+module frm_sequencer (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       seq_start,
+  output logic       seq_done,
+
+  input  logic       release_write,
+  input  logic       clear_dropped,
+  input  logic [5:0] control_tones_minus1,
+
+  output logic       capture_begin,
+  output logic       capture_set,
+  input  logic       capture_done,
+
+  output logic       analysis_start,
+  output logic [5:0] tones_minus1,
+  output logic       analysis_set,
+  input  logic       analysis_done,
+
+  output logic       capturing,
+  output logic       analysing,
+  output logic       start_pending,
+  output logic       results_free,
+  output logic [1:0] outstanding,
+  output logic       start_dropped
+);
+
+  // Start port
+  logic start_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_request <= 1'b0;
+    end else begin
+      start_request <= seq_start;
+    end
+  end
+
+  // Outstanding count
+  // A done takes effect at the edge where seq_done rises, so a start in the
+  // same port cycle sees the lower count.
+  logic accept;
+  logic drop;
+
+  assign accept = start_request & (outstanding != 2'd2);
+  assign drop   = start_request & (outstanding == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding   <= 2'd0;
+      start_dropped <= 1'b0;
+      seq_done      <= 1'b0;
+    end else begin
+      outstanding   <= outstanding + {1'b0, accept} - {1'b0, analysis_done};
+      start_dropped <= drop | (start_dropped & ~clear_dropped);
+      seq_done      <= analysis_done;
+    end
+  end
+
+  // Capture side
+  logic begin_capture;
+  logic next_capture_set;
+
+  assign begin_capture = ~capturing & (start_pending | accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capturing        <= 1'b0;
+      start_pending    <= 1'b0;
+      capture_begin    <= 1'b0;
+      capture_set      <= 1'b0;
+      next_capture_set <= 1'b0;
+    end else begin
+      capture_begin <= begin_capture;
+      if (begin_capture) begin
+        capturing        <= 1'b1;
+        start_pending    <= 1'b0;
+        capture_set      <= next_capture_set;
+        next_capture_set <= ~next_capture_set;
+      end else begin
+        if (capture_done) begin
+          capturing <= 1'b0;
+        end
+        if (accept) begin
+          start_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Analysis side
+  logic [1:0] captured;
+  logic       begin_analysis;
+  logic       next_analysis_set;
+
+  assign begin_analysis = (captured != 2'd0) & results_free & ~analysing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured          <= 2'd0;
+      analysing         <= 1'b0;
+      analysis_start    <= 1'b0;
+      analysis_set      <= 1'b0;
+      next_analysis_set <= 1'b0;
+      results_free      <= 1'b1;
+    end else begin
+      captured       <= captured + {1'b0, capture_done} - {1'b0, begin_analysis};
+      analysis_start <= begin_analysis;
+      if (begin_analysis) begin
+        analysing         <= 1'b1;
+        analysis_set      <= next_analysis_set;
+        next_analysis_set <= ~next_analysis_set;
+      end else if (analysis_done) begin
+        analysing <= 1'b0;
+      end
+      // A release in the cycle an analysis begins is absorbed by that analysis
+      if (begin_analysis) begin
+        results_free <= 1'b0;
+      end else if (release_write) begin
+        results_free <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_analysis) begin
+      tones_minus1 <= control_tones_minus1;
+    end
+  end
+
+endmodule
