@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed against the specification's requirements before any
+design work. Each finding below is a failing case worked through the plan,
+with the fix that the design carries and the test or run that shows it. Later
+findings of the same kind are added at the end of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Measurement N+1 with a one-period average finishes its capture during
+       N's analysis, and its first pass overwrites N's result words while
+       firmware is still reading them over the ring (192 reads take 11,000 to
+       17,500 core cycles). The tone table can't change between the two.
+     - serious
+     - N+1's capture may overlap, but its analysis waits for
+       ``STATUS.results_free``, which firmware sets by writing ``RELEASE``
+       after reading the results and loading the table.
+     - bench run ``test=back_to_back``
+   * - DR-2
+     - Banks 0 and 1 read at cycle t, banks 2 and 3 at t+1, a gap at t+2 and
+       the next 0/1 word at t+3 puts bank 0's write-back and its next read on
+       the same edge.
+     - serious
+     - The bank pair follows the word count, and a one-entry skid register
+       holds a word that arrives on the wrong cycle parity.
+     - bench run ``test=gaps``
+   * - DR-3
+     - With the SRAMs clocked 0.5 ns late, DIN hold rises to 1.3 ns on about
+       760 pins and the DOUT path loses 0.5 ns of its 0.85 ns of slack.
+     - serious
+     - The SRAM clocks are built about 0.3 to 0.4 ns early against their
+       registers, which the macros' negative input setup absorbs.
+     - routed timing at slow and fast, with the SRAM latency and the hold
+       cell count in runs/
+   * - DR-4
+     - A core reset between the ring side's two acknowledge flops clears the
+       read data with the acknowledge, so the ring samples 0 with an OK
+       status.
+     - serious
+     - Only the request, the acknowledge and the state machines are reset.
+       Crossing payloads have no reset, and the outcome of a transfer cut at
+       each step is specified.
+     - bench run ``test=reset_crossing``
+   * - DR-5
+     - Shifting a 0 into a reset synchroniser on a scan chain clears every
+       core flop mid-shift.
+     - serious
+     - A mux after each synchroniser selects the reset port while
+       ``test_mode`` is 1.
+     - scan shift simulation through every chain
+   * - DR-6
+     - At bin 1 an 18-bit 2 cos w moves the pole by about 0.1 bin (30% gain
+       error), and an input of 2^13 drives the state past 30 bits.
+     - serious
+     - Offset forms of the recurrence near bin 0 and bin 512 with a per-tone
+       coefficient shift, a per-tone input shift that bounds every state, and
+       bins 0 and 512 not allowed.
+     - bench run ``test=edge_bins`` and the model's error table
+   * - DR-7
+     - The final step of pass p uses the multiplier in slots 4,096 to 4,103,
+       and twelve single-port table reads can't fit before pass p+1 starts.
+     - minor
+     - Each lane fetches the next pass's entries into shadow registers
+       during the pass.
+     - bench run ``test=passes``
+   * - DR-8
+     - Sized from the pre-scan area, the first outline would read 57.5% once
+       scan flops are in.
+     - minor
+     - The outline is fixed at RTL freeze from the placed, scan-inserted area.
+     - floorplan check on the placed design
+   * - DR-9
+     - If 6 lanes synthesise to 38,000 cells, "nearest 33,000" would pick 5
+       lanes and 48 tones would take 20,480 cycles.
+     - minor
+     - The lane count is chosen among 6, 7 and 8 only.
+     - first synthesis at each lane count, in runs/
+   * - DR-10
+     - With every leaf at 8 sinks and the tree frozen, the late change's flop
+       would make a leaf of 9.
+     - minor
+     - The base tree leaves one leaf with fewer than 8 sinks in each
+       accumulator band.
+     - the late change's own sign-off
+   * - DR-11
+     - Spare cells serve no function in the base revision.
+     - minor
+     - No spare cells, and free area in both accumulator bands.
+     - the late change's own sign-off, with its count of added cells
+   * - DR-12
+     - Capture and playback both start at ``seq_start``. With a loopback
+       latency of 64 cycles the first 128 of 1,024 averaged samples hold no
+       stimulus and every tone reads about 12.5% low.
+     - serious
+     - ``CAPTURE_DELAY`` sets the cycle, counted from the first transmitted
+       word, from which received words are captured, and playback runs until
+       the last captured word has arrived.
+     - bench run ``test=loopback``
+   * - DR-13
+     - With one-period averages, a third ``seq_start`` arrives while both
+       sets are full and the port has no ready signal.
+     - serious
+     - At most two measurements are outstanding. A start with one
+       outstanding is held pending until the capture side is free, a start
+       with two is dropped and flagged in ``STATUS``, and every accepted start
+       gets exactly one ``seq_done``.
+     - bench run ``test=back_to_back``
