@@ -174,9 +174,6 @@ module frm_ring_node (
             state <= RECEIVE;
           end
         end
-        default: begin
-          state <= RECEIVE;
-        end
       endcase
     end
   end
