@@ -14,30 +14,115 @@ Ports
 Every input is sampled by a register next to its pin, and every output comes
 from a register.
 
-=================  =====  ========  ====  ===================================================
-Port               Dir    Clock     Edge  Meaning
-=================  =====  ========  ====  ===================================================
-core_clk           in               west  Core clock, 142 MHz
-core_rst_n         in     async     west  Core reset, active low
-ring_clk           in               west  Register ring clock, 25 MHz, asynchronous to core_clk
-ring_rst_n         in     async     west  Ring reset, active low
-ring_in_data[15:0] in     ring_clk  west  Ring beat from the previous node
-ring_in_valid      in     ring_clk  west  ring_in_data holds a beat
-ring_in_sop        in     ring_clk  west  The beat is the first of a packet
-ring_out_data[15:0] out   ring_clk  west  Ring beat to the next node
-ring_out_valid     out    ring_clk  west  ring_out_data holds a beat
-ring_out_sop       out    ring_clk  west  The beat is the first of a packet
-seq_start          in     core_clk  west  Start request from the test sequencer
-seq_done           out    core_clk  west  One-cycle pulse when a measurement's results are ready
-tx_data[63:0]      out    core_clk  south Two stimulus samples per cycle
-tx_valid           out    core_clk  south tx_data holds samples
-rx_data[63:0]      in     core_clk  south Two loopback samples per cycle
-rx_valid           in     core_clk  south rx_data holds samples
-scan_en            in               west  Scan shift enable
-test_mode          in               west  Scan test mode
-scan_in[7:0]       in               west  Scan chain inputs
-scan_out[7:0]      out              west  Scan chain outputs
-=================  =====  ========  ====  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 6 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Meaning
+   * - core_clk
+     - in
+     -
+     - west
+     - Core clock, 142 MHz
+   * - core_rst_n
+     - in
+     - async
+     - west
+     - Core reset, active low
+   * - ring_clk
+     - in
+     -
+     - west
+     - Register ring clock, 25 MHz, asynchronous to core_clk
+   * - ring_rst_n
+     - in
+     - async
+     - west
+     - Ring reset, active low
+   * - ring_in_data[15:0]
+     - in
+     - ring_clk
+     - west
+     - Ring beat from the previous node
+   * - ring_in_valid
+     - in
+     - ring_clk
+     - west
+     - ring_in_data holds a beat
+   * - ring_in_sop
+     - in
+     - ring_clk
+     - west
+     - The beat is the first of a packet
+   * - ring_out_data[15:0]
+     - out
+     - ring_clk
+     - west
+     - Ring beat to the next node
+   * - ring_out_valid
+     - out
+     - ring_clk
+     - west
+     - ring_out_data holds a beat
+   * - ring_out_sop
+     - out
+     - ring_clk
+     - west
+     - The beat is the first of a packet
+   * - seq_start
+     - in
+     - core_clk
+     - west
+     - Start request from the test sequencer
+   * - seq_done
+     - out
+     - core_clk
+     - west
+     - One-cycle pulse when a measurement's results are ready
+   * - tx_data[63:0]
+     - out
+     - core_clk
+     - south
+     - Two stimulus samples per cycle
+   * - tx_valid
+     - out
+     - core_clk
+     - south
+     - tx_data holds samples
+   * - rx_data[63:0]
+     - in
+     - core_clk
+     - south
+     - Two loopback samples per cycle
+   * - rx_valid
+     - in
+     - core_clk
+     - south
+     - rx_data holds samples
+   * - scan_en
+     - in
+     -
+     - west
+     - Scan shift enable
+   * - test_mode
+     - in
+     -
+     - west
+     - Scan test mode
+   * - scan_in[7:0]
+     - in
+     -
+     - west
+     - Scan chain inputs
+   * - scan_out[7:0]
+     - out
+     -
+     - west
+     - Scan chain outputs
 
 In functional use ``scan_en`` and ``test_mode`` are tied to 0 and ``scan_in``
 may float at any level.
@@ -96,8 +181,8 @@ starts.
 Capture
 ~~~~~~~
 
-When a capture begins, it takes the free accumulator set (A and B alternate)
-and latches ``CONTROL.periods`` and ``CAPTURE_DELAY``. The stimulus player
+When a capture begins, it takes the free accumulator set (A and B alternate,
+and the first capture after reset takes A) and latches ``CONTROL.periods`` and ``CAPTURE_DELAY``. The stimulus player
 starts at sample 0 and plays two samples per cycle, with ``tx_valid`` high in
 every cycle, wrapping from sample 1023 to sample 0, so one period is 512
 cycles. The first ``tx_valid`` cycle comes at most 8 cycles after the start
@@ -153,14 +238,16 @@ A request packet:
 Beat  Content
 ====  =====================================================================
 0     [15:12] hop count, [11:8] opcode, [7:0] tag
-1     Address (32-bit word address)
+1     Address (16-bit address of a 32-bit word)
 2     Write data [15:0] (writes only)
 3     Write data [31:16] (writes only)
 ====  =====================================================================
 
 Opcodes are 1 (read, two beats) and 2 (write, four beats). A request with a
 hop count of 0 is for this node. A request with any other hop count is
-forwarded with the hop count one lower and every other bit unchanged.
+forwarded with the hop count one lower and every other bit unchanged. A
+request with another opcode below 8 is two beats long, whether it is
+forwarded or answered.
 
 A response packet:
 
@@ -225,8 +312,9 @@ Addr    Name           Acc   Fields
                              saturating revision; reads 0 and ignores writes here
 ======  =============  ====  ========================================================
 
-A write to ID returns BAD_ADDRESS. Reset values are 0 for CONTROL and
-CAPTURE_DELAY.
+A write to ID or to the results window returns BAD_ADDRESS, even while
+analysing. Writes to STATUS and OVERFLOW return OK. Reset values are 0 for
+CONTROL and CAPTURE_DELAY.
 
 STATUS:
 
@@ -246,15 +334,26 @@ Bit   Name             Meaning
 Memory windows
 ~~~~~~~~~~~~~~
 
-===============  =========  ====  ===============================================
-Range            Memory     Acc   Word
-===============  =========  ====  ===============================================
-0x1000-0x13FF    Stimulus   RW    sample n at 0x1000 + n: [15:0] I, [31:16] Q
-0x2000-0x207F    Tone table RW    tone t at 0x2000 + 2t (bits 31:0) and
-                                  0x2000 + 2t + 1 (bits 63:32)
-0x3000-0x30FF    Results    RO    tone t at 0x3000 + 4t + r, r = 0 direct I,
-                                  1 direct Q, 2 image I, 3 image Q
-===============  =========  ====  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 8 60
+
+   * - Range
+     - Memory
+     - Acc
+     - Word
+   * - 0x1000-0x13FF
+     - Stimulus
+     - RW
+     - sample n at 0x1000 + n: [15:0] I, [31:16] Q
+   * - 0x2000-0x207F
+     - Tone table
+     - RW
+     - tone t at 0x2000 + 2t (bits 31:0) and 0x2000 + 2t + 1 (bits 63:32)
+   * - 0x3000-0x30FF
+     - Results
+     - RO
+     - tone t at 0x3000 + 4t + r, r = 0 direct I, 1 direct Q, 2 image I, 3 image Q
 
 A tone-table entry is 64 bits, but the ring writes 32. A write to the low word
 of any entry is held in one staging register, and a write to the high word of
@@ -273,7 +372,7 @@ Bits    Field       Meaning
 47:44   in_shift    Right shift of the averaged sample at the recurrence input
 49:48   form        0 plain, 1 offset near bin 0, 2 offset near bin 512, 3 as 0
 63:50   reserved    Stored and read back, no effect
-======  ===================================================================
+======  ==========  ===================================================================
 
 How firmware derives each field from the tone's bin is in the plan, section
 *Tone-table fields*.
@@ -281,21 +380,32 @@ How firmware derives each field from the tone's bin is in the plan, section
 Meeting requests
 ----------------
 
-================================================  =====================================================
-Requests                                          Outcome
-================================================  =====================================================
-Ring access to stimulus while a capture runs      BUSY, nothing done; playback unaffected
-Ring access to tone table while analysing         BUSY, nothing done (staging register unchanged)
-Ring read of results while analysing              BUSY
-Ring write to CONTROL or CAPTURE_DELAY            Takes effect for the next capture or analysis to begin;
-during a measurement                              a running one keeps its latched values
-RELEASE while an analysis runs                    Sets results_free; the next analysis may then begin
-                                                  as soon as this one ends, overwriting its results
-seq_start with one measurement outstanding        Accepted; pending while its capture waits
-seq_start with two outstanding                    Dropped, start_dropped set
-seq_start in the same cycle as a seq_done          Counted after the done, so it is accepted
-Write to STATUS bit 8 and a drop in one cycle     The flag stays set
-================================================  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests
+     - Outcome
+   * - Ring access to stimulus while a capture runs
+     - BUSY, nothing done; playback unaffected
+   * - Ring access to tone table while analysing
+     - BUSY, nothing done (staging register unchanged)
+   * - Ring read of results while analysing
+     - BUSY
+   * - Ring write to CONTROL or CAPTURE_DELAY during a measurement
+     - Takes effect for the next capture or analysis to begin; a running one keeps its latched values
+   * - RELEASE while an analysis runs
+     - Sets results_free; the next analysis may then begin as soon as this one ends, overwriting its results
+   * - RELEASE in the cycle an analysis begins
+     - The analysis takes the release, so results_free ends at 0
+   * - seq_start with one measurement outstanding
+     - Accepted; pending while its capture waits
+   * - seq_start with two outstanding
+     - Dropped, start_dropped set
+   * - seq_start in the same cycle as a seq_done
+     - Counted after the done, so it is accepted
+   * - Write to STATUS bit 8 and a drop in one cycle
+     - The flag stays set
 
 Resets
 ------
@@ -330,8 +440,9 @@ A local request crosses to the core side and back by a four-phase handshake.
 ===================================================  ============================================
 Reset comes                                          Outcome
 ===================================================  ============================================
-Core reset before the core side has seen the request  NOT_READY; nothing done
-Core reset after the core side has done the access    Either OK with the right read data, or
+Core reset before the core side has issued the access  NOT_READY; nothing done
+Core reset after the access, before the acknowledge   NOT_READY; a write may have been done
+Core reset with the acknowledge already raised        Either OK with the right read data, or
                                                      NOT_READY; a write may have been done
 Ring reset at any step                                No response; a write may have been done
 Both together                                         No response; a write may have been done

@@ -104,18 +104,26 @@ Tone-table fields
 For bin k, with w = 2 pi k / 1024. Bins 1 to 511 are allowed; bins 0 and 512
 are their own image and are not. The image response of bin k is at bin -k.
 
-=========  ==============================================================================
-Field      Value
-=========  ==============================================================================
-form       1 for k = 1 to 170, 0 for k = 171 to 341, 2 for k = 342 to 511
-coef       form 0: round(2 cos w 2^16), coef_shift 0.
-           form 1: -round(d 2^(16 + coef_shift)) with d = 2 - 2 cos w.
-           form 2: +round(e 2^(16 + coef_shift)) with e = 2 + 2 cos w.
-coef_shift forms 1 and 2: the largest value from 0 to 15 that keeps round(...) at most 131,071
-sine       round(sin w 2^(17 + sine_shift)), at most 131,071
-sine_shift the largest value from 0 to 15 that keeps sine at most 131,071
-in_shift   min(15, ceil(4 + log2(1 / sin w)))
-=========  ==============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Field
+     - Value
+   * - form
+     - 1 for k = 1 to 170, 0 for k = 171 to 341, 2 for k = 342 to 511
+   * - coef
+     - form 0: round(2 cos w 2^16), with coef_shift 0.
+       Form 1: -round(d 2^(16 + coef_shift)) with d = 2 - 2 cos w.
+       Form 2: +round(e 2^(16 + coef_shift)) with e = 2 + 2 cos w.
+   * - coef_shift
+     - forms 1 and 2: the largest value from 0 to 15 that keeps round(...) at most 131,071
+   * - sine
+     - round(sin w 2^(17 + sine_shift)), at most 131,071
+   * - sine_shift
+     - the largest value from 0 to 15 that keeps sine at most 131,071
+   * - in_shift
+     - min(15, ceil(4 + log2(1 / sin w)))
 
 The input shift keeps every state within 30 bits for any input. For a
 recurrence, \|s[n]\| is at most the sum of \|x[m]\| \|sin((n - m + 1) w) / sin w\|,
