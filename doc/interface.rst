@@ -437,16 +437,22 @@ A transfer cut by a reset
 
 A local request crosses to the core side and back by a four-phase handshake.
 
-===================================================  ============================================
-Reset comes                                          Outcome
-===================================================  ============================================
-Core reset before the core side has issued the access  NOT_READY; nothing done
-Core reset after the access, before the acknowledge   NOT_READY; a write may have been done
-Core reset with the acknowledge already raised        Either OK with the right read data, or
-                                                     NOT_READY; a write may have been done
-Ring reset at any step                                No response; a write may have been done
-Both together                                         No response; a write may have been done
-===================================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Reset comes
+     - Outcome
+   * - Core reset before the core side has issued the access
+     - NOT_READY; nothing done
+   * - Core reset after the access, before the acknowledge
+     - NOT_READY; a write may have been done
+   * - Core reset with the acknowledge already raised
+     - Either OK with the right read data, or NOT_READY; a write may have been done
+   * - Ring reset at any step
+     - No response; a write may have been done
+   * - Both together
+     - No response; a write may have been done
 
 Read data is never wrong: a response with status OK carries the data that the
 core side read.
