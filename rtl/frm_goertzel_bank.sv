@@ -295,7 +295,6 @@ module frm_goertzel_bank #(
   logic mult_sine;
   logic shift_tone;
   logic shift_sine;
-  logic add_tone;
   logic add_final;
   logic add_clear;
   logic x_tone;
@@ -305,7 +304,6 @@ module frm_goertzel_bank #(
     mult_sine  <= slot_next >= 13'(SINE_SLOT);
     shift_tone <= ~slot_next[1];
     shift_sine <= slot_next >= 13'(SINE_SLOT + 2) || slot_next < 13'd2;
-    add_tone   <= slot_next[1] ^ slot_next[0];
     add_final  <= slot_next >= 13'(FINAL_SLOT + 3) && slot_next <= 13'(SINE_SLOT + 2);
     add_clear  <= slot_next == 13'(LAST_SLOT) || slot_next < 13'd3;
     x_tone     <= ~slot_next[1];
@@ -359,7 +357,6 @@ module frm_goertzel_bank #(
       .mult_sine    (mult_sine),
       .shift_tone   (shift_tone),
       .shift_sine   (shift_sine),
-      .add_tone     (add_tone),
       .add_final    (add_final),
       .add_clear    (add_clear),
       .word_tone    (word[2]),
@@ -385,7 +382,6 @@ module frm_goertzel_bank #(
     operand_subtract <= ~(word[1] ^ word[0]);
     operand_addr     <= {word_tone[5:0], word[1:0]};
     result_data      <= operand_subtract ? 32'(operand_real) - 32'(operand_imag) : 32'(operand_real) + 32'(operand_imag);
-    result_addr      <= operand_addr;
   end
 
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -393,11 +389,13 @@ module frm_goertzel_bank #(
       operand_valid <= 1'b0;
       operand_final <= 1'b0;
       result_write  <= 1'b0;
+      result_addr   <= '0;
       analysis_done <= 1'b0;
     end else begin
       operand_valid <= writing;
       operand_final <= writing & word_final;
       result_write  <= operand_valid;
+      result_addr   <= operand_addr;
       analysis_done <= operand_valid & operand_final;
     end
   end

@@ -21,7 +21,6 @@ module frm_goertzel_lane (
   input  logic        mult_sine,
   input  logic        shift_tone,
   input  logic        shift_sine,
-  input  logic        add_tone,
   input  logic        add_final,
   input  logic        add_clear,
 
@@ -252,20 +251,25 @@ module frm_goertzel_lane (
     end
   end
 
+  // The offset form is decoded one stage early, because the tone select
+  // would otherwise fan out to the whole adder on its critical path.
+  logic offset_add;
+  logic offset_negate;
+
   always_ff @(posedge run_clk) begin
-    shifted_p  <= 31'(product_high >>> product_shift);
-    shifted_s1 <= product_s1;
-    shifted_s2 <= product_s2;
+    shifted_p     <= 31'(product_high >>> product_shift);
+    shifted_s1    <= product_s1;
+    shifted_s2    <= product_s2;
+    offset_add    <= form[shift_tone] == 2'd1 || form[shift_tone] == 2'd2;
+    offset_negate <= form[shift_tone] == 2'd2;
   end
 
   // Recurrence add
   logic [29:0] offset_term;
-  logic        offset_negate;
   logic [29:0] next_state;
 
   always_comb begin
-    offset_negate = form[add_tone] == 2'd2;
-    if (form[add_tone] == 2'd1 || form[add_tone] == 2'd2) begin
+    if (offset_add) begin
       offset_term = {shifted_s1[28:0], 1'b0} ^ {30{offset_negate}};
     end else begin
       offset_term = '0;
