@@ -77,7 +77,7 @@ K and only the small remainder through the multiplier.
 
 Final step, from the last three states:
 
-  re = (s[1024] - s[1022]) >>> 1
+  re = (s[1024] - s[1022]) >>> 1, with the difference formed exactly in 31 bits
 
   im = (s[1023] * sine) >>> (17 + sine_shift)
 
@@ -119,9 +119,10 @@ are their own image and are not. The image response of bin k is at bin -k.
    * - coef_shift
      - forms 1 and 2: the largest value from 0 to 15 that keeps round(...) at most 131,071
    * - sine
-     - round(sin w 2^(17 + sine_shift)), at most 131,071
+     - min(131,071, round(sin w 2^(17 + sine_shift)))
    * - sine_shift
-     - the largest value from 0 to 15 that keeps sine at most 131,071
+     - the largest value from 0 to 15 that keeps round(...) at most 131,071, or 0 where
+       none does (bin 256, whose sine is then 131,071)
    * - in_shift
      - min(15, ceil(4 + log2(1 / sin w)))
 
