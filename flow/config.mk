@@ -1,0 +1,76 @@
+# OpenROAD-flow-scripts configuration of maesteg_frm
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = maesteg_frm
+export DESIGN_NICKNAME = maesteg_frm
+
+# Same thread count in every run, so that runs repeat
+export NUM_CORES = 8
+
+# Design
+LANES ?= 6
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/maesteg_frm.sdc
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Corners
+# The SRAMs are characterised at -55 C for the fast corner, the cells at -40 C.
+# Setup is repaired at slow and hold at both, and synthesis maps to slow.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# The speed script gives slow logic on this kit, the area script maps for delay
+export ABC_AREA = 1
+# The SDC sets its period through a variable, which the platform cannot parse
+export ABC_CLOCK_PERIOD_IN_PS = 7042
+# Drop the buffers that ABC leaves and let repair size the nets instead
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# Core of 4,562 sites by 362 rows (2,189.76 x 1,368.36 um, 1.6:1), with a margin
+# of 10.08 um across and three rows up for the pins
+export DIE_AREA = 0 0 2209.92 1391.04
+export CORE_AREA = 10.08 11.34 2199.84 1379.70
+# Cell grid on Metal1 to Metal5 instead of the platform's tracks, which miss it
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+# Pins are placed by the floorplan, not by the pin placer
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+# Scan flops go in before the grid, since scan_replace fails once it exists
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# Off because the chains are stitched after this step, so its timing would
+# see an unstitched netlist
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,2 @@
+# Supplies of the cells that repair inserted
+global_connect

@@ -1,0 +1,198 @@
+# Scan chains stitched by location: chains 0 to 6 on core_clk, chain 7 on ring_clk
+
+set block [ord::get_db_block]
+set ::scan_net_count 0
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc new_net {} {
+  set name "scan_net_$::scan_net_count"
+  incr ::scan_net_count
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc q_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [new_net]
+    $q connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 930 "scan_stitch.tcl: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Scan flops by clock domain
+set domains [dict create core_clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $domains $root]} {
+    utl::error FLW 931 "scan_stitch.tcl: [$inst getName] is clocked from '$root'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $inst $x $y]
+}
+
+# Synchroniser first stages
+# A flop whose data comes from the other clock, or is tied, is the first stage
+# of a synchroniser. Its output may feed only the second stage and the next
+# scan input, so no chain ends on one.
+proc first_stage {inst root} {
+  set source [driver_of [$inst findITerm D]]
+  if {$source eq ""} {
+    return 0
+  }
+  if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+    return 1
+  }
+  set clock [$source findITerm CLK]
+  if {$clock eq "NULL" || [[$source getMaster] findMTerm SCD] eq "NULL"} {
+    return 0
+  }
+  return [expr {[clock_root $clock] ne $root}]
+}
+
+# Serpentine through strips of four rows, east on even strips and west on odd ones
+set strip [expr {4 * 3.78 * [$block getDbUnitsPerMicron]}]
+proc serpentine {flops strip} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {int($y / $strip)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set order {}
+  foreach item $keyed {
+    lappend order [lindex $item 3]
+  }
+  return $order
+}
+
+set chains {}
+set core_order [serpentine [dict get $domains core_clk] $strip]
+set core_count [llength $core_order]
+for {set chain 0} {$chain < 7} {incr chain} {
+  set first [expr {$chain * $core_count / 7}]
+  set last [expr {($chain + 1) * $core_count / 7 - 1}]
+  lappend chains [list $chain core_clk [lrange $core_order $first $last]]
+}
+lappend chains [list 7 ring_clk [serpentine [dict get $domains ring_clk] $strip]]
+
+# Stitching
+set scan_enable [port_net scan_en]
+foreach item $chains {
+  lassign $item chain root flops
+  if {![llength $flops]} {
+    utl::error FLW 932 "scan_stitch.tcl: chain $chain on $root has no flops"
+  }
+
+  set end [expr {[llength $flops] - 1}]
+  while {$end > 0 && [first_stage [lindex $flops $end] $root]} {
+    incr end -1
+  }
+  if {$end != [llength $flops] - 1} {
+    set keep [lindex $flops $end]
+    set flops [concat [lreplace $flops $end $end] [list $keep]]
+  }
+
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach inst $flops {
+    connect_pin $inst SCE $scan_enable
+    connect_pin $inst SCD $previous
+    set previous [q_net $inst]
+  }
+
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$out getNet]
+  $out disconnect
+  $out connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set loads 0
+    set ties {}
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+
+  utl::info FLW 933 "scan chain $chain on $root: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+}
