@@ -3,10 +3,10 @@
 
 module maesteg_frm_tb;
 
-  // The bench drives and samples every port on the falling edge of its clock,
-  // so that the design samples our inputs a half period later whatever its
-  // clock tree does. A value driven at the falling edge of cycle c is "at the
-  // port in cycle c", and an output read there belongs to cycle c.
+  // We drive and sample every synchronous port on the falling edge of its
+  // clock, so that the design takes our inputs half a period later whatever
+  // its clock tree does. A value driven at the falling edge of cycle c is at
+  // the port in cycle c, and an output read there belongs to cycle c.
 
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_PHASE_NS = 1.7;
@@ -226,6 +226,8 @@ module maesteg_frm_tb;
   int     core_resets = 0;
   int     ring_resets = 0;
   longint core_rise_cycle = -100;
+  realtime core_rise_time = -1.0e6;
+  realtime ring_rise_time = -1.0e6;
   longint ring_rise_cycle = -100;
   longint ring_reset_ps = 0;
   int     core_reset_edges = 0;
@@ -251,10 +253,12 @@ module maesteg_frm_tb;
     if (core && !core_rst_n) begin
       core_rst_n = 1'b1;
       core_rise_cycle = core_cycle;
+      core_rise_time = $realtime;
     end
     if (ring && !ring_rst_n) begin
       ring_rst_n = 1'b1;
       ring_rise_cycle = ring_cycle;
+      ring_rise_time = $realtime;
     end
   endtask
 
@@ -375,6 +379,7 @@ module maesteg_frm_tb;
   bit          reply_cut_core;
   bit          reply_cut_ring;
   longint      reply_first_ps;
+  bit          reply_core_unready;
 
   // A status of 4'hF is not checked, and only the bits of mask are compared
   task automatic checked_request(logic [3:0] opcode, logic [15:0] address, logic [31:0] data,
@@ -411,6 +416,9 @@ module maesteg_frm_tb;
       opcode = send_beats[11:8];
       core_before = core_resets;
       ring_before = ring_resets;
+
+      // NOT_READY is due while the core is in reset and for 4 ring cycles after
+      reply_core_unready = !core_rst_n || $realtime - core_rise_time < 5.0 * RING_PERIOD_NS;
       if (send_reply) begin
         wait_ring_ready();
         if (ring_received.size() != 0) begin
@@ -445,6 +453,7 @@ module maesteg_frm_tb;
       if (send_reply) begin
         wait_packet(40, got);
         reply_cut_core = core_resets != core_before;
+        reply_core_unready |= reply_cut_core;
         reply_cut_ring = ring_resets != ring_before;
         reply_seen = got;
         reply_status = 4'hF;
@@ -635,6 +644,11 @@ module maesteg_frm_tb;
   bit gap_cover [0:4][0:1][0:1];
   bit gap_period_cover [0:1];
   int gaps_seen = 0;
+
+  initial begin
+    foreach (gap_cover[bucket, word, parity]) gap_cover[bucket][word][parity] = 1'b0;
+    foreach (gap_period_cover[edge_index]) gap_period_cover[edge_index] = 1'b0;
+  end
 
   function automatic int draw_gap(int mode, int next_word, int total);
     int roll;
@@ -1376,8 +1390,9 @@ module maesteg_frm_tb;
           fail($sformatf("stimulus read %h under traffic", reply_data));
       end
       if (!reply_seen && !reply_cut_ring) fail("no reply without a ring reset");
-      if (reply_seen && reply_status == NOT_READY && !reply_cut_core && core_rst_n)
-        fail("NOT_READY without a core reset");
+      if (reply_seen && reply_status == NOT_READY && !reply_core_unready)
+        fail($sformatf("NOT_READY without a core reset: core reset rose at %0.1f ns, ring reset at %0.1f ns, request at %0.1f ns",
+                       core_rise_time, ring_rise_time, last_beat_time));
       if (reply_seen && reply_status != OK && reply_status != NOT_READY && reply_status != BUSY)
         fail($sformatf("status %0d under traffic", reply_status));
       wait_ring(ring_random(0, 6));
@@ -1685,7 +1700,29 @@ module maesteg_frm_tb;
     write_ok(ADDR_RELEASE, 32'd1);
     wait_done(5, analysis_limit(2) + 400, "the start taken in the cycle of seq_done");
     check_results(0, 2, 0, "start in the cycle of seq_done");
-    check_status(0, 0, 0, 0, 0, 0, "after the collisions");
+    check_status(0, 0, 0, 0, 0, 0, "after the start at seq_done");
+
+    // A start one cycle before a seq_done still sees two outstanding
+    write_ok(ADDR_RELEASE, 32'd1);
+    plan_capture(0, 1, 7, GAPS_NONE);
+    start_schedule.push_back(core_cycle + 16 - (core_cycle + 16 - first_start) % 8);
+    wait_core(20);
+    wait_playback(6);
+    plan_capture(0, 1, 7, GAPS_SPARSE);
+    start_measurement();
+    wait_capture(6, 3000);
+    predicted = capture_last + short_analysis;
+    start_schedule.push_back(predicted - 1);
+    wait_done(6, analysis_limit(2), "the measurement before the late start");
+    if (done_cycle != predicted)
+      fail($sformatf("seq_done in cycle %0d, predicted %0d: the start did not come a cycle before it",
+                     done_cycle, predicted));
+    check_status(0, 0, 0, 0, 1, 1, "after a start one cycle before seq_done");
+    write_ok(ADDR_RELEASE, 32'd1);
+    wait_done(7, analysis_limit(2) + 400, "the pending measurement");
+    check_results(0, 2, 0, "pending measurement");
+    if (dropped_starts != 1 || done_count != 7)
+      fail("a start one cycle before seq_done, with two outstanding, was not dropped");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1713,6 +1750,7 @@ module maesteg_frm_tb;
       finish_bench();
     end
     initial_reset();
+    $display("ID gives %0d lanes", lanes);
     test_go = 1'b1;
     @(test_end);
     wait_core(50);
