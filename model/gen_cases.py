@@ -136,7 +136,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     summary = []
 
-    # Stimulus for the workload and the capture-delay runs
+    # Stimulus for the workload and loopback runs
     phases = [generator.uniform(0, 2 * math.pi) for _ in WORKLOAD_BINS]
     period = multitone(WORKLOAD_BINS, 30000.0, phases)
     stimulus = [model.join_sample(clip16(s.real), clip16(s.imag)) for s in period]
@@ -189,6 +189,9 @@ def main():
             name = "edge_%d_full" % k
             summary.append((name, write_case(name, "tone at %+d over 256 periods" % (sign * k), 256,
                                              review_entries, rx, 4)))
+        if k == 8:
+            summary.append(("wrap", write_case("wrap", "tone at +8 over 260 periods, peaks wrap",
+                                               260, review_entries, rx, 4)))
 
     # Many passes: 64 tones, four of them with arbitrary fields
     many_bins = sorted(generator.sample([k for k in range(1, 512)

@@ -1048,8 +1048,8 @@ module maesteg_frm_tb;
 
   task automatic test_edge_bins();
     longint analysis;
-    string names [8] = '{"edge_1", "edge_2", "edge_8", "edge_256", "edge_504", "edge_511",
-                         "edge_1_full", "edge_511_full"};
+    string names [9] = '{"edge_1", "edge_2", "edge_8", "edge_256", "edge_504", "edge_511",
+                         "edge_1_full", "edge_511_full", "wrap"};
     load_stimulus(0, 2);
     foreach (names[index]) begin
       load_case(0, names[index]);
@@ -1714,6 +1714,7 @@ module maesteg_frm_tb;
     predicted = capture_last + short_analysis;
     start_schedule.push_back(predicted - 1);
     wait_done(6, analysis_limit(2), "the measurement before the late start");
+    $display("start in core cycle %0d, seq_done in %0d", predicted - 1, done_cycle);
     if (done_cycle != predicted)
       fail($sformatf("seq_done in cycle %0d, predicted %0d: the start did not come a cycle before it",
                      done_cycle, predicted));
