@@ -545,7 +545,7 @@ module maesteg_frm_tb;
     check_id();
   endtask
 
-  // Memory helpers
+  // Memory access
   task automatic load_stimulus(int first, int count);
     for (int n = first; n < first + count; n++) begin
       write_ok(ADDR_STIMULUS + 16'(n), stimulus_file[1 + n][31:0]);
@@ -842,7 +842,7 @@ module maesteg_frm_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Measurement helpers
+  // Measurement steps
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -1091,7 +1091,7 @@ module maesteg_frm_tb;
   // ---------------------------------------------------------------------------
   // Transfers cut by a reset
 
-  // Issue one request, assert the resets `offset` after the design samples
+  // Send one request, assert the resets `offset` after the design samples
   // its last beat, and judge the outcome by the interface's table of transfers
   // cut by a reset. The stored word must end as the old or the new value.
   bit          cut_seen;
