@@ -10,6 +10,8 @@ all: place-detail
 #   make floorplan      outline, pins, scan flops, macros, rows, power grid
 #   make place          global placement with chains stitched, then the CI gate
 #   make place-detail   resizing and detailed placement, then the floorplan check
+#   make place-timing   timing repair after placement, and a report of func mode
+#   make picture       layout picture of a stage (PICTURE_STAGE=3_5_place_dp)
 #   make flow-STEP      any stage of the flow by its own name (flow-do-3_3_place_gp
 #                       reruns global placement from the saved floorplan)
 # ---------------------------------------------------------------------------
@@ -22,7 +24,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/maesteg_frm/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place place-detail check-place check-floorplan
+.PHONY: synth floorplan place place-detail place-timing picture check-place check-floorplan
 synth:
 	$(ORFS) synth
 
@@ -38,6 +40,10 @@ place-detail: place
 	$(MAKE) --no-print-directory check-floorplan
 
 # The flow's run target pipes through tee, so each check's verdict is read from its log
+place-timing: place-detail
+	$(ORFS) 3_6_place_repair_timing
+	$(ORFS) run REPORT_STAGE=3_6_place_repair_timing RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing
+
 check-place:
 	rm -f $(FLOW_LOGS)/check_place.log
 	$(ORFS) run CHECK_STAGE=3_3_place_gp RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
@@ -47,6 +53,19 @@ check-floorplan:
 	rm -f $(FLOW_LOGS)/check_floorplan.log
 	$(ORFS) run CHECK_STAGE=3_5_place_dp RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	grep -q "^FLOORPLAN CHECK PASS" $(FLOW_LOGS)/check_floorplan.log
+
+PICTURE_STAGE ?= 3_5_place_dp
+PICTURE_LAYERS ?= none
+PICTURE_DIR = $(FLOW_WORK)/pictures
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+picture:
+	mkdir -p $(PICTURE_DIR)
+	$(ORFS) run PICTURE_DEF=$(PICTURE_DIR)/$(PICTURE_STAGE).def RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+	klayout -zz -r flow/picture.py -rd def_file=$(PICTURE_DIR)/$(PICTURE_STAGE).def \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef)" \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_props=$(PLATFORM_DIR)/sg13g2.lyp \
+	  -rd layers=$(PICTURE_LAYERS) -rd image=$(PICTURE_DIR)/$(PICTURE_STAGE).png -rd width=1600
 
 flow-%:
 	$(ORFS) $*
