@@ -167,11 +167,16 @@ so the sequencer gives one-cycle pulses. A measurement counts as
 
 * With fewer than two measurements outstanding, the start is accepted. If the
   capture side is idle, its capture begins; otherwise it is held as the
-  *pending* start and its capture begins as soon as the previous capture ends.
+  *pending* start and its capture begins as soon as the previous capture ends,
+  with the first ``tx_valid`` at most 16 cycles after the cycle in which the
+  previous capture's last word was at the ``rx`` port.
   At most one start is ever pending, because with one measurement outstanding
   the other accumulator set is always free.
 * With two measurements outstanding, the start is dropped and
   ``STATUS.start_dropped`` is set. No ``seq_done`` will follow for it.
+* Both ports are registered, so a start that arrives up to two cycles before
+  a ``seq_done`` is already counted after that done. A start three or more
+  cycles before it still sees the measurement outstanding.
 * A start during core reset, or in the first two core cycles after
   ``core_rst_n`` rises, is ignored without setting the flag.
 
@@ -199,7 +204,8 @@ response to stimulus sample n, and D = L + 512 m leaves m periods for the
 path to settle.
 
 The player keeps playing until the cycle in which the last captured word is at
-the ``rx`` port, and ``tx_valid`` falls within 8 cycles after it. While no
+the ``rx`` port, and the first cycle with ``tx_valid`` low comes at most 8
+cycles after it. While no
 capture runs, ``tx_valid`` and ``tx_data`` are 0.
 
 Analysis
@@ -207,7 +213,9 @@ Analysis
 
 Analysis of a measurement begins when its capture has ended and
 ``STATUS.results_free`` is 1. Beginning an analysis clears
-``results_free`` and latches ``CONTROL.tones``. Firmware sets it again by
+``results_free`` and latches ``CONTROL.tones``. Note that the tone count is
+taken here and not at the start, so a CONTROL write during the capture
+changes the tone count of that same measurement. Firmware sets it again by
 writing ``RELEASE`` once it has read the results and loaded the tone table
 for the next analysis. Reset sets it.
 
@@ -326,7 +334,8 @@ Bit   Name             Meaning
 2     start_pending    A start waits for the capture side
 3     results_free     An analysis may begin (set by reset and by RELEASE)
 5:4   outstanding      Measurements between accepted start and seq_done
-6     capture_set      Set of the running or last capture, 0 for A, 1 for B
+6     capture_set      Set of the running or last capture, 0 for A, 1 for B;
+                       0 after reset
 8     start_dropped    A start came with two measurements outstanding;
                        sticky, cleared by writing 1
 ====  ===============  ==========================================================
@@ -411,7 +420,8 @@ Resets
 ------
 
 Both resets assert asynchronously and release on the second edge of their own
-clock. Each must be held low for at least 8 ``ring_clk`` cycles (320 ns),
+clock. Cycle counts after a reset rises start at the first rising edge of
+the clock after the rise, which ends cycle 1. Each must be held low for at least 8 ``ring_clk`` cycles (320 ns),
 which covers both synchronisers, the ring handshake and the core pipelines.
 SRAM contents are kept through either reset.
 

@@ -127,16 +127,33 @@ are their own image and are not. The image response of bin k is at bin -k.
      - min(15, ceil(4 + log2(1 / sin w)))
 
 The input shift keeps every state within 30 bits for any input. For a
-recurrence, \|s[n]\| is at most the sum of \|x[m]\| \|sin((n - m + 1) w) / sin w\|,
-which is at most 1,025 x 2^(23 - in_shift) / sin w, and this is below 2^29
-with the shift above. For example bin 256 gets in_shift 4 and bin 1 gets 12.
+recurrence, \|s[n]\| is at most the sum of \|x[m]\| \|sin((n - m + 1) w) / sin w\|.
+Since \|sin\| averages 2 / pi over a period, that sum is at most about
+0.64 x 1,025 x 2^(23 - in_shift) / sin w, which is 2^28.35 at bin 256 with
+in_shift 4 and smaller elsewhere. Bin 1 gets in_shift 12. The model's
+worst-case input reaches 2^28.34 (table below).
 
-.. The residual-error table from the model is added here.
+Residual error
+~~~~~~~~~~~~~~
+
+The table below comes from the bit-exact model, which runs a full-scale tone
+at each bin through the arithmetic above and compares the direct response
+with a floating-point DFT. It is written by ``model/error_table.py``.
+
+.. include:: error_table.rst
 
 Analysis time
 -------------
 
-.. Filled from the RTL's measured figure.
+A pass runs 1,024 turns of the recurrence, one turn with a zero input and the
+four sine products, so 4,104 cycles of the four-stage loop. The bank starts
+pass 0 nineteen cycles after the analysis begins, and the last result words
+of the last pass take about 50 cycles after it. For 48 tones at 6 lanes, that
+is 19 + 4 x 4,104 + 52 = 16,487 cycles from the start of the analysis. The
+workload run of the testbench measures 16,496 cycles from the last captured
+word at the ``rx`` port to ``seq_done``, within the 16,600 that the
+specification's requirements allow. Fewer than 6 lanes would need a fifth
+pass (20,520 cycles), which is why the lane count is chosen among 6, 7 and 8.
 
 Resets
 ------

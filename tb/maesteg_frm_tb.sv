@@ -1702,7 +1702,8 @@ module maesteg_frm_tb;
     check_results(0, 2, 0, "start in the cycle of seq_done");
     check_status(0, 0, 0, 0, 0, 0, "after the start at seq_done");
 
-    // A start one cycle before a seq_done still sees two outstanding
+    // A start three cycles before a seq_done still sees two outstanding; the
+    // registered ports let one up to two cycles before it see the done
     write_ok(ADDR_RELEASE, 32'd1);
     plan_capture(0, 1, 7, GAPS_NONE);
     start_schedule.push_back(core_cycle + 16 - (core_cycle + 16 - first_start) % 8);
@@ -1712,18 +1713,18 @@ module maesteg_frm_tb;
     start_measurement();
     wait_capture(6, 3000);
     predicted = capture_last + short_analysis;
-    start_schedule.push_back(predicted - 1);
+    start_schedule.push_back(predicted - 3);
     wait_done(6, analysis_limit(2), "the measurement before the late start");
-    $display("start in core cycle %0d, seq_done in %0d", predicted - 1, done_cycle);
+    $display("start in core cycle %0d, seq_done in %0d", predicted - 3, done_cycle);
     if (done_cycle != predicted)
-      fail($sformatf("seq_done in cycle %0d, predicted %0d: the start did not come a cycle before it",
+      fail($sformatf("seq_done in cycle %0d, predicted %0d: the start did not come three cycles before it",
                      done_cycle, predicted));
-    check_status(0, 0, 0, 0, 1, 1, "after a start one cycle before seq_done");
+    check_status(0, 0, 0, 0, 1, 1, "after a start three cycles before seq_done");
     write_ok(ADDR_RELEASE, 32'd1);
     wait_done(7, analysis_limit(2) + 400, "the pending measurement");
     check_results(0, 2, 0, "pending measurement");
     if (dropped_starts != 1 || done_count != 7)
-      fail("a start one cycle before seq_done, with two outstanding, was not dropped");
+      fail("a start three cycles before seq_done, with two outstanding, was not dropped");
   endtask
 
   // ---------------------------------------------------------------------------
