@@ -66,6 +66,7 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.03
