@@ -55,6 +55,7 @@ export LOAD_ADDITIONAL_FILES = 0
 # Scan flops go in before the grid, since scan_replace fails once it exists
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# A 10 um keep-out leaves each 120 um accumulator band 100 um of rows
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -63,16 +64,21 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Off because the chains are stitched after this step, so its timing would
 # see an unstitched netlist
 export GPL_TIMING_DRIVEN = 0
+# The cells take about a third of the free core; 0.60 keeps each unit
+# together and leaves room for repair
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 
 # Repair
+# Hold is repaired 30 ps past zero at both corners, and setup on every failing
+# endpoint rather than the worst few
 export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # Routing
+# Signals stay on Metal2 to Metal5, since TopMetal1 carries the grid and
+# TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
