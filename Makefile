@@ -69,3 +69,23 @@ picture:
 
 flow-%:
 	$(ORFS) $*
+
+# ---------------------------------------------------------------------------
+# Sign-off
+#
+#   make ci        what every landing runs: sign-off on the sources (bench,
+#                  mutants, coverage), the flow through detailed placement with
+#                  its gates, and early sign-off on the placed database
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/maesteg_frm.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-function ci-early
+ci: ci-function place-detail ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_5_place_dp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early

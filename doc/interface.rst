@@ -125,7 +125,9 @@ from a register.
      - Scan chain outputs
 
 In functional use ``scan_en`` and ``test_mode`` are tied to 0 and ``scan_in``
-may float at any level.
+is held at any fixed level. There are eight scan chains, each from
+``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the core_clk flops and
+chain 7 the ring_clk flops, so no chain crosses a clock.
 
 Stream words
 ~~~~~~~~~~~~
@@ -147,8 +149,8 @@ South-edge pin order
 
 The front end sits directly south of the block and sets the order. From west
 to east, at one pitch: ``tx_data[0]`` to ``tx_data[63]``, ``tx_valid``,
-``rx_valid``, ``rx_data[0]`` to ``rx_data[63]``. Every other port is on the
-west edge.
+``rx_valid``, ``rx_data[0]`` to ``rx_data[63]``, at a pitch of 16.32 um.
+Every other port is on the west edge.
 
 Measurement sequence
 --------------------
