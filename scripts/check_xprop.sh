@@ -1,0 +1,52 @@
+#!/bin/bash
+# Four-state reset simulation of the RTL: check_xprop.sh WORK_DIR [PATCHED_RTL...]
+set -u
+
+fail() {
+  echo "$1"
+  echo "XPROP CHECK FAIL"
+  exit 1
+}
+
+work=${1:-build/checks/xprop}
+shift
+for tool in iverilog vvp python3; do
+  command -v $tool >/dev/null || fail "no $tool on PATH"
+done
+rm -rf "$work"
+mkdir -p "$work"
+
+# Design files, each patched copy in place of the file of its name
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
+  fail "cannot read design.json"
+for patched in "$@"; do
+  [ -f "$patched" ] || fail "no file $patched"
+  name=$(basename "$patched")
+  [[ " $files" == *"/$name "* || " $files " == *"/$name "* ]] || fail "$name is not a design file"
+  files=$(for file in $files; do [ "$(basename $file)" = "$name" ] && echo "$patched" || echo "$file"; done)
+done
+
+# Icarus 13 cannot connect an output port to a genvar-indexed word of an
+# unpacked array, so the SRAM read data of the accumulator passes through a
+# local net in a copy of its file.
+for file in $files; do
+  if [ "$(basename $file)" = frm_accumulator.sv ] && grep -q '\.rdata  (bank_rdata\[k\])' $file; then
+    sed -e 's/^\( *\)logic \[47:0\] dout;$/&\n\1wire [47:0] rdata;\n\1assign bank_rdata[k] = rdata;/' \
+      -e 's/\.rdata  (bank_rdata\[k\])/.rdata  (rdata)/' $file >"$work/frm_accumulator.sv"
+    files=${files/$file/$work/frm_accumulator.sv}
+  fi
+done
+
+# Build and run
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/verilog
+sram=$kit/sg13g2_sram/verilog
+iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o "$work/xprop.vvp" \
+  tests/xprop/xprop_tb.sv $files $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
+  $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v >"$work/build.log" 2>&1 ||
+  fail "Icarus build failed, see $work/build.log"
+vvp -n "$work/xprop.vvp" >"$work/run.log" 2>&1
+grep -E "ns: |ring beats" "$work/run.log"
+grep -q "^XPROP PASS" "$work/run.log" || fail "unknown outputs, see $work/run.log"
+echo "XPROP CHECK PASS"
