@@ -89,3 +89,22 @@ ci-function:
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_5_place_dp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+# ---------------------------------------------------------------------------
+# Project checks
+#
+#   make check-scan     scan shift through every chain of a database
+#                       (SCAN_DB, default the latest stage from placement on)
+#   make check-xprop    four-state reset simulation of the RTL
+# ---------------------------------------------------------------------------
+
+# Stage names sort in flow order, so the last one is the latest database
+SCAN_DB ?= $(lastword $(sort $(wildcard $(FLOW_RESULTS)/[3-6]_*.odb)))
+CHECK_WORK ?= $(CURDIR)/build/checks
+
+.PHONY: check-scan check-xprop
+check-scan:
+	scripts/check_scan.sh "$(SCAN_DB)" $(CHECK_WORK)/scan
+
+check-xprop:
+	scripts/check_xprop.sh $(CHECK_WORK)/xprop
