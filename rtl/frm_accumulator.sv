@@ -151,7 +151,6 @@ module frm_accumulator (
   logic [7:0]  sample_hit;
   logic [7:0]  bank_enable;
   logic [7:0]  bank_write;
-  logic [47:0] bank_rdata [8];
   logic [47:0] bank_dout [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_select
@@ -241,6 +240,7 @@ module frm_accumulator (
     logic [7:0]  address;
     logic [7:0]  next_address;
     logic [47:0] dout;
+    logic [47:0] rdata;
 
     assign next_address = sample_hit[k] ? sample_index[9:2]
                         : write_hit[k]  ? add_index[8:1]
@@ -254,7 +254,7 @@ module frm_accumulator (
 
     // DOUT holds between reads, so the register can load on every gated edge
     always_ff @(posedge set_clock[k / 4]) begin
-      dout <= bank_rdata[k];
+      dout <= rdata;
     end
 
     assign bank_dout[k] = dout;
@@ -265,7 +265,7 @@ module frm_accumulator (
       .write  (bank_write[k]),
       .addr   (address),
       .wdata  ((k % 2 == 1) ? odd_write_data : even_write_data),
-      .rdata  (bank_rdata[k])
+      .rdata  (rdata)
     );
   end
 

@@ -26,17 +26,6 @@ for patched in "$@"; do
   files=$(for file in $files; do [ "$(basename $file)" = "$name" ] && echo "$patched" || echo "$file"; done)
 done
 
-# Icarus 13 cannot connect an output port to a genvar-indexed word of an
-# unpacked array, so the SRAM read data of the accumulator passes through a
-# local net in a copy of its file.
-for file in $files; do
-  if [ "$(basename $file)" = frm_accumulator.sv ] && grep -q '\.rdata  (bank_rdata\[k\])' $file; then
-    sed -e 's/^\( *\)logic \[47:0\] dout;$/&\n\1wire [47:0] rdata;\n\1assign bank_rdata[k] = rdata;/' \
-      -e 's/\.rdata  (bank_rdata\[k\])/.rdata  (rdata)/' $file >"$work/frm_accumulator.sv"
-    files=${files/$file/$work/frm_accumulator.sv}
-  fi
-done
-
 # Build and run
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
