@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+These notes are for the chip team that places two ``maesteg_frm`` blocks, one
+per RF port. The block is hard, flat and self-contained. Its ports, registers
+and protocol are in ``doc/interface.rst``.
+
+Placement and pins
+------------------
+
+The block is placed in R0 with the front end directly south of it. The
+transmit and receive streams and their valids leave on the south edge in the
+front end's order, ``tx_data[0]`` to ``tx_data[63]``, ``tx_valid``,
+``rx_valid``, ``rx_data[0]`` to ``rx_data[63]`` from west to east, at a pitch
+of 16.32 um on Metal2. The clocks, resets, ring, sequencer and scan ports are
+on the west edge, on Metal3. Both
+engines use the same layout, because the ring node selects its packets by a
+hop count and not by an address of its own.
+
+The block routes signals on Metal1 to Metal5 and uses TopMetal1 for its power
+straps. TopMetal2 over the block belongs to the chip, and the block puts
+nothing on it.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS. The chip's
+TopMetal2 grid feeds them where it crosses them. The block's static IR drop
+target is 3% of the supply, measured from those crossing points. In a
+hierarchy the drops of the levels add, so the chip's own grid drop must be
+budgeted on top of the block's figure.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 142 MHz and ``ring_clk`` at 25 MHz, asynchronous to each
+other. In scan shift both run at 50 MHz. Each reset asserts asynchronously
+and is released on the block's own synchronisers, so the resets need no
+timing relation to the clocks, but each must be held low for at least 8
+``ring_clk`` cycles. The port budgets in the block's SDC are the chip's
+allowance for its side of each interface: 2.8 ns for the streams, 3.5 ns for
+the sequencer and 18 ns for the ring, counted from the mean clock arrival at
+the block's registers.
+
+Test
+----
+
+The block is full scan with eight chains, seven on ``core_clk`` and one on
+``ring_clk``, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` holds
+every clock gate open and drives the block's flops from the reset ports, so
+``core_rst_n`` and ``ring_rst_n`` must be held high while shifting.
+``scan_en`` and ``test_mode`` are tied low in functional use. The SRAMs'
+BIST ports are tied inactive in the block, and memory BIST is left to the
+chip.
+
+Views
+-----
+
+The hand-off views are built by ``make views`` from the routed database: GDS,
+LEF, Liberty for the slow and fast corners, the netlist, SPEF and the SDC of
+each mode.
