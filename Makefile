@@ -11,6 +11,10 @@ all: place-detail
 #   make place          global placement with chains stitched, then the CI gate
 #   make place-detail   resizing and detailed placement, then the floorplan check
 #   make place-timing   timing repair after placement, and a report of func mode
+#   make cts            clock tree with the SRAMs clocked early, then timing repair
+#   make grt            global routing with its repair and antenna diodes
+#   make route          detailed routing and fill cells
+#   make finish         final database, extraction, reports and the GDS
 #   make picture       layout picture of a stage (PICTURE_STAGE=3_5_place_dp)
 #   make flow-STEP      any stage of the flow by its own name (flow-do-3_3_place_gp
 #                       reruns global placement from the saved floorplan)
@@ -67,6 +71,23 @@ picture:
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_props=$(PLATFORM_DIR)/sg13g2.lyp \
 	  -rd layers=$(PICTURE_LAYERS) -rd image=$(PICTURE_DIR)/$(PICTURE_STAGE).png -rd width=1600
 
+# The clock tree starts from the repaired placement, which the stock flow
+# would skip
+.PHONY: cts grt route finish
+cts: place-timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+grt: cts
+	$(ORFS) do-5_1_grt
+
+route: grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: route
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 flow-%:
 	$(ORFS) $*
 
@@ -89,6 +110,30 @@ ci-function:
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_5_place_dp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+# ---------------------------------------------------------------------------
+# Full sign-off
+#
+#   make signoff   the flow from synthesis to GDS, then the sign-off command
+#                  and the project's own checks; fails unless every one passes
+# ---------------------------------------------------------------------------
+
+SIGNOFF_OUT = build/signoff/maesteg_frm
+
+# Every step runs even after one fails, so that one run shows all misses.
+# The command exits 0 for OPEN, so its verdict is read from its log.
+.PHONY: signoff
+signoff:
+	rm -rf $(foreach d,results logs reports objects,$(FLOW_WORK)/$(d)/ihp-sg13g2/maesteg_frm/$(FLOW_VARIANT))
+	$(MAKE) --no-print-directory finish
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm.log; \
+	grep -q "^SIGNOFF PASS" build/signoff/maesteg_frm.log || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Project checks

@@ -125,6 +125,10 @@ if {$mode ne "shift"} {
 if {$mode eq "flow"} {
   set_input_delay {*}$core_edge -min 0.0 $scan_controls
   set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $scan_controls
+  # Both controls are held still while either clock runs, so their setup to
+  # the ring_clk flops is left out here. Otherwise the core_clk input delay and
+  # tree latency fill the crossing's one-period bound and repair stalls on it.
+  set_false_path -setup -from $scan_controls -to [get_clocks ring_clk]
 }
 
 # Ring and core crossing

@@ -71,10 +71,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 
+# Clock tree
+# The fanout limit of 8 binds clock nets too, so no leaf drives more than 8 sinks
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+# The SRAMs are left out of the tree and then clocked 0.35 ns ahead of their
+# read registers from a tree net within 250 um
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export SRAM_CLOCK_ADVANCE = 0.35
+export SRAM_CLOCK_REACH = 250
+# Timing is repaired in the hook, after the SDC has been read again against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+
 # Repair
-# Hold is repaired 30 ps past zero at both corners, and setup on every failing
-# endpoint rather than the worst few
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired 100 ps past zero at both corners, and setup on every
+# failing endpoint rather than the worst few
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Routing
@@ -82,3 +96,11 @@ export TNS_END_PERCENT = 100
 # TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Antennas are repaired in the hook, with a margin on the ratio
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Fill
+# Plain fill cells only, since the decap cells break the kit's rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
