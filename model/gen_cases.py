@@ -98,6 +98,15 @@ def probe_entry(bin_index):
     return model.pack_entry(fields)
 
 
+def long_shift_entry(bin_index):
+    """A tone whose sine product takes the longest shift, 17 + 15, with no input
+    shift so that the product still has bits above the shift."""
+    fields = model.tone_fields(bin_index)
+    fields["in_shift"] = 0
+    fields["sine_shift"] = 15
+    return model.pack_entry(fields)
+
+
 def write_file(name, lines):
     with open(os.path.join(CASES, name), "w") as handle:
         handle.write(HEADER + "\n")
@@ -193,7 +202,8 @@ def main():
             summary.append(("wrap", write_case("wrap", "tone at +8 over 260 periods, peaks wrap",
                                                260, review_entries, rx, 4)))
 
-    # Many passes: 64 tones, four of them with arbitrary fields
+    # Many passes: 64 tones, the largest sine shift in every lane of pass 4,
+    # and arbitrary fields in the last four
     many_bins = sorted(generator.sample([k for k in range(1, 512)
                                          if k not in (170, 171, 341, 342)], 56))
     many_bins += [170, 171, 341, 342]
@@ -202,10 +212,12 @@ def main():
     form0 = next(i for i, k in enumerate(many_bins) if 171 <= k <= 341)
     entries[form0] |= 3 << 48
     entries[1] = probe_entry(many_bins[1])
+    for tone in range(48, 60):
+        entries[tone] = long_shift_entry(many_bins[tone])
     entries += [generator.getrandbits(64) for _ in range(4)]
     rx = pack_words(random_samples(model.SAMPLES, generator))
-    summary.append(("passes", write_case("passes", "64 tones, arbitrary fields in the last four",
-                                         1, entries, rx, 3)))
+    summary.append(("passes", write_case("passes", "64 tones, sine shift 15 in tones 48 to 59, "
+                                         "arbitrary fields in the last four", 1, entries, rx, 3)))
 
     # Loopback of the transmit stream
     loop_bins = WORKLOAD_BINS[::4]

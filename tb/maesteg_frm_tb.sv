@@ -1472,6 +1472,31 @@ module maesteg_frm_tb;
     end
   endtask
 
+  // Send a packet whose first beat comes `offset` ring cycles after the last
+  // beat of a local request, while the node executes it. Nothing is sent once
+  // a beat of the reply has appeared, because the outcome there is not settled.
+  bit overlap_sent;
+
+  task automatic overlap_packet(logic [63:0] beats, int length, int offset);
+    overlap_sent = 1'b0;
+    @(last_beat_sent);
+    repeat (offset) @(negedge ring_clk);
+
+    // The sender clears ring_in on the first of these edges, so drive just after it
+    #(1.0);
+    if (!send_go || out_count != 0 || ring_received.size() != 0) return;
+    overlap_sent = 1'b1;
+    for (int beat = 0; beat < length; beat++) begin
+      ring_in_valid = 1'b1;
+      ring_in_sop = beat == 0;
+      ring_in_data = beats[16 * beat +: 16];
+      @(negedge ring_clk);
+      #(1.0);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_sop = 1'b0;
+  endtask
+
   task automatic test_ring();
     logic [31:0] data;
     logic [15:0] unmapped [10] = '{16'h0006, 16'h00FF, 16'h0FFF, 16'h1400, 16'h1FFF,
@@ -1601,6 +1626,33 @@ module maesteg_frm_tb;
     ring_in_valid = 1'b0;
     expect_silence(24, "stray beats");
     check_word(ADDR_CONTROL, 32'h0012_0345, '1, "CONTROL after stray beats");
+
+    // Packets behind a local request
+    begin
+      int judged = 0;
+      for (int offset = 1; offset <= 8; offset++) begin
+        logic [7:0]  tag = 8'h70 + 8'(offset);
+        logic [63:0] extra;
+        case (offset % 3)
+          0: extra = {16'h0000, 16'h0007, ADDR_CONTROL, 4'd0, OPCODE_WRITE, tag};
+          1: extra = {32'd0, ADDR_ID, 4'd0, OPCODE_READ, tag};
+          default: extra = {32'd0, ADDR_CONTROL, 4'd3, OPCODE_READ, tag};
+        endcase
+        fork
+          if (offset % 2 == 0) write_ok(ADDR_DELAY, 32'(offset));
+          else check_word(ADDR_CONTROL, 32'h0012_0345, '1, "CONTROL with a packet behind the request");
+          overlap_packet(extra, packet_length(extra[15:0]), offset);
+        join
+        if (overlap_sent) begin
+          judged++;
+          expect_silence(24, $sformatf("a packet %0d cycles behind a local request", offset));
+        end
+      end
+      check_word(ADDR_CONTROL, 32'h0012_0345, '1, "CONTROL after packets behind requests");
+      check_word(ADDR_DELAY, 32'd8, '1, "CAPTURE_DELAY after packets behind requests");
+      $display("ring: %0d packets sent while the node was executing", judged);
+      if (judged < 4) fail("bench: too few packets reached the node while it was executing");
+    end
 
     // Slow beats
     ring_gap_max = 9;
