@@ -292,8 +292,11 @@ Malformed input
   of two beats, or of four beats for opcode 8.
 * A request with hop count 0 and an opcode other than 1 or 2 is two beats long
   and answered with BAD_OPCODE.
-* Beats that arrive while the node is still sending or executing are dropped.
-  The one-outstanding rule of the controller keeps this from happening.
+* Beats that arrive while the node holds a packet to forward, executes a
+  local request or sends a packet are dropped, up to two cycles before the
+  last beat of the packet that it sends. From then on the node takes a new
+  packet, because its input and output registers overlap by two cycles. The
+  one-outstanding rule of the controller keeps this from happening.
 
 Timing
 ~~~~~~

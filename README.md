@@ -1,0 +1,69 @@
+# Maesteg-FRM
+
+Maesteg-FRM is the multitone IQ frequency-response measurement engine of a
+production-test transceiver, one engine per RF port. It plays a sparse
+multitone stimulus of 1,024 complex samples into the transmit stream,
+averages the loopback from the receive stream coherently over 1 to 1,024
+periods, and runs a bank of Goertzel recurrences over the averaged period.
+Each tone gives its direct and image response as four 32-bit words, which
+firmware reads over the register ring to solve gain, phase and IQ leakage.
+The block is one flat level, `maesteg_frm`, in IHP SG13G2 at 142 MHz, with
+six Goertzel lanes, about 48,000 standard cells and 14 SRAM macros.
+
+![Placed layout](doc/layout.png)
+
+STATUS_PLACEHOLDER
+
+## Targets and results
+
+TARGETS_PLACEHOLDER
+
+## Using the repository
+
+The test command is `make ci`, which is what `.ci/run` runs on every landing.
+It runs the sign-off command on the sources (lock, design, the 12 bench runs,
+mutants and coverage), the flow through detailed placement with its placement
+gate and floorplan check, and the early sign-off of the placed database. It
+takes about 15 minutes on 8 cores.
+
+| Target | What it does |
+|---|---|
+| `make ci` | The landing checks above |
+| `make signoff` | Rebuilds everything from a clean checkout to GDS, runs the whole sign-off and the project's own checks |
+| `make synth`, `make floorplan`, `make place`, `make place-detail`, `make place-timing` | Flow stages, each saving its database under `build/flow/` |
+| `make check-scan` | Scan shift simulation through all eight chains of the newest database |
+| `make check-xprop` | Four-state reset simulation of the RTL in Icarus |
+| `make picture PICTURE_STAGE=...` | Layout picture of a saved stage |
+
+The project needs these tools, all installed on the build machine and none
+copied into the repository:
+
+- `signoff`, the sign-off command. Only its SIGNOFF PASS counts as signed off.
+- OpenROAD-flow-scripts with the `ihp-sg13g2` platform (`$FLOW_HOME`), OpenROAD and Yosys with `read_slang`.
+- The IHP SG13G2 PDK with its SRAM macros (`$PDK_ROOT/ihp-sg13g2`).
+- Verilator 5.046, Icarus Verilog 13 and KLayout.
+- Python 3 for the model (`python3 model/frm_model.py` runs its self-test, `python3 model/gen_cases.py` regenerates `tests/cases/`).
+
+`build/` holds every generated file and is never committed. A release run
+starts from an empty `build/`.
+
+## Contents
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `maesteg_frm` |
+| `tb/` | Self-checking top-level testbench (12 runs, listed in `design.json`) |
+| `model/` | Bit-exact reference model, test-case generator and error table |
+| `tests/cases/` | Generated test inputs and expected results |
+| `tests/scan/`, `tests/xprop/` | Testbenches of the scan shift and four-state checks |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | Flow configuration and the scripts of each stage |
+| `scripts/` | The project's own checks |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Plan, interface, review table and integration notes |
+| `runs/` | Table of runs and the record of each run that decided something |
+
+The specification is `doc/plan.rst` (design, arithmetic, floorplan and
+clocking) with `doc/interface.rst` (ports, ring protocol, register map and
+every outcome that firmware and integration see). `doc/design_review.rst`
+keeps the review findings and the test or run that covers each.
