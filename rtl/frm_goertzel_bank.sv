@@ -34,7 +34,7 @@ module frm_goertzel_bank #(
   localparam int SINE_SLOT     = 4100;
   localparam int LAST_SLOT     = 4103;
   localparam int PROLOGUE_SLOT = 4098 - PAIRS;
-  localparam int PROLOGUE_READ = PROLOGUE_SLOT + 3;
+  localparam int PROLOGUE_READ = PROLOGUE_SLOT + 2;
   localparam int SINE_READ     = 8;
   localparam int COEF_READ     = SINE_READ + PAIRS + 4;
   localparam int WRITE_SLOT    = 3;
@@ -173,15 +173,21 @@ module frm_goertzel_bank #(
   logic [9:0] sample_request_index;
   logic [2:0] sample_delay;
 
+  // Each sample is read five slots ahead of the turn that takes it, so the
+  // first two samples of a pass are read at the end of the pass before.
   always_comb begin
     sample_request       = 1'b0;
-    sample_request_index = 10'(slot_next[12:2] + 11'd1);
-    if (computing_next && slot_next[1:0] == 2'd1 && slot_next <= 13'(FINAL_SLOT - 7)) begin
+    sample_request_index = 10'(slot_next[12:2] + 11'd2);
+    if (computing_next && slot_next[1:0] == 2'd3 && slot_next <= 13'(FINAL_SLOT - 9)) begin
       sample_request = 1'b1;
     end
-    if (following_computes && slot_next == 13'(SINE_SLOT + 1)) begin
+    if (following_computes && slot_next == 13'(SINE_SLOT - 1)) begin
       sample_request       = 1'b1;
-      sample_request_index = '0;
+      sample_request_index = 10'd0;
+    end
+    if (following_computes && slot_next == 13'(LAST_SLOT)) begin
+      sample_request       = 1'b1;
+      sample_request_index = 10'd1;
     end
   end
 
@@ -199,7 +205,7 @@ module frm_goertzel_bank #(
 
   // Sample fan-out
   // The hold register keeps one sample for four cycles, and the rail register
-  // sends I or Q of it to every lane, with zeros for the extra turn n = 1024.
+  // takes I or Q of it, with zeros for the extra turn n = 1024.
   logic        sample_clk;
   logic [47:0] sample_hold;
   logic [23:0] rail;
@@ -216,7 +222,7 @@ module frm_goertzel_bank #(
     sample_hold <= sample_data;
   end
 
-  assign rail_zero = slot >= 13'(FINAL_SLOT + 1) && slot <= 13'(SINE_SLOT);
+  assign rail_zero = slot >= 13'(FINAL_SLOT - 1) && slot <= 13'(SINE_SLOT - 2);
 
   always_ff @(posedge control_clk) begin
     if (rail_zero) begin
@@ -225,6 +231,21 @@ module frm_goertzel_bank #(
       rail <= sample_hold[23:0];
     end else begin
       rail <= sample_hold[47:24];
+    end
+  end
+
+  // Rail and tone entry copies, one for each pair of lanes
+  // Keep on the block stops synthesis from merging the equal copies.
+  localparam int GROUPS = (LANES + 1) / 2;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [23:0] rail_copy;
+    logic [49:0] entry_copy;
+
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      rail_copy  <= rail;
+      entry_copy <= tone_data[49:0];
     end
   end
 
@@ -238,8 +259,8 @@ module frm_goertzel_bank #(
 
   assign sine_offset      = slot_next - 13'(SINE_READ);
   assign coef_offset      = slot_next - (prologue_next ? 13'(PROLOGUE_READ) : 13'(COEF_READ));
-  assign sine_load_offset = sine_offset - 13'd2;
-  assign coef_load_offset = coef_offset - 13'd2;
+  assign sine_load_offset = sine_offset - 13'd3;
+  assign coef_load_offset = coef_offset - 13'd3;
   assign sine_request     = computing_next && sine_offset < 13'(PAIRS) && $signed({1'b0, sine_offset[6:0]}) < remaining_next;
   assign coef_request     = following_computes && coef_offset < 13'(PAIRS) && $signed({1'b0, coef_offset[6:0]}) < following_next;
 
@@ -278,7 +299,8 @@ module frm_goertzel_bank #(
         run_enable[l]  <= (computing_next && lane_busy_next[l])
                        || (running_next && prologue_next && slot_next == 13'(LAST_SLOT) && lane_busy_next[l])
                        || (running_next && tail_next[l] && slot_next < 13'd2);
-        real_enable[l] <= computing_next && lane_busy_next[l] && slot_next >= 13'(FINAL_SLOT + 3);
+        real_enable[l] <= (computing_next && lane_busy_next[l] && slot_next >= 13'(FINAL_SLOT + 3))
+                       || (running_next && tail_next[l] && slot_next == 13'd0);
         imag_enable[l] <= (computing_next && lane_busy_next[l] && slot_next == 13'(LAST_SLOT))
                        || (running_next && tail_next[l] && slot_next < 13'd3);
         sine_enable[l] <= computing_next && lane_busy_next[l] && sine_load_offset < 13'(PAIRS)
@@ -290,24 +312,12 @@ module frm_goertzel_bank #(
     end
   end
 
-  // Lane stage controls, each valid in the cycle its stage uses it
-  logic mult_tone;
-  logic mult_sine;
-  logic shift_tone;
-  logic shift_sine;
-  logic add_final;
-  logic add_clear;
-  logic x_tone;
+  // Lane stage controls of the next cycle
+  logic final_next;
+  logic clear_next;
 
-  always_ff @(posedge control_clk) begin
-    mult_tone  <= slot_next[1];
-    mult_sine  <= slot_next >= 13'(SINE_SLOT);
-    shift_tone <= ~slot_next[1];
-    shift_sine <= slot_next >= 13'(SINE_SLOT + 2) || slot_next < 13'd2;
-    add_final  <= slot_next >= 13'(FINAL_SLOT + 3) && slot_next <= 13'(SINE_SLOT + 2);
-    add_clear  <= slot_next == 13'(LAST_SLOT) || slot_next < 13'd3;
-    x_tone     <= ~slot_next[1];
-  end
+  assign final_next = slot_next >= 13'(FINAL_SLOT + 3) && slot_next <= 13'(SINE_SLOT + 2);
+  assign clear_next = slot_next == 13'(LAST_SLOT) || slot_next < 13'd3;
 
   // Result word sequence
   logic        writing;
@@ -315,32 +325,101 @@ module frm_goertzel_bank #(
   logic [6:0]  word_tone;
   logic        word_last;
   logic        word_final;
+  logic        writing_next;
+  logic [5:0]  word_next;
 
   assign word_tone  = written_base + 7'(word[5:2]);
   assign word_final = word[1:0] == 2'd3 && word_tone == {1'b0, tone_last};
   assign word_last  = word_final || (word[1:0] == 2'd3 && word[5:2] == 4'(PAIRS - 1));
 
+  always_comb begin
+    writing_next = writing;
+    word_next    = word;
+    if (analysis_start) begin
+      writing_next = 1'b0;
+      word_next    = '0;
+    end else if (writing) begin
+      writing_next = ~word_last;
+      word_next    = word + 6'd1;
+    end else if (running && slot == 13'(WRITE_SLOT - 1) && tail[0]) begin
+      writing_next = 1'b1;
+      word_next    = '0;
+    end
+  end
+
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       writing <= 1'b0;
       word    <= '0;
-    end else if (analysis_start) begin
-      writing <= 1'b0;
-      word    <= '0;
-    end else if (writing) begin
-      writing <= ~word_last;
-      word    <= word + 6'd1;
-    end else if (running && slot == 13'(WRITE_SLOT - 1) && tail[0]) begin
-      writing <= 1'b1;
-      word    <= '0;
+    end else begin
+      writing <= writing_next;
+      word    <= word_next;
     end
   end
 
   // Lanes
+  // Every lane has its own copy of each stage control and word select, valid
+  // in the cycle its stage uses it, and the selects of a state register or a
+  // result half have one copy each. Synthesis merges equal registers of one
+  // block even with keep, so each second copy has a block of its own. The
+  // lane registers its shift amounts a stage early, so product_tone and
+  // product_sine follow the product stage and x_tone the operand stage.
   logic [29:0] lane_real [LANES];
   logic [30:0] lane_imag [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic x_tone;
+    logic mult_tone;
+    logic mult_sine;
+    logic product_tone;
+    logic product_sine;
+    logic shift_tone;
+    logic add_final_s1;
+    logic add_final_s2;
+    logic add_clear_s1;
+    logic add_clear_s2;
+    logic word_tone;
+    logic word_odd_real;
+    logic word_odd_imag;
+
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      mult_tone    <= slot_next[1];
+      mult_sine    <= slot_next >= 13'(SINE_SLOT);
+      product_tone <= slot_next[1] ~^ slot_next[0];
+      product_sine <= slot_next >= 13'(SINE_SLOT + 1) || slot_next == 13'd0;
+      shift_tone   <= ~slot_next[1];
+      add_final_s1 <= final_next;
+      add_clear_s1 <= clear_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      x_tone       <= slot_next[1];
+      add_final_s2 <= final_next;
+      add_clear_s2 <= clear_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_tone     <= 1'b0;
+        word_odd_real <= 1'b0;
+      end else begin
+        word_tone     <= word_next[2];
+        word_odd_real <= word_next[0];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_odd_imag <= 1'b0;
+      end else begin
+        word_odd_imag <= word_next[0];
+      end
+    end
+
     frm_goertzel_lane u_lane (
       .clk          (clk),
       .test_mode    (test_mode),
@@ -350,17 +429,21 @@ module frm_goertzel_bank #(
       .coef_enable  (coef_enable[l]),
       .sine_enable  (sine_enable[l]),
       .swap_enable  (swap_enable[l]),
-      .tone_entry   (tone_data[49:0]),
-      .sample_rail  (rail),
+      .tone_entry   (g_group[l / 2].entry_copy),
+      .sample_rail  (g_group[l / 2].rail_copy),
       .x_tone       (x_tone),
       .mult_tone    (mult_tone),
       .mult_sine    (mult_sine),
+      .product_tone (product_tone),
+      .product_sine (product_sine),
       .shift_tone   (shift_tone),
-      .shift_sine   (shift_sine),
-      .add_final    (add_final),
-      .add_clear    (add_clear),
-      .word_tone    (word[2]),
-      .word_odd     (word[0]),
+      .add_final_s1 (add_final_s1),
+      .add_final_s2 (add_final_s2),
+      .add_clear_s1 (add_clear_s1),
+      .add_clear_s2 (add_clear_s2),
+      .word_tone    (word_tone),
+      .word_odd_real(word_odd_real),
+      .word_odd_imag(word_odd_imag),
       .word_real    (lane_real[l]),
       .word_imag    (lane_imag[l])
     );
@@ -368,20 +451,24 @@ module frm_goertzel_bank #(
 
   // Result words
   // The operands are registered after the lane select, and the add or
-  // subtract has a cycle of its own before the result store.
+  // subtract has a cycle of its own before the result store. A subtraction
+  // inverts the imaginary operand here and adds the one as a carry.
   logic signed [29:0] operand_real;
   logic signed [30:0] operand_imag;
   logic               operand_subtract;
+  logic               word_subtract;
+
+  assign word_subtract = ~(word[1] ^ word[0]);
   logic [7:0]         operand_addr;
   logic               operand_valid;
   logic               operand_final;
 
   always_ff @(posedge control_clk) begin
     operand_real     <= lane_real[word[5:3]];
-    operand_imag     <= lane_imag[word[5:3]];
-    operand_subtract <= ~(word[1] ^ word[0]);
+    operand_imag     <= lane_imag[word[5:3]] ^ {31{word_subtract}};
+    operand_subtract <= word_subtract;
     operand_addr     <= {word_tone[5:0], word[1:0]};
-    result_data      <= operand_subtract ? 32'(operand_real) - 32'(operand_imag) : 32'(operand_real) + 32'(operand_imag);
+    result_data      <= 32'(operand_real) + 32'(operand_imag) + {31'd0, operand_subtract};
   end
 
   always_ff @(posedge control_clk or negedge rst_n) begin

@@ -1,8 +1,9 @@
 // One Goertzel lane. It holds two tones and runs their four recurrences
 // (tone 0 I, tone 0 Q, tone 1 I, tone 1 Q) round-robin through one 30x18
 // multiplier, in a loop of four registers: state, operand, product and the
-// shifted product that meets the add. The bank drives every control input on
-// the cycle it is used, so the lane itself keeps no control state.
+// shifted product that meets the add. The bank drives every control input from
+// a register of this lane's own, on the cycle it is used. The lane registers
+// only the selects that depend on its tones, a stage ahead of their use.
 module frm_goertzel_lane (
   input  logic        clk,
   input  logic        test_mode,
@@ -19,13 +20,17 @@ module frm_goertzel_lane (
   input  logic        x_tone,
   input  logic        mult_tone,
   input  logic        mult_sine,
+  input  logic        product_tone,
+  input  logic        product_sine,
   input  logic        shift_tone,
-  input  logic        shift_sine,
-  input  logic        add_final,
-  input  logic        add_clear,
+  input  logic        add_final_s1,
+  input  logic        add_final_s2,
+  input  logic        add_clear_s1,
+  input  logic        add_clear_s2,
 
   input  logic        word_tone,
-  input  logic        word_odd,
+  input  logic        word_odd_real,
+  input  logic        word_odd_imag,
   output logic [29:0] word_real,
   output logic [30:0] word_imag
 );
@@ -119,26 +124,35 @@ module frm_goertzel_lane (
   end
 
   // Input scaling
+  // The rail arrives a cycle before the product is shifted, so that the input
+  // and the older state can be combined ahead of the add.
+  logic        [3:0]  input_shift;
   logic signed [23:0] x_q;
 
   always_ff @(posedge run_clk) begin
-    x_q <= $signed(sample_rail) >>> in_shift[x_tone];
+    input_shift <= in_shift[x_tone];
+    x_q         <= $signed(sample_rail) >>> input_shift;
   end
 
   // Loop registers
+  // The product stage adds the low LOW_BITS bits of the carry-save pair, so
+  // that the shift stage is left with a shorter carry chain.
+  localparam int LOW_BITS = 20;
+
   logic signed [29:0] state_s1;
   logic signed [29:0] state_s2;
   logic signed [29:0] operand_s1;
   logic signed [29:0] operand_s2;
   logic signed [17:0] operand_mult;
-  logic        [31:0] product_sum;
-  logic        [31:0] product_carry;
+  logic        [47:LOW_BITS] product_sum;
+  logic        [47:LOW_BITS] product_carry;
+  logic        [LOW_BITS-1:16] product_low;
   logic               product_low_carry;
   logic signed [29:0] product_s1;
   logic signed [29:0] product_s2;
   logic signed [30:0] shifted_p;
   logic signed [29:0] shifted_s1;
-  logic signed [29:0] shifted_s2;
+  logic signed [30:0] input_term;
 
   // Operand select
   always_ff @(posedge run_clk) begin
@@ -201,7 +215,7 @@ module frm_goertzel_lane (
   logic [47:0] level4 [3];
   logic [47:0] tree_sum;
   logic [47:0] tree_carry;
-  logic [16:0] tree_low;
+  logic [LOW_BITS:0] tree_low;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -227,28 +241,53 @@ module frm_goertzel_lane (
 
     tree_sum   = csa_sum(level4[0], level4[1], level4[2]);
     tree_carry = csa_carry(level4[0], level4[1], level4[2]);
-    tree_low   = {1'b0, tree_sum[15:0]} + {1'b0, tree_carry[15:0]};
+    tree_low   = {1'b0, tree_sum[LOW_BITS-1:0]} + {1'b0, tree_carry[LOW_BITS-1:0]};
   end
 
   always_ff @(posedge run_clk) begin
-    product_sum       <= tree_sum[47:16];
-    product_carry     <= tree_carry[47:16];
-    product_low_carry <= tree_low[16];
+    product_sum       <= tree_sum[47:LOW_BITS];
+    product_carry     <= tree_carry[47:LOW_BITS];
+    product_low       <= tree_low[LOW_BITS-1:16];
+    product_low_carry <= tree_low[LOW_BITS];
     product_s1        <= operand_s1;
     product_s2        <= operand_s2;
   end
 
-  // Product sum and shift
-  logic signed [31:0] product_high;
-  logic        [4:0]  product_shift;
+  // Shift amount
+  // It is registered in the product stage, in one copy for each half of the
+  // shifter. Each copy has a block of its own with keep, because synthesis
+  // merges equal registers otherwise.
+  logic [4:0] product_shift;
+  logic [4:0] shift_low;
+  logic [4:0] shift_high;
 
   always_comb begin
-    product_high = product_sum + product_carry + {31'd0, product_low_carry};
-    if (shift_sine) begin
-      product_shift = {1'b0, sine_shift[shift_tone]} + 5'd1;
+    if (product_sine) begin
+      product_shift = {1'b0, sine_shift[product_tone]} + 5'd1;
     end else begin
-      product_shift = {1'b0, coef_shift[shift_tone]};
+      product_shift = {1'b0, coef_shift[product_tone]};
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge run_clk) begin
+    shift_low <= product_shift;
+  end
+
+  (* keep *)
+  always_ff @(posedge run_clk) begin
+    shift_high <= product_shift;
+  end
+
+  // Product sum and shift
+  logic signed [31:0] product_high;
+  logic signed [31:0] shifted_low;
+  logic signed [31:0] shifted_high;
+
+  always_comb begin
+    product_high = {(product_sum + product_carry + (48 - LOW_BITS)'(product_low_carry)), product_low};
+    shifted_low  = product_high >>> shift_low;
+    shifted_high = product_high >>> shift_high;
   end
 
   // The offset form is decoded one stage early, because the tone select
@@ -257,9 +296,9 @@ module frm_goertzel_lane (
   logic offset_negate;
 
   always_ff @(posedge run_clk) begin
-    shifted_p     <= 31'(product_high >>> product_shift);
+    shifted_p     <= {shifted_high[30:16], shifted_low[15:0]};
     shifted_s1    <= product_s1;
-    shifted_s2    <= product_s2;
+    input_term    <= 31'(x_q) - 31'(product_s2);
     offset_add    <= form[shift_tone] == 2'd1 || form[shift_tone] == 2'd2;
     offset_negate <= form[shift_tone] == 2'd2;
   end
@@ -274,38 +313,53 @@ module frm_goertzel_lane (
     end else begin
       offset_term = '0;
     end
-    next_state = 30'(x_q) + offset_term + {29'd0, offset_negate} - shifted_s2 + shifted_p[29:0];
+    next_state = input_term[29:0] + offset_term + {29'd0, offset_negate} + shifted_p[29:0];
   end
 
   // The last turn parks s[1023] in state_s1 for the sine product and s[1024]
-  // in state_s2 for the cosine term.
+  // in state_s2 for the cosine term. Each state register has its own copy of
+  // the clear and final selects.
   always_ff @(posedge run_clk) begin
-    if (add_clear) begin
+    if (add_clear_s1) begin
       state_s1 <= '0;
-      state_s2 <= '0;
-    end else if (add_final) begin
+    end else if (add_final_s1) begin
       state_s1 <= shifted_s1;
-      state_s2 <= next_state;
     end else begin
       state_s1 <= next_state;
+    end
+
+    if (add_clear_s2) begin
+      state_s2 <= '0;
+    end else if (add_final_s2) begin
+      state_s2 <= next_state;
+    end else begin
       state_s2 <= shifted_s1;
     end
   end
 
   // Final step capture
-  logic signed [29:0] oldest_state;
-  logic signed [30:0] cosine_difference;
+  // The input of the extra turn is zero, so its input term is exactly
+  // -s[1022], and the cosine difference is s[1024] plus that term. The sum is
+  // split over two edges, low half first, to keep its carry chain short.
+  logic signed [30:0] oldest_term;
+  logic        [16:0] cosine_low;
+  logic        [14:0] cosine_state_high;
+  logic        [14:0] cosine_oldest_high;
+  logic        [14:0] cosine_high;
   logic signed [29:0] real_part [4];
   logic signed [30:0] imag_part [4];
 
-  assign cosine_difference = 31'(state_s2) - 31'(oldest_state);
+  assign cosine_high = cosine_state_high + cosine_oldest_high + 15'(cosine_low[16]);
 
   always_ff @(posedge real_clk) begin
-    oldest_state <= shifted_s2;
-    real_part[3] <= cosine_difference[30:1];
-    real_part[2] <= real_part[3];
-    real_part[1] <= real_part[2];
-    real_part[0] <= real_part[1];
+    oldest_term        <= input_term;
+    cosine_low         <= {1'b0, state_s2[15:0]} + {1'b0, oldest_term[15:0]};
+    cosine_state_high  <= {state_s2[29], state_s2[29:16]};
+    cosine_oldest_high <= oldest_term[30:16];
+    real_part[3]       <= {cosine_high, cosine_low[15:1]};
+    real_part[2]       <= real_part[3];
+    real_part[1]       <= real_part[2];
+    real_part[0]       <= real_part[1];
   end
 
   always_ff @(posedge imag_clk) begin
@@ -316,7 +370,7 @@ module frm_goertzel_lane (
   end
 
   // Result operands, one word at a time
-  assign word_real = real_part[{word_tone, word_odd}];
-  assign word_imag = imag_part[{word_tone, ~word_odd}];
+  assign word_real = real_part[{word_tone, word_odd_real}];
+  assign word_imag = imag_part[{word_tone, ~word_odd_imag}];
 
 endmodule
