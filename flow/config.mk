@@ -76,10 +76,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 # The SRAMs are left out of the tree and then clocked 0.35 ns ahead of their
-# read registers from a tree net within 250 um
+# read registers from a net of the built tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export SRAM_CLOCK_ADVANCE = 0.35
-export SRAM_CLOCK_REACH = 250
 # Timing is repaired in the hook, after the SDC has been read again against the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC = $(SDC_FILE)
@@ -96,7 +95,9 @@ export TNS_END_PERCENT = 100
 # TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Layer capacities are set just before global routing, since the placer
+# reads those of the floorplan and would spread the cells for them
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 # Antennas are repaired in the hook, with a margin on the ratio
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -3,13 +3,12 @@
 # take its read data. That lowers the hold that DIN and ADDR need, which the
 # macros' negative input setup absorbs, and the read path to the registers at
 # the macro edge keeps its slack. The pin goes on the nearby net of the
-# ungated tree whose arrival at the slow corner is latest without being later
-# than that target.
+# ungated tree whose arrival at the slow corner comes nearest that target
+# without passing it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set advance [expr {$::env(SRAM_CLOCK_ADVANCE) * 1e-9}]
-set reach [expr {$::env(SRAM_CLOCK_REACH) * $dbu}]
 set fanout_limit 8
 
 proc slow_arrival {pin} {
@@ -79,35 +78,36 @@ foreach entry $::sram_clock_pins {
   }
   set target [expr {$reference - $advance}]
 
-  # Latest nearby tree net that is not later than the target, looking
-  # further out until one is found
+  # Tree net whose arrival at the pin comes nearest the target without
+  # passing it, where each 100 um of wire is taken as 7 ps of delay and
+  # weighed as 10 ps of lead lost, so that a near net wins over a far one
   set best ""
-  for {set distance $reach} {$best eq "" && $distance < 8 * $reach} {set distance [expr {2 * $distance}]} {
-    set best_arrival 0
-    foreach candidate $candidates {
-      lassign $candidate net driver
-      if {[llength [$net getITerms]] > $fanout_limit} {
-        continue
-      }
-      lassign [$driver getLocation] x y
-      set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$span > $distance} {
-        continue
-      }
-      set arrival [slow_arrival [get_pins [$driver getName]/X]]
-      if {$arrival eq ""} {
-        continue
-      }
-      set arrival [expr {$arrival * 1e-9}]
-      if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
-        set best $net
-        set best_arrival $arrival
-        set best_span $span
-      }
+  set best_score 0
+  foreach candidate $candidates {
+    lassign $candidate net driver
+    if {[llength [$net getITerms]] > $fanout_limit} {
+      continue
+    }
+    set arrival [slow_arrival [get_pins [$driver getName]/X]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set span [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$arrival * 1e-9 + $span * 0.07e-12}]
+    if {$estimate > $target + 0.02e-9} {
+      continue
+    }
+    set score [expr {$target - $estimate + $span * 0.1e-12}]
+    if {$best eq "" || $score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_arrival [expr {$arrival * 1e-9}]
+      set best_span [expr {$span * $dbu}]
     }
   }
   if {$best eq ""} {
-    utl::error FLW 952 "no tree net near $name is early enough"
+    utl::error FLW 952 "no tree net is early enough for $name"
   }
   $clock_pin connect $best
   utl::info FLW 953 [format "%s on %s at %.0f um: tree %.3f ns, registers %.3f ns (%d), target %.3f ns" \
