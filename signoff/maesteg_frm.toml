@@ -31,3 +31,28 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.8]
 output_ns = [0.0, 2.8]
+
+# Scan flops replace plain ones at the floorplan and the chains are stitched
+# after global placement, so the synthesised netlist has neither
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and chain stitching are done by the flow after synthesis"
+
+# Ring and core crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request$*", "u_regs.core_acknowledge$*", "u_core_reset_sync.synced$*", "u_ring_reset_sync.synced$*"]
+reason = "request, acknowledge and each domain's reset state, each into a two-stage frm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.beat*", "u_regs.response_status*", "u_regs.response_rdata*"]
+reason = "request and response payloads, held from before the request or acknowledge rises until after it falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset port reaches only its own domain's frm_reset_sync"
