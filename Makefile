@@ -153,3 +153,23 @@ check-scan:
 
 check-xprop:
 	scripts/check_xprop.sh $(CHECK_WORK)/xprop
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+#
+#   make views     GDS, LEF, Liberty at slow and fast, netlist, SPEF and the
+#                  SDC of each mode, from the routed database, in build/views
+# ---------------------------------------------------------------------------
+
+VIEWS_DIR = $(CURDIR)/build/views
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
+  PROJECT_SDC=$(CURDIR)/constraints/maesteg_frm.sdc
+
+.PHONY: views
+views:
+	rm -rf $(VIEWS_DIR)
+	$(VIEW_RUN) CORNERS=slow VIEW_CORNER=slow VIEW_MODE=func RUN_LOG_NAME_STEM=views_slow_func
+	$(VIEW_RUN) CORNERS=fast VIEW_CORNER=fast VIEW_MODE=func RUN_LOG_NAME_STEM=views_fast_func
+	$(VIEW_RUN) CORNERS=slow VIEW_CORNER=slow VIEW_MODE=shift RUN_LOG_NAME_STEM=views_slow_shift
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/maesteg_frm.gds
+	test -s $(VIEWS_DIR)/maesteg_frm.lef -a -s $(VIEWS_DIR)/maesteg_frm_slow.lib -a -s $(VIEWS_DIR)/maesteg_frm_fast.lib
