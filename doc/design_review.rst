@@ -56,7 +56,8 @@ findings of the same kind are added at the end of the table.
      - serious
      - A mux after each synchroniser selects the reset port while
        ``test_mode`` is 1.
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain (``make check-scan``), with
+       random bits that put 0 into every synchroniser flop
    * - DR-6
      - At bin 1 an 18-bit 2 cos w moves the pole by about 0.1 bin (30% gain
        error), and an input of 2^13 drives the state past 30 bits.
@@ -77,13 +78,15 @@ findings of the same kind are added at the end of the table.
        scan flops are in.
      - minor
      - The outline is fixed at RTL freeze from the placed, scan-inserted area.
-     - floorplan check on the placed design
+     - floorplan check on the placed design (``make check-floorplan``), and
+       runs/place_outline.rst, where the first outline read 57.3%
    * - DR-9
      - If 6 lanes synthesise to 38,000 cells, "nearest 33,000" would pick 5
        lanes and 48 tones would take 20,480 cycles.
      - minor
      - The lane count is chosen among 6, 7 and 8 only.
-     - first synthesis at each lane count, in runs/
+     - first synthesis at 6, 7 and 8 lanes (runs/synth_lanes.rst): every
+       count is above 33,000, so 6 lanes
    * - DR-10
      - With every leaf at 8 sinks and the tree frozen, the late change's flop
        would make a leaf of 9.
