@@ -12,11 +12,29 @@ six Goertzel lanes, about 48,000 standard cells and 14 SRAM macros.
 
 ![Placed layout](doc/layout.png)
 
-STATUS_PLACEHOLDER
+**Status.** The design is not signed off. The RTL is complete at its full
+size with six lanes, its testbench passes all twelve runs with mutants and
+coverage, and the flow places it on its designed floorplan. The routed
+revision and its whole sign-off run are recorded in `runs/`, and every item
+still open stands in `signoff/pending` with its figure. The late change
+(saturating accumulator) is not started.
 
 ## Targets and results
 
-TARGETS_PLACEHOLDER
+Figures name the run that made them. "Bench" is
+`signoff run signoff/maesteg_frm.toml --only lock,design,bench,mutants,coverage`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 142 MHz (7.042 ns) | see `runs/runs.csv` | flow |
+| 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | bench, `test=workload` |
+| Lanes | 4 to 8, planned 6 | 6 | `runs/synth_lanes.rst` |
+| Standard cells | about 33,000 | 47,967 at floorplan (39,396 logic, 8,647 ties) | `runs/synth_lanes.rst` |
+| SRAM macros | 14 | 14 | floorplan check |
+| Outline | 1.6:1 at 52% | 2,298.24 x 1,436.40 um core, 51.98% | `runs/place_outline.rst` |
+| Bench runs | all pass | 12 of 12 | bench |
+| Mutants | 85% of 30, 70% of 20 in control | passed | bench |
+| Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | bench |
 
 ## Using the repository
 
