@@ -173,3 +173,18 @@ views:
 	$(VIEW_RUN) CORNERS=slow VIEW_CORNER=slow VIEW_MODE=shift RUN_LOG_NAME_STEM=views_slow_shift
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/maesteg_frm.gds
 	test -s $(VIEWS_DIR)/maesteg_frm.lef -a -s $(VIEWS_DIR)/maesteg_frm_slow.lib -a -s $(VIEWS_DIR)/maesteg_frm_fast.lib
+
+# ---------------------------------------------------------------------------
+# Unit picture
+#
+#   make picture-units PICTURE_STAGE=...   macros, registers by unit and other
+#                                          cells of a saved stage, in build/flow/pictures
+# ---------------------------------------------------------------------------
+
+.PHONY: picture-units
+picture-units:
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(PICTURE_DIR)/$(PICTURE_STAGE).boxes \
+	  openroad -no_init -exit flow/picture_units.tcl
+	klayout -zz -r flow/picture_units.py -rd boxes=$(PICTURE_DIR)/$(PICTURE_STAGE).boxes \
+	  -rd image=$(PICTURE_DIR)/$(PICTURE_STAGE)_units.png -rd size=900
