@@ -42,11 +42,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7042
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Core of 4,788 sites by 380 rows (2,298.24 x 1,436.40 um, 1.6:1), sized for
-# 52% with 0.851 mm2 of placed cells and 0.865 mm2 of macros, with a margin of
+# Core of 4,866 sites by 386 rows (2,335.68 x 1,459.08 um, 1.6:1), sized for
+# 52% with 0.908 mm2 of placed cells and 0.865 mm2 of macros, with a margin of
 # 10.08 um across and three rows up for the pins
-export DIE_AREA = 0 0 2318.40 1459.08
-export CORE_AREA = 10.08 11.34 2308.32 1447.74
+export DIE_AREA = 0 0 2355.84 1481.76
+export CORE_AREA = 10.08 11.34 2345.76 1470.42
 # Cell grid on Metal1 to Metal5 instead of the platform's tracks, which miss it
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 # Pins are placed by the floorplan, not by the pin placer

@@ -53,4 +53,18 @@ delay, a stimulus macro in R180, the tone table pushed past the core edge,
 tx_valid and rx_valid swapped, a scan chain cut, a halo of 30 um,
 MAX_ROUTING_LAYER at TopMetal1, and a missing database.
 
+After the lane change of the RTL (commit efb5df4), which gives each lane its
+own copies of the bank's controls, the same outline placed the new netlist
+at 53.71% and the check failed again::
+
+  core 2298.24 x 1436.40 um, cells 908459 um2, macros 864731 um2, utilization 53.71%
+  FAIL: utilization 53.71% is not within 1.0 points of 52.0%
+
+For 52% the core must now hold 1.773 mm2 / 0.52 = 3.41 mm2, which at 1.6:1
+is 4,866 sites by 386 rows, 2,335.68 x 1,459.08 um, with the same margins to
+the die (``place-outline3``)::
+
+  core 2335.68 x 1459.08 um, cells 908606 um2, macros 864731 um2, utilization 52.04%
+  FLOORPLAN CHECK PASS
+
 Not checked here: routing, IR drop and clock tree, which come in later stages.
