@@ -155,6 +155,119 @@ word at the ``rx`` port to ``seq_done``, within the 16,600 that the
 specification's requirements allow. Fewer than 6 lanes would need a fifth
 pass (20,520 cycles), which is why the lane count is chosen among 6, 7 and 8.
 
+Floorplan
+---------
+
+The macros set the floorplan. The IHP SRAMs block Metal1 to Metal4 and have
+every signal pin on their bottom edge, so each is placed in R0 (pins south)
+or MX (pins north) with its pins facing logic, and no signal crosses a macro
+north to south. Their areas are:
+
+=========================  ===================  =====  ===========
+Macro                      Size (um)            Count  Area (mm2)
+=========================  ===================  =====  ===========
+256x48 accumulator bank    596.48 x 118.78      8      0.567
+256x32 stimulus, results   416.64 x 118.78      5      0.247
+64x64 tone table           784.48 x 64.36       1      0.050
+=========================  ===================  =====  ===========
+
+That is 0.865 mm2 of macros. The scan-inserted netlist at 6 lanes placed
+with 0.909 mm2 of cells, so 52% utilization needs a core of
+1.773 / 0.52 = 3.41 mm2, which at 1.6:1 is 2,335.68 x 1,459.08 um (4,866
+sites by 386 rows). The die adds a margin of 10 um on each side. The first
+estimate of 2,190 x 1,370 um assumed 0.69 mm2 of cells and read 57.3% once
+placed (``runs/place_outline.rst``).
+
+The accumulator stands in the north-west as two sandwiches, one per
+read-modify-write lane. The even sandwich has banks 0 of set A and set B in
+R0 on the north edge, a logic band of 120 um, and banks 2 in MX below it. The
+odd sandwich under it has banks 1 in R0 and banks 3 in MX, and the two meet
+at their non-pin edges. Each band holds its lane's read registers at the
+macro edges, the adders and the write registers, and opens east toward the
+Goertzel lanes. Set B sits 20 um east of set A, so a sandwich is 1,213 um
+long. The tone table is in R0 against the north edge at the east end, with
+the lanes below its pins. The four stimulus SRAMs are one R0 row 50 um above
+the south edge, 40 um apart, with the transmit registers between them and the
+pins. The result store is back to back with the odd sandwich's lower row.
+The rest of the core, east and middle, holds the six lanes, the capture path
+from the receive pins in the south-east up to the east ends of the bands, the
+registers, the sequencer and the ring node by its west pins.
+
+The south edge carries the 130 stream pins in the front end's order at a
+pitch of 16.32 um on Metal2 (34 Metal2 tracks). The accumulator covers the
+north of the west edge, so the ring, sequencer, clock, reset and scan pins
+sit on Metal3 on its southern half.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps of 2.2 um at a pitch of
+75.6 um run north to south over the whole core and are the block's supply
+pins. Over every SRAM, Metal5 stripes of 2 um at a pitch of 20.16 um cross
+the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and the TopMetal1
+straps. The stripes take a fifth of Metal5, which is the only signal layer
+over a macro. TopMetal2 belongs to the chip and holds nothing of the block.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 15 40
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Serves
+   * - core_clk
+     - 7.042 ns
+     - 0.21 ns
+     - 0.05 ns
+     - every SRAM and the datapath
+   * - ring_clk
+     - 40 ns
+     - 1.0 ns
+     - 0.05 ns
+     - the ring node only
+   * - both, in shift
+     - 20 ns
+     - as above
+     - 0.05 ns
+     - scan shift
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
+(both at 1, and both reset ports held inactive). Clock gates sit on each
+lane, on each accumulator set, on the stimulus player and on the bank's
+control, and ``test_mode`` holds them open. The only crossing is the ring
+node's request and acknowledge, each through a two-stage synchroniser, with
+payloads held stable while they cross, and each reset's state seen from the
+other domain. These paths are bounded at one core period by
+``set_max_delay -ignore_clock_latency``, with their hold unchecked.
+
+Timing budgets
+--------------
+
+The SRAM read path binds. At the slow corner DOUT comes 5.26 to 5.55 ns after
+the macro's clock, so DOUT goes straight into a register at the macro edge.
+With balanced clocks that path has about 0.85 ns of slack, and the SRAM
+inputs need about 1.1 ns of hold at the tree's slew. The tree therefore
+clocks each SRAM about 0.35 ns before the registers that take its read data.
+The macros' negative input setup absorbs that, the DOUT path gains the
+same, and the hold that remains is met by about one delay cell per input pin
+(``runs/clock_tree.rst``).
+
+The Goertzel loop has no slack stage, so each multiplier stage and the add
+must fit in one period with scan flops, 5% derates and the uncertainty, and
+the lane splits the multiply into a carry-save stage and a shift stage to
+balance them. Capture data crosses the block from the south-east and each
+averaged sample fans out to every lane, so both go through registered
+stages in the RTL.
+
+The port budgets count from the mean clock arrival at the registers: 2.8 ns
+each way for the streams, 3.5 ns for the sequencer and 18 ns for the ring.
+Every port has a register next to its pin.
+
 Resets
 ------
 
