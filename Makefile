@@ -188,3 +188,15 @@ picture-units:
 	  openroad -no_init -exit flow/picture_units.tcl
 	klayout -zz -r flow/picture_units.py -rd boxes=$(PICTURE_DIR)/$(PICTURE_STAGE).boxes \
 	  -rd image=$(PICTURE_DIR)/$(PICTURE_STAGE)_units.png -rd size=900
+
+# ---------------------------------------------------------------------------
+# Feed points of the static drop
+#
+#   make power-sources   writes signoff/maesteg_frm.power.toml from the
+#                        floorplan's TopMetal1 straps
+# ---------------------------------------------------------------------------
+
+.PHONY: power-sources
+power-sources:
+	POWER_DB=$(FLOW_RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/maesteg_frm.power.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl

@@ -24,9 +24,14 @@ nothing on it.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS. The chip's
-TopMetal2 grid feeds them where it crosses them. The block's static IR drop
-target is 3% of the supply, measured from those crossing points. In a
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 2.2 um wide
+and 75.6 um apart for each net, running north to south. The chip's TopMetal2
+grid feeds them where it crosses them. The block's static IR drop target is
+3% of the supply, measured from those crossing points. The block's sign-off
+takes the chip's TopMetal2 straps as running east to west every 100 um, from
+50 um above the die's south edge (``signoff/maesteg_frm.power.toml``, written
+by ``make power-sources``). A chip grid with fewer crossings gives a larger
+drop inside the block. In a
 hierarchy the drops of the levels add, so the chip's own grid drop must be
 budgeted on top of the block's figure.
 

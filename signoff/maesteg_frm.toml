@@ -1,4 +1,4 @@
-include = "signoff/maesteg_frm.limits.toml"
+include = ["signoff/maesteg_frm.limits.toml", "signoff/maesteg_frm.power.toml"]
 design = "design.json"
 
 [files]
