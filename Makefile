@@ -80,6 +80,8 @@ cts: place-timing
 
 grt: cts
 	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
+	grep -q "^write_db.*5_1_grt.odb" $(FLOW_LOGS)/5_1_grt_hold.log
 
 route: grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

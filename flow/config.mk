@@ -98,7 +98,9 @@ export MAX_ROUTING_LAYER = Metal5
 # Layer capacities are set just before global routing, since the placer
 # reads those of the floorplan and would spread the cells for them
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-# Antennas are repaired in the hook, with a margin on the ratio
+# Repair and antennas run in the hook instead, with a margin on the
+# antenna ratio
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 

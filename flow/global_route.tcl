@@ -1,15 +1,30 @@
-# After global routing and its repair
+# After global routing
+# Repair runs here rather than in the stage, whose incremental routing
+# stopped with DRT-9419 after hold repair. The nets are routed again in full
+# once the repaired cells are placed.
 
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 3
 
-# Rebuffer chains from setup repair, then setup again without buffering
-global_route -start_incremental
+# Slew, capacitance and setup on the routed lengths
+# Hold is left to the tree's repair with its margin, since hold repair here
+# stops with DRT-9419 in its own legalisation.
+repair_design_helper
+repair_timing_helper -setup
 if {[remove_rebuffer_chains]} {
   estimate_parasitics -global_routing
   repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_unchain.rpt
+check_placement -verbose
+global_connect
+
+# Routing again
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
 
 # Antennas
 # A margin of 30% on the ratio leaves room for the detailed router's own
@@ -23,3 +38,4 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_tns -digits 3

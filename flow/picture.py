@@ -9,8 +9,12 @@ config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (0/0)"
 
+# A GDS has the cells' own shapes, so it is read as it is
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
+if def_file.endswith(".gds"):
+    view.load_layout(def_file, pya.LoadLayoutOptions(), True)
+else:
+    view.load_layout(def_file, options, True)
 view.max_hier()
 view.load_layer_props(layer_props)
 view.add_missing_layers()
