@@ -277,3 +277,13 @@ ring handshake: the core side's acknowledge must fall and be seen through the
 ring side's two-stage synchroniser, about 2 core cycles plus 2 ring cycles,
 and the core pipelines clear within one core cycle of the asynchronous
 assertion.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit efb5df4. The outline is fixed from the placed,
+scan-inserted netlist of that commit before clock tree synthesis (run
+``place-outline3`` in ``runs/runs.csv``, 52.04% utilization): a core of
+2,335.68 x 1,459.08 um inside a die of 2,355.84 x 1,481.76 um, 1.60:1. Any
+later RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded with it in ``runs/``.

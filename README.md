@@ -21,6 +21,11 @@ revision and its whole sign-off run are recorded in `runs/`, and every item
 still open stands in `signoff/pending` with its figure. The late change
 (saturating accumulator) is not started.
 
+**RTL freeze.** The RTL is frozen at commit efb5df4, with the outline fixed
+from its placed, scan-inserted netlist (run `place-outline3`): a core of
+2,335.68 x 1,459.08 um in a die of 2,355.84 x 1,481.76 um at 52.04%. Later RTL
+changes need a reason from a report, a review finding or a failing test.
+
 ## Targets and results
 
 Figures name the run that made them. "Bench" is
@@ -33,7 +38,7 @@ Figures name the run that made them. "Bench" is
 | Lanes | 4 to 8, planned 6 | 6 | `runs/synth_lanes.rst` |
 | Standard cells | about 33,000 | 47,967 at floorplan (39,396 logic, 8,647 ties) | `runs/synth_lanes.rst` |
 | SRAM macros | 14 | 14 | floorplan check |
-| Outline | 1.6:1 at 52% | 2,298.24 x 1,436.40 um core, 51.98% | `runs/place_outline.rst` |
+| Outline | 1.6:1 at 52% | 2,335.68 x 1,459.08 um core, 52.04% | `runs/place_outline.rst`, `place-outline3` |
 | Bench runs | all pass | 12 of 12 | bench |
 | Mutants | 85% of 30, 70% of 20 in control | passed | bench |
 | Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | bench |
