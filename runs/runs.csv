@@ -6,3 +6,10 @@ place-outline1,fb85ecb,3_5_place_dp,-4.682,-1326.073,-0.628,519.8,,1715813
 place-outline2,2e9a57e,3_6_place_repair_timing,-1.210,-6.630,-0.004,458.6,,1723396
 place-unchain,6512453,3_6_place_repair_timing,-0.507,-0.525,-0.004,458.6,,1722588
 grt-probe,6512453,global route probe,-2.510,-146.530,,0,,1722588
+cts-macro-tree,ec79cb2,4_1_cts (stopped in repair),-5.353,,-0.633,,,1833096
+cts-sram-early,493684c,4_cts,-0.122,-0.7,0.100,,,
+grt-old-rtl,493684c,5_1_grt (stopped in hold repair),-0.553,-3.2,,0,,
+place-outline3,efb5df4,3_5_place_dp,,,,,,1773337
+grt-adjust-065,efb5df4,5_1_grt (overflow),,,,4,,
+grt-adjust-03,efb5df4,5_1_grt (stopped in hold repair),0.000,0.0,-0.965,0,,
+grt-gate-clone,866b2e0,5_1_grt and repair,-0.075,-0.093,-0.011,0,,

@@ -1,0 +1,87 @@
+Global and detailed routing
+===========================
+
+Signals are routed on Metal2 to Metal5. The macros block Metal1 to Metal4
+and Metal5 over them runs east to west, so nothing can cross a macro row
+from north to south. Each run below starts from the clock tree of the lane
+change's RTL (commit efb5df4) on the 2,335.68 x 1,459.08 um core. Slack is
+at the slow corner for setup and the worse corner for hold, on the global
+router's parasitics, which read about 0.6 ns pessimistic for setup on this
+kit. Commands: ``make grt`` (the stage ``5_1_grt`` and the repair in
+``flow/grt_hold.tcl``), then ``make route``.
+
+Layer capacities
+----------------
+
+The first run (``grt-adjust-065``) took the adjustments that halved detailed
+routing on another block of this kit, 0.65 on Metal2, 0.5 on Metal3 and 0.15
+on Metal4 and Metal5. It stopped with overflow after 30 extra iterations::
+
+  Metal4          571131         85784           15.02%             0 /  1 /  1
+  Metal5          689559        128214           18.59%             1 /  0 /  3
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowing cell lay in the 50 um band under the stimulus row, around
+x = 850 um, on the read data of the stimulus SRAMs and the transmit
+registers (``capacity:20 usage:21``, horizontal). The horizontal layers were
+given back room (0.3 on Metal3, 0.1 on Metal5) and Metal2 kept most of its
+derating (0.6). The next run (``grt-adjust-03``) routed with no overflow:
+
+=======  ==============  ==============
+Layer    0.65/0.5/0.15   0.6/0.3/0.15/0.1
+=======  ==============  ==============
+Metal2   39.9%           42.2%
+Metal3   45.8%           39.6%
+Metal4   15.0%, 1 over   12.9%
+Metal5   18.6%, 3 over   11.9%
+Wire     4.56 m          4.52 m
+=======  ==============  ==============
+
+The settings are applied just before global routing
+(``flow/route_layers.tcl``), because the placer reads those of the floorplan.
+
+Hold across the accumulator rows
+--------------------------------
+
+In ``grt-adjust-03`` setup repair on the global routes reached 0.000 ns, and
+hold repair then stopped in its own legalisation, in the pin access data that
+the stage builds before routing::
+
+  [ERROR DRT-9419] Inst _66491_ not found in insts_set_
+  [WARNING EST-0165] Exception during parasitic update: DRT-9419.
+
+That happened both inside the stage's incremental repair and in a hook after
+it. Before repair the worst hold path was a scan shift between two read
+registers of bank 1, both under set A's clock gate, at -0.965 ns. The
+capturing branch took 1.4 ns longer than the launching one at the fast
+corner, on two tree nets that the router had taken round the east end of the
+sandwich::
+
+  4    0.100    0.045    0.506    1.474 ^ clkbuf_1_1_0_u_accumulator.g_set_gate[0].u_clock_gate.gated_clk/X
+  3    0.027    0.050    0.856    2.403 ^ clkbuf_leaf_28_u_accumulator.g_set_gate[0].u_clock_gate.gated_clk/X
+
+Each set's gate clocks registers in both bands, and its tree had branches
+between them. The tree builder reads placement estimates, which cross the
+macro rows. The fix is in the tree: each accumulator set gate is cloned
+before the tree is built, and the clone takes the registers south of the
+even sandwich (124 for set A and 112 for set B). Hold repair then runs on
+the saved routes in a session of its own (``flow/grt_hold.tcl``), where no
+pin access data exists, and the router's incremental mode works.
+
+==========================  ==============  ==============
+Figure                      grt-adjust-03   grt-gate-clone
+==========================  ==============  ==============
+Setup before repair (ns)    -3.421          -2.958
+Hold before repair (ns)     -0.965          -0.465
+Setup after the stage (ns)  0.000 (stopped) -1.689
+Hold after the stage (ns)   stopped         -0.408
+Setup after repair (ns)                     -0.075
+Hold after repair (ns)                      -0.011
+Setup TNS after repair (ns)                 -0.093
+Overflow                    0               0
+Antenna nets after repair                   0
+==========================  ==============  ==============
+
+The stage's own figure after repair (-1.689 ns) is after it routed every net
+again in full. That route differs from the one that repair had seen, and the
+separate repair session closed it again with 33 resizes and 7 buffers.
