@@ -1,7 +1,9 @@
 # Timing repair on the global routes, in a session of its own
 # Inside the routing stage, hold repair stops with DRT-9419 in the pin
 # access data that the stage built. A fresh session from the saved routes
-# has none, so the repair and its incremental reroutes run here, setup first.
+# has none, so the repair and its incremental reroutes run here. Slew and
+# capacitance come first, since the stage's full reroute changes some long
+# nets after its own repair of them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -12,6 +14,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt

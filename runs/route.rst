@@ -85,3 +85,44 @@ Antenna nets after repair                   0
 The stage's own figure after repair (-1.689 ns) is after it routed every net
 again in full. That route differs from the one that repair had seen, and the
 separate repair session closed it again with 33 resizes and 7 buffers.
+
+Detailed routing
+----------------
+
+Detailed routing of ``grt-gate-clone`` (``route-1``) converged without
+trouble. The violation count fell from 15,376 after the first pass to 0 in
+the seventh, and two rounds of antenna repair followed::
+
+  [INFO DRT-0199]   Number of violations = 15376.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO GRT-0012] Found 34 antenna violations.
+  [INFO GRT-0015] Inserted 67 diodes.
+  [INFO GRT-0012] Found 1 antenna violations.
+  [INFO GRT-0015] Inserted 1 diodes.
+  [INFO ANT-0002] Found 0 net violations.
+
+The whole stage with both antenna rounds and the fill cells took 31 minutes
+on 8 threads, and the final step (extraction, reports) and the GDS another
+4 minutes. The wire is 3.52 m, with 0.80 m on Metal2, 1.58 m on Metal3,
+0.52 m on Metal4 and 0.61 m on Metal5, and nothing on TopMetal1 or TopMetal2.
+
+The flow's own report after extraction (one extraction corner for both
+timing corners) found setup short by 1.03 ns (TNS -23.3 ns), with 111 slew,
+44 capacitance and 17 fanout misses. The worst path ends on the response
+register of the ring's memory reads in ``u_regs``, behind a nand3_1 that
+drives 0.18 pF with a 2.49 ns slew. The slew misses are on two-pin nets whose
+driver and load the placer put on opposite sides of an accumulator macro
+row, for example an o21ai_1 in the even band at y = 1,274 um driving an
+a22oi_1 in the odd band at y = 968 um, 306 um away as the placer sees it.
+The route has to go round the east end of the sandwich. Slew repair at
+global routing had buffered such nets once, but the stage's full reroute
+changed them after that repair, and the separate repair session mended only
+timing.
+
+The fix that follows is repair of slew and capacitance in the separate
+session before timing repair (now in ``flow/grt_hold.tcl``, not yet run).
+The cause in placement remains: logic of one accumulator band can be placed
+in the other, because the placer does not see that the macro rows between
+them cannot be crossed.
+
+Not run: a timing repair after detailed routing.
