@@ -56,3 +56,11 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset port reaches only its own domain's frm_reset_sync"
+
+# Registers that synthesis merges
+# Yosys merges registers whose inputs are equal (the enables and writes of
+# paired banks, the copies of a select that a lane keeps for fan-out) and the
+# merged register keeps one of the names, so these rest on the random runs.
+[[retimed]]
+registers = ["u_accumulator.bank_enable*", "u_accumulator.bank_write*", "u_accumulator.g_bank*.address*", "u_accumulator.sample_select_read*", "u_goertzel_bank.operand_*", "u_goertzel_bank.word*", "u_goertzel_bank.writing*", "u_goertzel_bank.g_lane*.word_*", "u_goertzel_bank.g_lane*.u_lane.cosine_state_high*", "u_goertzel_bank.g_lane*.u_lane.real_part*"]
+reason = "synthesis merges registers with equal inputs and keeps one name for each merged register"
