@@ -16,10 +16,11 @@ six Goertzel lanes, about 48,000 standard cells and 14 SRAM macros.
 
 **Status.** The design is not signed off. The RTL is complete at its full
 size with six lanes, its testbench passes all twelve runs with mutants and
-coverage, and the flow places it on its designed floorplan. The routed
-revision and its whole sign-off run are recorded in `runs/`, and every item
-still open stands in `signoff/pending` with its figure. The late change
-(saturating accumulator) is not started.
+coverage, and the flow takes it to a routed GDS with no router, antenna or
+LVS fault. Sign-off of that layout leaves setup at the slow corner 1.73 ns
+short on one path group, and slew, capacitance, fanout and clock-slew
+misses. Every open item stands in `signoff/pending` with its figure. The late
+change (saturating accumulator) is not started.
 
 **RTL freeze.** The RTL is frozen at commit efb5df4, with the outline fixed
 from its placed, scan-inserted netlist (run `place-outline3`): a core of
@@ -28,20 +29,36 @@ changes need a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures name the run that made them. "Bench" is
-`signoff run signoff/maesteg_frm.toml --only lock,design,bench,mutants,coverage`.
+Routed figures come from the sign-off command on the routed database of
+commit 82f6b5c (run `route-1` in `runs/runs.csv`), with the RTL at its freeze
+commit efb5df4. The bench figures come from
+`signoff run signoff/maesteg_frm.toml --only lock,design,bench,mutants,coverage`
+on commit df1eea8 and later.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock | 142 MHz (7.042 ns) | see `runs/runs.csv` | flow |
-| 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | bench, `test=workload` |
-| Lanes | 4 to 8, planned 6 | 6 | `runs/synth_lanes.rst` |
-| Standard cells | about 33,000 | 47,967 at floorplan (39,396 logic, 8,647 ties) | `runs/synth_lanes.rst` |
-| SRAM macros | 14 | 14 | floorplan check |
-| Outline | 1.6:1 at 52% | 2,335.68 x 1,459.08 um core, 52.04% | `runs/place_outline.rst`, `place-outline3` |
-| Bench runs | all pass | 12 of 12 | bench |
-| Mutants | 85% of 30, 70% of 20 in control | passed | bench |
-| Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | bench |
+| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | -1.731 ns on 125 endpoints (ring read path of `frm_regs`) | no |
+| Setup at typical and fast (func) | 0 ns or better | +1.931 ns, +2.937 ns | yes |
+| Hold at slow, typical and fast (func) | 0 ns or better, 0.05 ns uncertainty | +0.072, +0.053, +0.026 ns | yes |
+| Scan shift, setup and hold (shift) | 50 MHz | +4.893 ns, +0.026 ns | yes |
+| Ring clock | 25 MHz, 1 ns uncertainty | met in every mode and corner | yes |
+| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met; port register skew 0.27 ns | yes |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | 163 slew, 80 capacitance and 5 fanout misses at slow | no |
+| Clock-pin slew at typical | 150 ps | 413 ps on 13 of 7,621 pins | no |
+| Static IR drop | at most 3% per rail | 0.14% | yes |
+| Power on the workload | | 33.1 mW | |
+| DRC and LVS | clean, no waiver | LVS clean, DRC see `runs/` | LVS yes |
+| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations | yes |
+| 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | yes |
+| Lanes | 4 to 8, planned 6 | 6 | yes |
+| Standard cells | about 33,000 | 41,014 logic cells at synthesis, 60,564 placed with ties, buffers, tree and hold cells | over the estimate |
+| SRAM macros | 14 | 14 | yes |
+| Outline | 1.6:1 at 52% | 2,335.68 x 1,459.08 um core, 52.04% before the tree | yes |
+| Gate-level simulation | every run on both netlists | 24 of 24 | yes |
+| Equivalence, RTL match, crossings | | pass | yes |
+| Bench runs | all pass | 12 of 12 | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | yes |
+| Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | yes |
 
 ## Using the repository
 
