@@ -12,7 +12,7 @@ six Goertzel lanes, about 48,000 standard cells and 14 SRAM macros.
 
 ![Placed layout](doc/layout.png)
 
-*Global placement of commit efb5df4 (`make picture-units PICTURE_STAGE=3_3_place_gp`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of run `route-1`, commit 82f6b5c (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
 **Status.** The design is not signed off. The RTL is complete at its full
 size with six lanes, its testbench passes all twelve runs with mutants and
