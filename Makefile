@@ -128,6 +128,9 @@ SIGNOFF_OUT = build/signoff/maesteg_frm
 signoff:
 	rm -rf $(foreach d,results logs reports objects,$(FLOW_WORK)/$(d)/ihp-sg13g2/maesteg_frm/$(FLOW_VARIANT))
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory power-sources
+	git diff --exit-code signoff/maesteg_frm.power.toml
+	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm.log; \

@@ -9,12 +9,15 @@ set mode $::env(VIEW_MODE)
 file mkdir $views
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Parasitics of this corner
+# Parasitics
+# The platform's extraction rules hold one process corner, so every session
+# extracts the same SPEF and the slow one writes it.
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/maesteg_frm_$corner.spef
-read_spef $views/maesteg_frm_$corner.spef
+if {$corner eq "slow" && $mode eq "func"} {
+  write_spef $views/maesteg_frm.spef
+}
 
 # Constraints of this mode, after the tree
 set ::env(SIGNOFF_MODE) $mode
