@@ -11,13 +11,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Parasitics
 # The platform's extraction rules hold one process corner, so every session
-# extracts the same SPEF and the slow one writes it.
+# extracts and writes the same SPEF.
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-if {$corner eq "slow" && $mode eq "func"} {
-  write_spef $views/maesteg_frm.spef
-}
+write_spef $views/maesteg_frm.spef
+read_spef $views/maesteg_frm.spef
 
 # Constraints of this mode, after the tree
 set ::env(SIGNOFF_MODE) $mode
