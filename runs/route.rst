@@ -125,4 +125,24 @@ The cause in placement remains: logic of one accumulator band can be placed
 in the other, because the placer does not see that the macro rows between
 them cannot be crossed.
 
+The routed clock tree, on the flow's extraction (``make flow-run
+RUN_SCRIPT=flow/clock_report.tcl REPORT_STAGE=6_final``):
+
+=========================================  ==============  ==============
+Figure                                     Slow            Fast
+=========================================  ==============  ==============
+Register insertion delay (ns)              1.98 to 2.63    0.91 to 1.33
+Mean register arrival (ns)                 2.30            1.04
+SRAM lead on read registers (ns)           0.21 to 0.58    0.06 to 0.41
+=========================================  ==============  ==============
+
+The design holds 1,703 hold cells (``hold*``) and 2,435 tree cells with
+1,423 leaves, 273 of them full at 8 sinks. Banks 0 and 2 lead by 0.58 ns
+because their read registers came out later after routing, and the stimulus
+SRAMs lead by only 0.06 ns at fast.
+
+The picture ``runs/route1_layout.png`` shows the routed GDS on Metal2 to
+Metal5 and TopMetal1 (``klayout -zz -r flow/picture.py -rd
+def_file=.../6_final.gds -rd layers=10/0,30/0,50/0,67/0,126/0``).
+
 Not run: a timing repair after detailed routing.
