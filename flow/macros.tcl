@@ -68,7 +68,11 @@ set set_a_x $core_x0
 set set_b_x [expr {$core_x0 + $bank_width + $set_gap}]
 set even_upper_y [expr {$core_y1 - $bank_height}]
 set even_lower_y [expr {$even_upper_y - $band_height - $bank_height}]
-set odd_upper_y [expr {$even_lower_y - $bank_height}]
+# The sandwiches meet back to back with a gap for the well and metal
+# spacing between the macros' edges. Abutted, rounding to the grid left
+# 0.08 um, and the kit's deck found M2.b, M4.b and NW.b1 along the seam.
+set back_gap 5.04
+set odd_upper_y [expr {$even_lower_y - $bank_height - $back_gap}]
 set odd_lower_y [expr {$odd_upper_y - $band_height - $bank_height}]
 
 foreach {set x} [list a $set_a_x b $set_b_x] {

@@ -146,3 +146,26 @@ Metal5 and TopMetal1 (``klayout -zz -r flow/picture.py -rd
 def_file=.../6_final.gds -rd layers=10/0,30/0,50/0,67/0,126/0``).
 
 Not run: a timing repair after detailed routing.
+
+Sign-off DRC of route-1
+-----------------------
+
+The whole sign-off of this layout (``build/signoff/maesteg_frm``) ran the
+kit's deck with its extra rules, which took 36 minutes, and failed on three
+rules along one line::
+
+  fail rule/M2.b: 3375 of 'M2.b: Min. Metal2 space or notch: 0.21 um' at (1071.43, 1112.54) ...
+  fail rule/M4.b: 283 of 'M4.b: Min. Metal4 space or notch: 0.21 um' at (916.91, 1112.54) ...
+  fail rule/NW.b1: 1458 of 'NW.b1: Min. PWell width between NWell regions is 1.8 um' at (1070.93, 1112.88) ...
+
+The line is the seam where the two accumulator sandwiches meet back to back.
+Banks 1 and 5 end at y = 1,112.50 um and banks 2 and 6 start at 1,112.58 um,
+because each row's origin is rounded down to the grid separately, and the
+macros' edge shapes then sit 0.08 um apart. The macro placement now leaves
+5.04 um between the two rows (5.12 um after rounding, checked on the
+floorplan), which keeps both bands at 120 um and moves the odd sandwich and
+the result store down by 5 um. The flow has not been rerun with it.
+
+In the same run the router's checker, LVS, antennas, the grid and the static
+drop passed. Slack, electrical, clock slew and the RTL comparison failed as
+*Sign-off of the first routed revision* describes.
