@@ -70,7 +70,19 @@ Utilization, final            55.7%
 Router violations             0
 ============================  ============
 
+The kit's DRC deck, main and extra rules, took 35 minutes and found 5,116
+markers, all on the seam where the two accumulator sandwiches meet::
+
+  FAIL  drc          3 of 6 items passed, 2109 s
+        fail rule/M2.b: 3375 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1071.43, 1112.54) ...
+        fail rule/M4.b: 283 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' ...
+        fail rule/NW.b1: 1458 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' ...
+
+Rounding each macro row down to the grid left the two rows 0.08 um apart,
+so the shapes at their edges broke the spacing rules. The macro placement now
+leaves 5.04 um between them (``runs/route.rst``), which has not yet been
+through the flow.
+
 The project's own checks passed on the same database: the scan shift through
 all eight chains (seven of 1,072 flops on core_clk, one of 117 on ring_clk)
-and the four-state reset simulation. The DRC deck's result is added to this
-record when its run ends.
+and the four-state reset simulation.

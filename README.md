@@ -18,8 +18,8 @@ six Goertzel lanes, about 48,000 standard cells and 14 SRAM macros.
 size with six lanes, its testbench passes all twelve runs with mutants and
 coverage, and the flow takes it to a routed GDS with no router, antenna or
 LVS fault. Sign-off of that layout leaves setup at the slow corner 1.73 ns
-short on one path group, and slew, capacitance, fanout and clock-slew
-misses. Every open item stands in `signoff/pending` with its figure. The late
+short on one path group, DRC markers on one macro seam, and slew,
+capacitance, fanout and clock-slew misses. Every open item stands in `signoff/pending` with its figure. The late
 change (saturating accumulator) is not started.
 
 **RTL freeze.** The RTL is frozen at commit efb5df4, with the outline fixed
@@ -47,7 +47,7 @@ on commit df1eea8 and later.
 | Clock-pin slew at typical | 150 ps | 413 ps on 13 of 7,621 pins | no |
 | Static IR drop | at most 3% per rail | 0.14% | yes |
 | Power on the workload | | 33.1 mW | |
-| DRC and LVS | clean, no waiver | LVS clean, DRC see `runs/` | LVS yes |
+| DRC and LVS | clean, no waiver | LVS clean; DRC 5,116 markers on the seam between the accumulator sandwiches | LVS only |
 | Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations | yes |
 | 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | yes |
 | Lanes | 4 to 8, planned 6 | 6 | yes |
