@@ -14,3 +14,4 @@ grt-adjust-065,efb5df4,5_1_grt (overflow),,,,4,,
 grt-adjust-03,efb5df4,5_1_grt (stopped in hold repair),0.000,0.0,-0.965,0,,
 grt-gate-clone,866b2e0,5_1_grt and repair,-0.075,-0.093,-0.011,0,,
 route-1,866b2e0,6_final,-1.731,-79.81,0.026,0,5116,1899821
+place-timing3,fa0a75e,3_6_place_repair_timing,-0.052,-0.052,0.001,,,1773337

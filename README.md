@@ -37,7 +37,8 @@ on commit df1eea8 and later.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | -1.731 ns on 125 endpoints (ring read path of `frm_regs`) | no |
+| Setup at slow after placement (func) | within 5% of the period (-0.35 ns) | -0.052 ns (`place-timing3`) | yes |
+| Core clock, setup at slow after routing (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | -1.731 ns on 125 endpoints (ring read path of `frm_regs`) | no |
 | Setup at typical and fast (func) | 0 ns or better | +1.931 ns, +2.937 ns | yes |
 | Hold at slow, typical and fast (func) | 0 ns or better, 0.05 ns uncertainty | +0.072, +0.053, +0.026 ns | yes |
 | Scan shift, setup and hold (shift) | 50 MHz | +4.893 ns, +0.026 ns | yes |
