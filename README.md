@@ -30,10 +30,11 @@ changes need a reason from a report, a review finding or a failing test.
 ## Targets and results
 
 Routed figures come from the sign-off command on the routed database of
-commit 82f6b5c (run `route-1` in `runs/runs.csv`), with the RTL at its freeze
-commit efb5df4. The bench figures come from
+commit 82f6b5c (run `route-1` in `runs/runs.csv`, recorded in
+`runs/signoff_route1.rst`), with the RTL at its freeze commit efb5df4. The
+bench figures come from
 `signoff run signoff/maesteg_frm.toml --only lock,design,bench,mutants,coverage`
-on commit df1eea8 and later.
+on the frozen RTL.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
@@ -58,7 +59,7 @@ on commit df1eea8 and later.
 | Gate-level simulation | every run on both netlists | 24 of 24 | yes |
 | Equivalence, RTL match, crossings | | pass | yes |
 | Bench runs | all pass | 12 of 12 | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | yes |
 | Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | yes |
 
 ## Using the repository
