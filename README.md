@@ -8,9 +8,10 @@ periods, and runs a bank of Goertzel recurrences over the averaged period.
 Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
 The block is one flat level, `maesteg_frm`, in IHP SG13G2 at 142 MHz, with
-six Goertzel lanes, about 48,000 standard cells and 14 SRAM macros.
+six Goertzel lanes, about 41,000 logic cells (60,564 placed cells with ties,
+buffers, the clock tree and hold cells) and 14 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 *Routed layout of run `route-1`, commit 82f6b5c (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
@@ -19,8 +20,9 @@ size with six lanes, its testbench passes all twelve runs with mutants and
 coverage, and the flow takes it to a routed GDS with no router, antenna or
 LVS fault. Sign-off of that layout leaves setup at the slow corner 1.73 ns
 short on one path group, DRC markers on one macro seam, and slew,
-capacitance, fanout and clock-slew misses. Every open item stands in `signoff/pending` with its figure. The late
-change (saturating accumulator) is not started.
+capacitance, fanout and clock-slew misses. Every open item stands in
+`signoff/pending` with its figure. The late change (saturating accumulator)
+is not started.
 
 **RTL freeze.** The RTL is frozen at commit efb5df4, with the outline fixed
 from its placed, scan-inserted netlist (run `place-outline3`): a core of
@@ -77,6 +79,9 @@ takes about 15 minutes on 8 cores.
 | `make synth`, `make floorplan`, `make place`, `make place-detail`, `make place-timing` | Flow stages, each saving its database under `build/flow/` |
 | `make check-scan` | Scan shift simulation through all eight chains of the newest database |
 | `make check-xprop` | Four-state reset simulation of the RTL in Icarus |
+| `make views` | Hand-off views from the routed database: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC of each mode |
+| `make power-sources` | Feed points of the static drop, from the floorplan's TopMetal1 straps |
+| `make picture-units PICTURE_STAGE=...` | Picture of a saved stage with registers coloured by unit |
 | `make picture PICTURE_STAGE=...` | Layout picture of a saved stage |
 
 The project needs these tools, all installed on the build machine and none
