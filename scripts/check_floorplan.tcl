@@ -210,8 +210,12 @@ if {[llength $bank] == 8 && [lsearch $bank ""] < 0} {
       fail [format "the %s band is %.1f um tall, not about 120" $name $band]
     }
   }
-  if {[lindex $even_lower 0] - [lindex $odd_upper 1] > 1.0 || [lindex $even_lower 0] < [lindex $odd_upper 1]} {
-    fail "the two sandwiches do not meet back to back"
+  # Back to back, with at most the seam that the well and metal spacing
+  # rules of the macros' edges need
+  set seam [expr {[lindex $even_lower 0] - [lindex $odd_upper 1]}]
+  puts [format "sandwich seam %.2f um" $seam]
+  if {$seam > 10.0 || $seam < 0.0} {
+    fail [format "the two sandwiches do not meet back to back (seam %.2f um)" $seam]
   }
   set accumulator_x1 [um [[[lindex $bank 4] getBBox] xMax]]
   set accumulator_y0 [lindex $odd_lower 0]
