@@ -39,8 +39,9 @@ findings of the same kind are added at the end of the table.
      - serious
      - The SRAM clocks are built about 0.3 to 0.4 ns early against their
        registers, which the macros' negative input setup absorbs.
-     - routed timing at slow and fast, with the SRAM latency and the hold
-       cell count in runs/
+     - routed timing at slow and fast (runs/route.rst and
+       runs/clock_tree.rst): SRAMs lead their read registers by 0.21 to
+       0.58 ns at slow, with 1,703 hold cells in all
    * - DR-4
      - A core reset between the ring side's two acknowledge flops clears the
        read data with the acknowledge, so the ring samples 0 with an OK
@@ -93,7 +94,9 @@ findings of the same kind are added at the end of the table.
      - minor
      - The base tree leaves one leaf with fewer than 8 sinks in each
        accumulator band.
-     - the late change's own sign-off
+     - the flow's leaf check on the tree (62 leaves under 8 sinks in the
+       even band and 152 in the odd one on the routed layout), and later the
+       late change's own sign-off
    * - DR-11
      - Spare cells serve no function in the base revision.
      - minor
