@@ -140,7 +140,7 @@ module frm_regs #(
   // Access sequencing
   logic       decode_ok;
   logic       memory_read;
-  logic [1:0] wait_count;
+  logic [2:0] wait_count;
   logic [1:0] read_source;
 
   assign decode_ok   = (state == DECODE) & (decision == STATUS_OK);
@@ -150,7 +150,7 @@ module frm_regs #(
     if (!rst_n) begin
       state            <= IDLE;
       core_acknowledge <= 1'b0;
-      wait_count       <= 2'd0;
+      wait_count       <= 3'd0;
     end else if (~ring_ready) begin
       state            <= IDLE;
       core_acknowledge <= 1'b0;
@@ -166,7 +166,8 @@ module frm_regs #(
             state <= IDLE;
           end else if (memory_read) begin
             state      <= WAIT;
-            wait_count <= stimulus_hit ? 2'd3 : 2'd2;
+            // One cycle more than the memories need, for the read stage below
+            wait_count <= stimulus_hit ? 3'd4 : 3'd3;
           end else begin
             state <= RESPOND;
           end
@@ -174,10 +175,10 @@ module frm_regs #(
         WAIT: begin
           if (~request_seen) begin
             state <= IDLE;
-          end else if (wait_count == 2'd0) begin
+          end else if (wait_count == 3'd0) begin
             state <= RESPOND;
           end else begin
-            wait_count <= wait_count - 2'd1;
+            wait_count <= wait_count - 3'd1;
           end
         end
         RESPOND: begin
@@ -201,17 +202,32 @@ module frm_regs #(
     end
   end
 
+  // Read stage
+  // The three read registers sit in their own units across the block, so
+  // their data is taken into a register of its own every cycle before the
+  // select mux. The wait above gives the extra cycle, and the held word is
+  // the one that the memory's read register gave in the cycle before.
+  logic [31:0] stimulus_held;
+  logic [31:0] tone_held;
+  logic [31:0] result_held;
+
+  always_ff @(posedge clk) begin
+    stimulus_held <= stimulus_rdata;
+    tone_held     <= tone_rdata;
+    result_held   <= result_rdata;
+  end
+
   // Response payload, steady while the acknowledge is high
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       response_status <= decision;
       response_rdata  <= (decode_ok & ~access_write & register_hit) ? register_rdata : 32'd0;
       read_source     <= {tone_hit, result_hit};
-    end else if ((state == WAIT) & (wait_count == 2'd0)) begin
+    end else if ((state == WAIT) & (wait_count == 3'd0)) begin
       case (read_source)
-        2'b10:   response_rdata <= tone_rdata;
-        2'b01:   response_rdata <= result_rdata;
-        default: response_rdata <= stimulus_rdata;
+        2'b10:   response_rdata <= tone_held;
+        2'b01:   response_rdata <= result_held;
+        default: response_rdata <= stimulus_held;
       endcase
     end
   end

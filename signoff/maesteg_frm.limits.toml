@@ -86,3 +86,16 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_analysis_cycles"
 max = 16600
+
+# Outline fixed at RTL freeze: die of 2,355.84 x 1,481.76 um around a core
+# of 2,335.68 x 1,459.08 um, 1.6:1 at 52% of the placed scan design
+[[goal]]
+figure = "die_area_um2"
+min = 3490780
+max = 3490800
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.59
+max = 1.61
