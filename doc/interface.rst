@@ -304,9 +304,9 @@ Timing
 The node starts to send a forwarded packet at most 4 ``ring_clk`` cycles after
 its last beat arrives, and sends its beats on consecutive cycles. A local
 request is answered within 16 ``ring_clk`` cycles of its last beat. On the
-core side a register access takes 4 ``core_clk`` cycles from the synchronised
-request to the acknowledge, a tone-table or result read 8 and a stimulus read
-9, because the read data passes a register of its own before the response
+core side a register access takes 3 ``core_clk`` cycles from the synchronised
+request to the acknowledge, a tone-table or result read 7 and a stimulus read
+8, because the read data passes a register of its own before the response
 mux. No bound stated at the ports depends on these counts. After
 ``ring_rst_n`` rises, the node accepts packets whose first beat comes 3 or
 more ``ring_clk`` cycles later; earlier beats are dropped.
