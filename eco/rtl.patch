@@ -1,0 +1,134 @@
+--- a/rtl/frm_accumulator.sv
++++ b/rtl/frm_accumulator.sv
+@@ -22,7 +22,10 @@
+   input  logic        analysis_set,
+   input  logic        sample_read,
+   input  logic [9:0]  sample_index,
+-  output logic [47:0] sample_data
++  output logic [47:0] sample_data,
++
++  input  logic        overflow_clear,
++  output logic        overflow
+ );
+ 
+   // Bank schedule phase
+@@ -184,6 +187,10 @@
+   logic [23:0] even_q_sample;
+   logic [23:0] odd_i_sample;
+   logic [23:0] odd_q_sample;
++  logic [23:0] even_i_wrapped;
++  logic [23:0] even_q_wrapped;
++  logic [23:0] odd_i_wrapped;
++  logic [23:0] odd_q_wrapped;
+   logic [23:0] even_i_sum;
+   logic [23:0] even_q_sum;
+   logic [23:0] odd_i_sum;
+@@ -205,10 +212,25 @@
+   assign odd_i_sample  = {{8{add_data[47]}}, add_data[47:32]};
+   assign odd_q_sample  = {{8{add_data[63]}}, add_data[63:48]};
+ 
+-  assign even_i_sum = even_i_base + even_i_sample;
+-  assign even_q_sum = even_q_base + even_q_sample;
+-  assign odd_i_sum  = odd_i_base + odd_i_sample;
+-  assign odd_q_sum  = odd_q_base + odd_q_sample;
++  assign even_i_wrapped = even_i_base + even_i_sample;
++  assign even_q_wrapped = even_q_base + even_q_sample;
++  assign odd_i_wrapped  = odd_i_base + odd_i_sample;
++  assign odd_q_wrapped  = odd_q_base + odd_q_sample;
++
++  // Saturation at the 24-bit limits
++  // A sum overflows when both operands have one sign and the wrapped sum the
++  // other, and then takes the limit of the operands' sign.
++  logic [3:0] saturated;
++
++  assign saturated[0] = (even_i_base[23] == even_i_sample[23]) & (even_i_wrapped[23] != even_i_base[23]);
++  assign saturated[1] = (even_q_base[23] == even_q_sample[23]) & (even_q_wrapped[23] != even_q_base[23]);
++  assign saturated[2] = (odd_i_base[23] == odd_i_sample[23]) & (odd_i_wrapped[23] != odd_i_base[23]);
++  assign saturated[3] = (odd_q_base[23] == odd_q_sample[23]) & (odd_q_wrapped[23] != odd_q_base[23]);
++
++  assign even_i_sum = saturated[0] ? {even_i_base[23], {23{~even_i_base[23]}}} : even_i_wrapped;
++  assign even_q_sum = saturated[1] ? {even_q_base[23], {23{~even_q_base[23]}}} : even_q_wrapped;
++  assign odd_i_sum  = saturated[2] ? {odd_i_base[23], {23{~odd_i_base[23]}}} : odd_i_wrapped;
++  assign odd_q_sum  = saturated[3] ? {odd_q_base[23], {23{~odd_q_base[23]}}} : odd_q_wrapped;
+ 
+   always_ff @(posedge clk) begin
+     if (add_valid) begin
+@@ -217,6 +239,16 @@
+     end
+   end
+ 
++  // Sticky overflow flag
++  // A saturation in the cycle of a clear leaves the flag set.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      overflow <= 1'b0;
++    end else begin
++      overflow <= (overflow & ~overflow_clear) | (add_valid & (|saturated));
++    end
++  end
++
+   // Set clock gates
+   logic [1:0] set_enable;
+   logic [1:0] set_clock;
+--- a/rtl/frm_regs.sv
++++ b/rtl/frm_regs.sv
+@@ -28,6 +28,8 @@
+   input  logic        start_dropped,
+   output logic        release_write,
+   output logic        clear_dropped,
++  input  logic        overflow,
++  output logic        overflow_clear,
+   output logic [9:0]  periods_minus1,
+   output logic [5:0]  tones_minus1,
+   output logic [15:0] capture_delay,
+@@ -133,6 +135,7 @@
+       3'd2:    register_rdata = {16'd0, capture_delay};
+       3'd3:    register_rdata = {23'd0, start_dropped, 1'b0, capture_set, outstanding,
+                                  results_free, start_pending, analysing, capturing};
++      3'd5:    register_rdata = {31'd0, overflow};
+       default: register_rdata = 32'd0;
+     endcase
+   end
+@@ -237,6 +240,9 @@
+ 
+   assign register_write = decode_ok & register_hit & access_write;
+ 
++  // The accumulator holds the flag, so its clear is the decoded write itself
++  assign overflow_clear = register_write & (access_address[2:0] == 3'd5) & access_wdata[0];
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       periods_minus1 <= 10'd0;
+--- a/rtl/maesteg_frm.sv
++++ b/rtl/maesteg_frm.sv
+@@ -87,6 +87,8 @@
+   logic        start_dropped;
+   logic        release_write;
+   logic        clear_dropped;
++  logic        overflow;
++  logic        overflow_clear;
+   logic [9:0]  periods_minus1;
+   logic [5:0]  control_tones_minus1;
+   logic [15:0] capture_delay;
+@@ -122,6 +124,8 @@
+     .start_dropped    (start_dropped),
+     .release_write    (release_write),
+     .clear_dropped    (clear_dropped),
++    .overflow         (overflow),
++    .overflow_clear   (overflow_clear),
+     .periods_minus1   (periods_minus1),
+     .tones_minus1     (control_tones_minus1),
+     .capture_delay    (capture_delay),
+@@ -227,8 +231,10 @@
+     .capture_done (capture_done),
+     .analysis_set (analysis_set),
+     .sample_read  (sample_read),
+-    .sample_index (sample_index),
+-    .sample_data  (sample_data)
++    .sample_index   (sample_index),
++    .sample_data    (sample_data),
++    .overflow_clear (overflow_clear),
++    .overflow       (overflow)
+   );
+ 
+   // Analysis
