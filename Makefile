@@ -83,12 +83,29 @@ grt: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 	grep -q "^write_db.*5_1_grt.odb" $(FLOW_LOGS)/5_1_grt_hold.log
 
+# The first detailed route is kept as 5_2_route_first.odb, extracted in a
+# session of its own, and repaired on those wires into 5_2_route_repaired.odb,
+# which the fill step then takes as 5_2_route.odb
 route: grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=5_2_route_first EXTRACT_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=5_2_extract
+	grep -q "FLW-0970" $(FLOW_LOGS)/5_2_extract.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	grep -q "^write_db.*5_2_route_repaired.odb" $(FLOW_LOGS)/5_2_route_repair.log
+	cp $(FLOW_RESULTS)/5_2_route_repaired.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The flow's last timing report reads the final database as sign-off does
 finish: route
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(MAKE) --no-print-directory final-timing
+
+.PHONY: final-timing
+final-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=final_timing
+	grep -q "^tns max" $(FLOW_LOGS)/final_timing.log
 
 flow-%:
 	$(ORFS) $*

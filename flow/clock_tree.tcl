@@ -8,6 +8,9 @@ estimate_parasitics -placement
 # SRAMs back on the tree, early
 source [file join [file dirname [info script]] sram_clock.tcl]
 
+# Registers off the branch nets, and leaves within the fanout limit
+source [file join [file dirname [info script]] clock_fanout.tcl]
+
 # Leaves with room in the accumulator bands
 source [file join [file dirname [info script]] band_leaves.tcl]
 

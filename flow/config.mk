@@ -32,6 +32,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire RC of each corner as sign-off extracts it
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 # The speed script gives slow logic on this kit, the area script maps for delay

@@ -84,6 +84,22 @@ proc port_net {name} {
   return $net
 }
 
+# Port buffers
+# The flow buffers ports before the chains exist, so each scan port gets its
+# buffer here. It is kept from repair, whose unbuffering would take it out
+# again on a port path.
+proc port_buffer {name input output bterm} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
 # Scan flops by clock domain
 set domains [dict create core_clk {} ring_clk {}]
 foreach inst [$block getInsts] {
@@ -165,7 +181,9 @@ foreach item $chains {
     set flops [concat [lreplace $flops $end $end] [list $keep]]
   }
 
-  set previous [port_net "scan_in\[$chain\]"]
+  set scan_in [port_net "scan_in\[$chain\]"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  port_buffer "scan_in_buffer_$chain" $scan_in $previous [$block findBTerm "scan_in\[$chain\]"]
   foreach inst $flops {
     connect_pin $inst SCE $scan_enable
     connect_pin $inst SCD $previous
@@ -175,7 +193,9 @@ foreach item $chains {
   set out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$out getNet]
   $out disconnect
-  $out connect $previous
+  set scan_out [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $out connect $scan_out
+  port_buffer "scan_out_buffer_$chain" $previous $scan_out $out
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     set ties {}

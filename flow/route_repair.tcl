@@ -1,0 +1,97 @@
+# Repair on the routed database
+# The stage's full detailed route changes long nets after the last repair on
+# global routes, so slew, capacitance, setup and hold are repaired again on
+# the extracted wires. Only the nets of new, resized or moved cells are
+# routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] corner_spef.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+load_design 5_2_route_first.odb 5_1_grt.sdc
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extracted parasitics and the constraints against the built tree
+read_corner_spef $::env(RESULTS_DIR)/5_2_route_first.spef
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_electrical_before.rpt
+
+# Cells and connections before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+source [file join [file dirname [info script]] route_layers.tcl]
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+if {[remove_rebuffer_chains]} {
+  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
+}
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Nets to route again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] != $count} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 972 "[dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+# Detailed routing of the changed nets, then antennas
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_repair_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 973 "unrouted nets after repair"
+}
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
