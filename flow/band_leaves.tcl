@@ -10,6 +10,31 @@ proc bank_box {index} {
   }
   utl::error FLW 954 "no accumulator bank $index"
 }
+# The new flop takes add_valid every cycle, so its leaf must come from the
+# core clock without a clock gate above it
+proc ungated_core_leaf {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 foreach {band upper lower} {even 0 2 odd 1 3} {
   set top [[bank_box $upper] yMin]
   set bottom [[bank_box $lower] yMax]
@@ -35,13 +60,13 @@ foreach {band upper lower} {even 0 2 odd 1 3} {
     }
     if {$sinks} {
       incr leaves
-      if {$sinks < 8} {
+      if {$sinks < 8 && [ungated_core_leaf $inst]} {
         incr room
       }
     }
   }
-  utl::info FLW 955 "$band accumulator band: $leaves clock leaves, $room under 8 sinks"
+  utl::info FLW 955 "$band accumulator band: $leaves clock leaves, $room of them ungated core_clk leaves under 8 sinks"
   if {!$room} {
-    utl::error FLW 956 "$band accumulator band has no clock leaf under 8 sinks"
+    utl::error FLW 956 "$band accumulator band has no ungated core_clk leaf under 8 sinks"
   }
 }
