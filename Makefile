@@ -155,6 +155,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-tm2 GDS=$(FLOW_RESULTS)/6_final.gds || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -163,18 +164,35 @@ signoff:
 #   make check-scan     scan shift through every chain of a database
 #                       (SCAN_DB, default the latest stage from placement on)
 #   make check-xprop    four-state reset simulation of the RTL
+#   make check-tm2      TopMetal2 space of wide lines (TM2.bR) on a GDS
+#                       (GDS, default the final GDS)
+#   make check-tm2-bad  the same check on a copy with two lines 3 um apart,
+#                       which passes only if the check fails
 # ---------------------------------------------------------------------------
 
 # Stage names sort in flow order, so the last one is the latest database
 SCAN_DB ?= $(lastword $(sort $(wildcard $(FLOW_RESULTS)/[3-6]_*.odb)))
 CHECK_WORK ?= $(CURDIR)/build/checks
 
-.PHONY: check-scan check-xprop
+.PHONY: check-scan check-xprop check-tm2 check-tm2-bad
 check-scan:
 	scripts/check_scan.sh "$(SCAN_DB)" $(CHECK_WORK)/scan
 
 check-xprop:
 	scripts/check_xprop.sh $(CHECK_WORK)/xprop
+
+GDS ?= $(FLOW_RESULTS)/6_final.gds
+PYTHON_EXE ?= python3
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2.py "$(GDS)"
+
+# Without a GDS the copy is a small layout that holds only the two lines
+check-tm2-bad:
+	mkdir -p $(CHECK_WORK)/tm2
+	$(PYTHON_EXE) scripts/check_tm2.py --bad-copy "$(GDS)" $(CHECK_WORK)/tm2/bad.gds
+	$(PYTHON_EXE) scripts/check_tm2.py $(CHECK_WORK)/tm2/bad.gds >$(CHECK_WORK)/tm2/bad.log; status=$$?; \
+	cat $(CHECK_WORK)/tm2/bad.log; \
+	test $$status -ne 0 && grep -q "^TM2.bR: 3.000 um over 100.000 um" $(CHECK_WORK)/tm2/bad.log
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -222,3 +240,4 @@ picture-units:
 power-sources:
 	POWER_DB=$(FLOW_RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/maesteg_frm.power.toml \
 	  openroad -no_init -exit scripts/power_sources.tcl
+

@@ -102,6 +102,33 @@ show:
      - It shows only in scan mode, which the bench never enters. The scan
        shift check (``make check-scan``) fails on it.
 
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - What it covers
+   * - ``make check-scan``
+     - Traces the eight chains in the database, counts the flops on them and
+       shifts pseudo-random bits through every chain in Verilator. A flop off
+       the chains fails it, and only the clock-gate latches, which
+       ``test_mode`` holds open, are left off. The database of run route-1
+       gives ``flops on chains: 7,621 of 7,621`` with 43 latches off. Copies
+       of it with one link cut and with one flop taken out of an intact chain
+       failed at 7,555 and 7,620 of 7,621.
+   * - ``make check-tm2``
+     - TopMetal2 space of at least 5 um between lines over a parallel run of
+       more than 50 um where one of them is wider than 5 um (the PDK's
+       TM2.bR), power straps included, on the final GDS. A line of exactly
+       5 um is not wide, and inductor areas are left out as in the PDK's deck.
+       The GDS of run route-1 has no TopMetal2 shapes and passes with a count
+       of 0. ``make check-tm2-bad`` adds two lines 6 um wide, 100 um long and
+       3 um apart to a copy and passes only if the check fails, which it did
+       on that GDS.
+
 Not tested
 ----------
 

@@ -21,7 +21,7 @@ mkdir -p "$work"
 # Netlist and chain lengths
 SCAN_DB=$database SCAN_WORK=$work openroad -threads 4 -exit -no_init -no_splash scripts/scan_chains.tcl >"$work/chains.log" 2>&1
 traced=$?
-grep -E "^(chain|off the chains)" "$work/chains.log"
+grep -E "^(chain|flops on chains|off the chains)" "$work/chains.log"
 [ $traced -eq 0 ] || fail "tracing failed, see $work/chains.log"
 
 # Cell functions from Liberty

@@ -125,23 +125,41 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend plusargs "+length$chain=$length"
 }
 
-# Cells off the chains
+# Flops on and off the chains
 # Clock gates are latches that test_mode holds open, so they are left off.
-set off [dict create]
+# Any flop off a chain has no known reason to be there and fails the check.
+proc grouped {count} {
+  regsub -all {\d(?=(\d{3})+$)} $count {&,}
+}
+
+set flops 0
+set gates {}
+set stray {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master getType] eq "BLOCK" || [dict exists $on_chain [$inst getName]]} {
+  if {![$master isSequential] || [$master getType] eq "BLOCK"} {
     continue
   }
-  dict lappend off [$master getName] [$inst getName]
-}
-dict for {master names} $off {
-  if {$master eq "sg13g2_slgcp_1"} {
-    puts "off the chains: [llength $names] $master, clock gates held open by test_mode"
-  } else {
-    puts "off the chains: [llength $names] $master, first [lindex $names 0]"
-    incr failures
+  if {[$master getName] eq "sg13g2_slgcp_1"} {
+    lappend gates [$inst getName]
+    continue
   }
+  incr flops
+  if {![dict exists $on_chain [$inst getName]]} {
+    lappend stray "[$inst getName] ([$master getName])"
+  }
+}
+
+puts "flops on chains: [grouped [dict size $on_chain]] of [grouped $flops]"
+puts "off the chains: [llength $gates] sg13g2_slgcp_1 clock-gate latches, held open by test_mode"
+foreach name [lrange $stray 0 19] {
+  puts "off the chains: $name, no known reason"
+}
+if {[llength $stray] > 20} {
+  puts "off the chains: [expr {[llength $stray] - 20}] more flops, no known reason"
+}
+if {[llength $stray]} {
+  incr failures
 }
 
 set file [open $::env(SCAN_WORK)/chains.args w]
