@@ -87,7 +87,6 @@ proc port_net {name} {
 # Port buffers
 # The flow buffers ports before the chains exist, so each scan port gets its
 # buffer here.
-set ::scan_port_buffers {}
 proc port_buffer {name input output bterm} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
@@ -96,7 +95,6 @@ proc port_buffer {name input output bterm} {
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  lappend ::scan_port_buffers $buffer
   return $buffer
 }
 
