@@ -92,6 +92,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 # failing endpoint rather than the worst few
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+# Slew and capacitance are repaired 30% inside their limits, because the
+# detailed routes of long nets come out longer than their global routes
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # Routing
 # Signals stay on Metal2 to Metal5, since TopMetal1 carries the grid and
