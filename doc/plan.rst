@@ -50,7 +50,27 @@ The accumulator set holds, for I and for Q separately,
 
 where wrap24 keeps the low 24 bits as two's complement. The first period
 writes the sample without adding, so a set needs no clearing. Sums wrap in
-this revision.
+the base revision.
+
+In the saturating revision (the late change) each write-back is clamped, so
+the sum saturates step by step rather than once at the end:
+
+  S_0[n] = I_0[n],   S_p[n] = sat24( S_(p-1)[n] + I_p[n] )
+
+where sat24 limits to +8,388,607 and -8,388,608. The two readings differ once
+the sign of the input changes. With +32,767 in periods 0 to 299 and -32,768
+in periods 300 to 599, the clamped sum ends at -1,441,793 and the unclamped
+one at -300. An addition overflows when both operands have one sign and the
+wrapped sum the other. The first period adds nothing, so it never saturates,
+and a stale word left in a set from an earlier capture can't set the flag.
+
+A 16-bit input can't saturate in 256 periods or fewer: 256 x 32,767 is
+8,388,352, and 256 x -32,768 lands exactly on the negative limit. For P
+periods of a steady sample x, the sum stays in range while x lies within
+floor(8,388,607 / P) above zero and -8,388,608 / P below. At P = 1,024 that is
++8,191 and -8,192, about 12 dB below full scale. Above that level the base
+revision wraps and the saturating revision clamps and sets
+``OVERFLOW.saturated`` (``doc/interface.rst``).
 
 Goertzel recurrence
 -------------------
@@ -171,7 +191,11 @@ Macro                      Size (um)            Count  Area (mm2)
 64x64 tone table           784.48 x 64.36       1      0.050
 =========================  ===================  =====  ===========
 
-That is 0.865 mm2 of macros. The scan-inserted netlist at 6 lanes placed
+That is 0.865 mm2 of macros. The logic is larger than first planned. At 6
+lanes synthesis gives 39,396 cells without buffers and ties, and the placed
+scan design about 41,000 logic cells (runs/synth_lanes.rst, run
+``synth-lanes6``). Each lane is about 5,000 cells, where the first estimate,
+33,000 cells in all, assumed 3,500. The scan-inserted netlist at 6 lanes placed
 with 0.909 mm2 of cells, so 52% utilization needs a core of
 1.773 / 0.52 = 3.41 mm2, which at 1.6:1 is 2,335.68 x 1,459.08 um (4,866
 sites by 386 rows). The die adds a margin of 10 um on each side. The first

@@ -10,13 +10,14 @@ file mkdir $views
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Parasitics
-# The platform's extraction rules hold one process corner, so every session
-# extracts and writes the same SPEF.
+# The platform's extraction rules hold one process corner. Each corner's SPEF
+# is that extraction with sign-off's capacitance scale, as the flow reads it.
+source [file join [file dirname [info script]] corner_spef.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/maesteg_frm.spef
-read_spef $views/maesteg_frm.spef
+read_corner_spef $views/maesteg_frm.spef
 
 # Constraints of this mode, after the tree
 set ::env(SIGNOFF_MODE) $mode

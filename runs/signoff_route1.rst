@@ -1,7 +1,7 @@
 Sign-off of the first routed revision
 =====================================
 
-The first routed database (run ``route-1``, flow at commit 82f6b5c, RTL at
+The first routed database (run ``route-1``, flow at commit 866b2e0, RTL at
 its freeze commit efb5df4) was signed off with the project's configuration,
 in groups side by side so that the long decks did not hold up the rest::
 
