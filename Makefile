@@ -133,29 +133,55 @@ ci-early:
 # ---------------------------------------------------------------------------
 # Full sign-off
 #
-#   make signoff   the flow from synthesis to GDS, then the sign-off command
-#                  and the project's own checks; fails unless every one passes
+#   make signoff   both revisions from a clean build: the base flow from
+#                  synthesis to GDS, then the saturating revision's ECO on the
+#                  base's routed database, the views of each, the sign-off
+#                  command on each and the project's own checks; fails unless
+#                  every one passes
 # ---------------------------------------------------------------------------
 
 SIGNOFF_OUT = build/signoff/maesteg_frm
+ECO_SIGNOFF_CONFIG = signoff/maesteg_frm_eco.toml
+ECO_SIGNOFF_OUT = build/signoff/maesteg_frm_eco
+ECO_FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/maesteg_frm/eco
 
-# Every step runs even after one fails, so that one run shows all misses.
+# Every check runs even after one fails, so that one run shows all misses.
 # The command exits 0 for OPEN, so its verdict is read from its log.
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco
 signoff:
-	rm -rf $(foreach d,results logs reports objects,$(FLOW_WORK)/$(d)/ihp-sg13g2/maesteg_frm/$(FLOW_VARIANT))
+	rm -rf $(foreach v,base eco eco_synth,$(foreach d,results logs reports objects,$(FLOW_WORK)/$(d)/ihp-sg13g2/maesteg_frm/$(v)))
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory power-sources
 	git diff --exit-code signoff/maesteg_frm.power.toml
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# Sign-off of each revision on its routed database, with its views and checks
+signoff-base:
 	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm.log; \
 	grep -q "^SIGNOFF PASS" build/signoff/maesteg_frm.log || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_RESULTS)/6_final.odb CHECK_WORK=$(CHECK_WORK)/base || status=1; \
+	$(MAKE) --no-print-directory check-xprop CHECK_WORK=$(CHECK_WORK)/base || status=1; \
 	$(MAKE) --no-print-directory check-tm2 GDS=$(FLOW_RESULTS)/6_final.gds || status=1; \
+	exit $$status
+
+signoff-eco:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=eco
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm_eco.log; \
+	grep -q "^SIGNOFF PASS" build/signoff/maesteg_frm_eco.log || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_FLOW_RESULTS)/6_final.odb CHECK_WORK=$(CHECK_WORK)/eco || status=1; \
+	$(MAKE) --no-print-directory eco-xprop || status=1; \
+	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_FLOW_RESULTS)/6_final.gds || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -197,11 +223,13 @@ check-tm2-bad:
 # ---------------------------------------------------------------------------
 # Hand-off views
 #
-#   make views     GDS, LEF, Liberty at slow and fast, netlist, SPEF and the
-#                  SDC of each mode, from the routed database, in build/views
+#   make views     GDS, LEF, Liberty at slow and fast, netlist, SPEF of each
+#                  corner and the SDC of each mode, from the routed database of
+#                  FLOW_VARIANT (base, or eco for the saturating revision), in
+#                  build/views/FLOW_VARIANT
 # ---------------------------------------------------------------------------
 
-VIEWS_DIR = $(CURDIR)/build/views
+VIEWS_DIR = $(CURDIR)/build/views/$(FLOW_VARIANT)
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
   PROJECT_SDC=$(CURDIR)/constraints/maesteg_frm.sdc
 
@@ -213,6 +241,8 @@ views:
 	$(VIEW_RUN) CORNERS=slow VIEW_CORNER=slow VIEW_MODE=shift RUN_LOG_NAME_STEM=views_slow_shift
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/maesteg_frm.gds
 	test -s $(VIEWS_DIR)/maesteg_frm.lef -a -s $(VIEWS_DIR)/maesteg_frm_slow.lib -a -s $(VIEWS_DIR)/maesteg_frm_fast.lib
+	test -s $(VIEWS_DIR)/maesteg_frm_slow.spef -a -s $(VIEWS_DIR)/maesteg_frm_fast.spef -a -s $(VIEWS_DIR)/maesteg_frm.v
+	test -s $(VIEWS_DIR)/maesteg_frm_func.sdc -a -s $(VIEWS_DIR)/maesteg_frm_shift.sdc
 
 # ---------------------------------------------------------------------------
 # Unit picture
@@ -241,3 +271,5 @@ power-sources:
 	POWER_DB=$(FLOW_RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/maesteg_frm.power.toml \
 	  openroad -no_init -exit scripts/power_sources.tcl
 
+include eco/function.mk
+include eco/layout.mk

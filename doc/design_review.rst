@@ -120,3 +120,82 @@ findings of the same kind are added at the end of the table.
        with two is dropped and flagged in ``STATUS``, and every accepted start
        gets exactly one ``seq_done``.
      - bench run ``test=back_to_back``
+
+Review of the late change
+-------------------------
+
+The saturating accumulator and its overflow flag were reviewed in the same
+way before the change was built, against the specification's requirements
+and the plan alone. The seven failing cases and their cover follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - Measurements N and N+1 at 1,024 periods overlap, and N+1 first
+       saturates 131,072 cycles into its capture. Firmware that reads N's
+       192 result words before it reads and clears the flag can see N+1's
+       saturation and reject N, and its clear then hides N+1's.
+     - serious
+     - The interface states that a read of the flag covers every capture
+       since the last clear, including one still running, so it can be tied
+       to one measurement only when the next ``seq_start`` waits until the
+       flag has been read and cleared.
+     - ECO bench run ``test=back_to_back +then=overlap``
+   * - DR-15
+     - A leaf with fewer than 8 sinks also exists behind each set's clock
+       gate. A flag flop there misses a saturation in the other set while its
+       own set is idle, and loses a clear made while both sets are idle.
+     - serious
+     - The flag is clocked by ``core_clk`` without a gate, and the base
+       tree's leaf check counts only ungated ``core_clk`` leaves under 8
+       sinks in each band.
+     - the flow's band leaf check (``flow/band_leaves.tcl``) and ECO bench
+       run ``test=passes +then=limits``, which saturates each set with the
+       other idle and clears while no capture runs
+   * - DR-16
+     - A set holds 8,388,352 from an earlier 256-period capture, and the
+       next capture into it at P = 2 writes +1,000 in its first period. An
+       adder that is not qualified still forms 8,389,352 and would set the
+       flag.
+     - minor
+     - Saturation is detected only on a write-back that adds, which the
+       first period never does.
+     - ECO bench run ``test=passes +then=limits`` (case ``reused_set``)
+   * - DR-17
+     - Both revisions read ID version 0x01, and the saturating one reads 0 at
+       0x0005 until a saturation, so firmware can't tell a wrapped base
+       result from a clean clamped one.
+     - minor
+     - The saturating revision reads ID version 0x02.
+     - the ID check at the start of every ECO bench run, which expects
+       0x02 (the base bench still expects 0x01)
+   * - DR-18
+     - The plan gave no input level for long averages. At P = 1,024 a steady
+       +8,192 already saturates in the last period.
+     - minor
+     - The plan derives the level, floor(8,388,607 / P) above zero and
+       -8,388,608 / P below, and that 256 periods or fewer never saturate.
+     - ECO bench run ``test=passes +then=limits`` (P = 256 at -32,768
+       exactly on the limit with no flag, P = 257 with the flag, P = 1,024 at
+       +8,191 and +8,192)
+   * - DR-19
+     - With +32,767 for 300 periods and then -32,768 for 300, a clamp on the
+       final sum gives -300 and a clamp on each write-back -1,441,793.
+     - minor
+     - The plan writes the sum as sat24 of each step, and the model does the
+       same.
+     - ECO bench run ``test=gaps +then=per_step`` and the model's self-test
+   * - DR-20
+     - A clear whose response a ring reset drops is retried, and a
+       saturation between the two writes is erased.
+     - minor
+     - The interface states that after a lost clear response firmware reads
+       the flag before writing it again.
+     - none (a firmware rule, stated in ``doc/interface.rst``)

@@ -320,13 +320,14 @@ are ignored on write.
 ======  =============  ====  ========================================================
 Addr    Name           Acc   Fields
 ======  =============  ====  ========================================================
-0x0000  ID             RO    [31:16] 0x4D46, [15:8] version 0x01, [7:0] LANES
+0x0000  ID             RO    [31:16] 0x4D46, [15:8] version (0x01 base revision,
+                             0x02 saturating revision), [7:0] LANES
 0x0001  CONTROL        RW    [9:0] periods - 1 (1 to 1,024), [21:16] tones - 1 (1 to 64)
 0x0002  CAPTURE_DELAY  RW    [15:0] D, in core cycles
 0x0003  STATUS         RO    see below; bit 8 is write-one-to-clear
 0x0004  RELEASE        WO    writing 1 to bit 0 sets STATUS.results_free; reads 0
-0x0005  OVERFLOW       RO    [0] accumulator saturation flag, reserved for the
-                             saturating revision; reads 0 and ignores writes here
+0x0005  OVERFLOW       RW1C  [0] saturated (saturating revision only, see below);
+                             the base revision reads 0 and ignores writes
 ======  =============  ====  ========================================================
 
 A write to ID or to the results window returns BAD_ADDRESS, even while
@@ -348,6 +349,46 @@ Bit   Name             Meaning
 8     start_dropped    A start came with two measurements outstanding;
                        sticky, cleared by writing 1
 ====  ===============  ==========================================================
+
+OVERFLOW, in the saturating revision:
+
+====  ===============  ==========================================================
+Bit   Name             Meaning
+====  ===============  ==========================================================
+0     saturated        An accumulator write-back was clamped; sticky, cleared by
+                       writing 1, 0 after core reset
+====  ===============  ==========================================================
+
+Overflow flag
+~~~~~~~~~~~~~
+
+Both revisions are delivered, and firmware tells them apart by the ID version
+(0x01 for the base revision, 0x02 for the saturating one). In the base
+revision the 24-bit sums wrap, and OVERFLOW reads 0 and ignores writes. In the saturating revision every
+write-back that would pass +8,388,607 or -8,388,608 is written as that limit,
+on the I and the Q sum of the even and the odd lane alike, and sets
+``saturated``. A sum that lands exactly on a limit is not clamped and does not
+set the flag.
+
+The flag is set in the cycle of the clamped write-back, so it can read 1
+while the capture is still running and before its ``seq_done``. It then stays
+set until firmware writes 1 to bit 0. A write with bit 0 at 0 changes nothing,
+and a write of 1 in the same core cycle as a clamped write-back leaves the
+flag set. A read therefore covers every capture since firmware last cleared
+the flag, or since the last core reset, including one that is still running.
+With two measurements outstanding the
+second capture runs during the first analysis, so firmware that wants the
+flag of one measurement clears it before that measurement's start and reads
+it after its ``seq_done``, with no other capture in between. For example,
+after a 1,024-period average of a steady sample of +8,192 (one step past the
+limit, see the plan, section *Averaging*) the flag reads 1, and at +8,191 it
+stays 0.
+
+If the response to a clear is lost (to a ring reset, for example), firmware
+reads the flag before it writes 1 again, because a saturation that came after
+the first write would otherwise be cleared unseen.
+
+Core reset clears the flag. Ring reset alone leaves it as it was.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -424,6 +465,9 @@ Meeting requests
      - Counted after the done, so it is accepted
    * - Write to STATUS bit 8 and a drop in one cycle
      - The flag stays set
+   * - Write of 1 to OVERFLOW bit 0 and a clamped write-back in one cycle
+       (saturating revision)
+     - The flag stays set
 
 Resets
 ------
@@ -439,7 +483,8 @@ Core reset alone
 
 Every measurement ends without ``seq_done``: the capture and analysis stop,
 ``tx_valid`` goes to 0, no start is pending and nothing is outstanding,
-``results_free`` is 1, and ``start_dropped``, CONTROL and CAPTURE_DELAY are 0.
+``results_free`` is 1, and ``start_dropped``, CONTROL and CAPTURE_DELAY are 0,
+as is ``OVERFLOW.saturated`` in the saturating revision.
 The ring node keeps forwarding packets, and answers requests for this node
 with NOT_READY while the core side is in reset and until it has seen the core
 come out of reset (at most 4 ``ring_clk`` cycles after ``core_rst_n`` rises).
@@ -448,7 +493,8 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 The ring outputs go to 0 and a packet held in the node is lost. The
-measurement carries on. A request that has crossed to the core side is
+measurement carries on, and in the saturating revision ``OVERFLOW.saturated``
+keeps its value. A request that has crossed to the core side is
 dropped there, but a write may already have been done.
 
 A transfer cut by a reset

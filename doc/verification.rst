@@ -129,6 +129,197 @@ Project checks
        3 um apart to a copy and passes only if the check fails, which it did
        on that GDS.
 
+Saturating revision
+-------------------
+
+The late change is verified on a patched copy of the tree, and the base
+sources stay as they are. ``make eco-src`` copies ``rtl/``, ``model/``,
+``tb/`` and ``tests/`` to ``build/eco/src``, applies ``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch`` with no fuzz, runs the patched
+model's self-test, and regenerates every case there with
+``model/gen_cases.py --revision saturating``. The revision's cases are
+therefore generated at build time and not committed. The patched generator
+adds two header words, the expected flag (word 6) and a split period (word 7).
+With a split of S, the first half of a case's rx words is played for the
+first S periods and the second half after that, and 0 means no split. Apart
+from those words, every base case comes out equal to the committed one except
+``wrap``, whose peaks now saturate, so its expected results change. The model
+clamps each write-back at +8,388,607 and -8,388,608 and raises the flag, and
+its self-test also checks the plan's example of a clamped sum (-1,441,793).
+
+The patched RTL reads ID version 0x02, and every run of the patched bench
+checks that when it reads ID after its first reset. The base bench still
+expects 0x01.
+
+The sign-off command takes at most twelve runs, so each new test runs in the
+same simulation after a base test, named by ``+then=``. Every run of the
+revision also gets ``+cases=build/eco/src/tests/cases``. The configuration is
+``signoff/maesteg_frm_eco.toml`` with ``eco/design.json``, and
+``make eco-function`` runs its function checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - What it adds
+   * - ``test=edge_bins +then=saturation``
+     - The edge bins as in the base, where the 260-period tone now saturates
+       and sets the flag. Then six measurements against the model, each
+       followed by a read and a clear of the flag. In ``limit_inside`` every
+       rail (I and Q of the even and the odd lane, with samples in all four
+       banks) ends exactly at +8,388,607 and -8,388,608 after 257 periods, and
+       the flag stays 0. In each ``limit_past_*`` case one rail alone goes one
+       step past both limits, and the flag is set. ``full_scale`` averages
+       1,024 periods of full-scale square waves in which some samples fall
+       back from a limit every other period and saturate again.
+   * - ``test=collisions +then=overflow``
+     - The flag read while the analysis of a saturating capture runs, kept
+       through a clean measurement and through writes that leave it alone
+       (bit 0 at 0, and bit 0 at 1 to STATUS and to a tone word whose address
+       ends in 5), cleared by writing 1, kept through a ring reset, and
+       cleared by a core reset alone, by both resets, and by a core reset in
+       a capture where every add saturates. A clear in that stretch, where
+       every cycle saturates, leaves it set. Last come the aimed clears below.
+   * - ``test=back_to_back +then=overlap``
+     - DR-14. An overlapped pair in which only the second capture saturates.
+       The first measurement (``short``, one period) is captured, and the
+       second (``square_257``, square waves at +32,767 and -32,768 over 257
+       periods) starts during its analysis. The flag reads 0 at the first
+       ``seq_done`` and again after the first results are read, and 1 in the
+       second capture once it is past period 257. The first results match
+       the model unclamped and the second match it clamped.
+   * - ``test=passes +then=limits``
+     - DR-15, DR-16 and DR-18. Five measurements, each captured with no
+       analysis running, so the other set's clock gate is closed throughout.
+       ``square_256`` ends exactly on -8,388,608 (and +8,388,352) with the
+       flag at 0, and ``square_257`` saturates and sets it. A clear with no
+       capture or analysis running then reads back 0. ``reused_set`` writes
+       square waves of +1,000 and -1,000 over two periods into the set that
+       still holds the sums of ``square_256``, and the flag stays 0.
+       ``level_8191`` (1,024 periods at +8,191 and -8,192) leaves the flag at
+       0, and ``level_8192`` (+8,192 and -8,192) sets it, in the other set
+       from ``square_257``. A second clear with both sets idle reads back 0.
+   * - ``test=gaps +then=per_step``
+     - DR-19. ``per_step`` plays full-scale square waves for 300 periods and
+       their inverse for 300 more (a split of 300). A clamp at every
+       write-back ends at -1,441,793 and +1,441,492, where a clamp of the
+       final sum, and the base revision's wrap, would end at -300, so the
+       results tell them apart. The flag reads 1.
+
+A ring write's core cycle can't be set from the ports, but it can be matched
+to a read. In the ``aimed`` case one sample saturates once a period, and the
+bench holds its word and releases it d core cycles after the core cycle in
+which the node takes a request's last beat. The beat is sent mid-cycle, so a
+read and a write at the same d reach the register stage in the same cycle.
+The read sees the flag when the saturation came first, and the clear leaves
+it set when the saturation came in the clear's cycle or later, so with the
+set taking priority the two outcomes are opposite at every d. Both cycle
+parities are swept over d = 0 to 15. In ``build/h_eco_fn2/eco_function``
+every one of the 32 offsets gave opposite outcomes, with the saturation
+passing the request at d = 9 and d = 8:
+
+::
+
+  aimed clears, parity 0, read and clear outcome by offset: 10 10 10 10 10 10 10 10 10 01 01 01 01 01 01 01
+  aimed clears, parity 1, read and clear outcome by offset: 10 10 10 10 10 10 10 10 01 01 01 01 01 01 01 01
+
+Results of the revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Command
+     - Out folder
+     - Result
+   * - ``signoff run`` of ``signoff/maesteg_frm_eco.toml`` (lock, design,
+       bench, mutants, coverage), with a copy of ``eco/design.json`` that
+       points at its own patched tree
+     - ``build/h_eco_fn2/eco_function``
+     - 16 of 16 bench items pass. Lines 99.01% (799 of 807), branches 98%
+       (294 of 300). Mutants 28 of 30 (2 proved equivalent, 3 set aside) and
+       20 of 20 in control logic.
+   * - ``signoff run signoff/maesteg_frm.toml --only lock,design,bench``
+     - ``build/h_eco_fn2/base_bench``
+     - The base revision still passes, 16 of 16 bench items, with ID
+       version 0x01.
+   * - The revision's bench on the base RTL
+     - ``build/h_eco_fn2/mut/base_rtl``
+     - Fails as it must, 0 of 12 runs pass. Every run fails its ID check
+       (version 0x01), and the three new runs also fail on their results and
+       on the flag. The results of ``per_step`` are those of the model with
+       every sum at -300.
+   * - ``RTL_DIR=build/h_eco_fn2/src/rtl scripts/check_xprop.sh``, the
+       same check as ``make eco-xprop``
+     - ``build/h_eco_fn2/xprop``
+     - XPROP CHECK PASS, 0 unknown outputs.
+
+The twelve runs took 23.6 s of simulation together
+(``rtl_simulation_s`` in ``build/h_eco_fn2/eco_function``), under the 40 s
+that the command allows for all runs. The longest are
+``test=edge_bins +then=saturation`` (7.3 s), ``test=collisions +then=overflow``
+(5.3 s) and ``test=passes +then=limits`` (5.3 s). The figure is wall time and
+depends on the machine's load, and an earlier run of the same bench
+(``build/h_eco_fn2/bench1``) took 28.3 s. Before the three new tests the
+revision's runs took 15.0 s (``build/signoff/eco_function``).
+
+The mutant draw put none of its mutants in the new logic, and its two
+survivors are the ring node's request guard and the bank's ``real_enable``,
+the same as the base revision's draw and traced in the table above. So that
+the new logic is tested too, we ran the revision's bench on copies of the
+patched RTL, each with one change in the clamp, the flag, its clear or the ID
+(``build/h_eco_fn2/mut``). Every one of them fails the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Failing runs
+   * - One rail left out of the flag's OR (each of the four in turn)
+     - ``saturation`` for each, ``overflow`` too for even I and odd Q
+   * - Flag set without ``add_valid``
+     - ``saturation``, ``limits`` and ``overflow``
+   * - Flag not sticky
+     - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
+   * - Clear taking priority over a saturation in its cycle
+     - ``overflow`` (two aimed offsets agree)
+   * - Flag without its core reset
+     - ``overflow``
+   * - Wrong clamp value on odd Q, no clamp on even I, wrong sign bit in odd
+       I's overflow test
+     - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
+   * - Clear on any write data, at every odd address, or on an undecoded write
+     - ``overflow``
+   * - Clear on bit 1
+     - ``saturation``, ``limits`` and ``overflow``
+   * - Clear at any register address
+     - ``saturation`` and ``overflow``
+   * - Flag read at bit 1
+     - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
+   * - Flag flop on set A's gated clock
+     - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow`` (a clear with both sets idle is lost)
+   * - Flag flop on set B's gated clock
+     - ``saturation``, ``limits`` (``square_257`` in set A is missed) and
+       ``overflow``
+   * - Flag taken from even Q's sum before the first period's select, with the
+       clamp left as it is
+     - ``limits`` (``reused_set``) and ``overflow``
+   * - The same sum used for even Q's clamp too
+     - ``saturation``, ``limits`` and ``overflow``
+   * - Flag also set by a sum that lands exactly on a limit
+     - ``saturation`` (``limit_inside``) and ``limits`` (``square_256``)
+   * - Flag set only when a capture ends
+     - ``overlap`` and ``overflow``
+   * - ID version left at 0x01
+     - all twelve runs
+
+Not tested in the saturating revision: the bench sees the sums only through
+the results and the flag, and the netlist side (gate simulation,
+equivalence, the frozen check and the cell count) belongs to the physical
+ECO's sign-off.
+
 Not tested
 ----------
 

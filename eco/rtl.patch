@@ -81,7 +81,13 @@
    output logic [9:0]  periods_minus1,
    output logic [5:0]  tones_minus1,
    output logic [15:0] capture_delay,
-@@ -133,6 +135,7 @@
+@@ -128,11 +130,12 @@
+ 
+   always_comb begin
+     case (access_address[2:0])
+-      3'd0:    register_rdata = {16'h4D46, 8'h01, 8'(LANES)};
++      3'd0:    register_rdata = {16'h4D46, 8'h02, 8'(LANES)};
+       3'd1:    register_rdata = {10'd0, tones_minus1, 6'd0, periods_minus1};
        3'd2:    register_rdata = {16'd0, capture_delay};
        3'd3:    register_rdata = {23'd0, start_dropped, 1'b0, capture_set, outstanding,
                                   results_free, start_pending, analysing, capturing};

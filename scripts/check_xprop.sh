@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state reset simulation of the RTL: check_xprop.sh WORK_DIR [PATCHED_RTL...]
+# Four-state reset simulation of the RTL: [RTL_DIR=DIR] check_xprop.sh WORK_DIR [PATCHED_RTL...]
 set -u
 
 fail() {
@@ -16,14 +16,17 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 
-# Design files, each patched copy in place of the file of its name
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
+# Design files, taken from RTL_DIR in place of rtl/ when it is set, and each
+# patched copy in place of the file of its name
+rtl_dir=${RTL_DIR:-rtl}
+[ -d "$rtl_dir" ] || fail "no folder $rtl_dir"
+files=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' "$rtl_dir") ||
   fail "cannot read design.json"
 for patched in "$@"; do
   [ -f "$patched" ] || fail "no file $patched"
   name=$(basename "$patched")
-  [[ " $files" == *"/$name "* || " $files " == *"/$name "* ]] || fail "$name is not a design file"
-  files=$(for file in $files; do [ "$(basename $file)" = "$name" ] && echo "$patched" || echo "$file"; done)
+  [[ " $files " == *"/$name "* ]] || fail "$name is not a design file"
+  files=$(for file in $files; do [ "$(basename $file)" = "$name" ] && echo "$patched" || echo "$file"; done | tr '\n' ' ')
 done
 
 # Build and run
