@@ -3,7 +3,6 @@
 # stopped with DRT-9419 after hold repair. The nets are routed again in full
 # once the repaired cells are placed.
 
-source [file join [file dirname [info script]] rebuffer_chains.tcl]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -12,12 +11,10 @@ report_checks -path_delay min -format full_clock_expanded -fields {fanout cap sl
 # Slew, capacitance and setup on the routed lengths
 # Hold is left to the tree's repair with its margin, since hold repair here
 # stops with DRT-9419 in its own legalisation.
+# Chained rebuffers are left to the next session, because removing buffers
+# while the router holds its routes crashed in GlobalRouter::removeNet.
 repair_design_helper
 repair_timing_helper -setup
-if {[remove_rebuffer_chains]} {
-  estimate_parasitics -global_routing
-  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
-}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,6 +4,7 @@
 # repair stopped with GRT-0228 (an edge usage of 65535). A fresh session
 # repairs, and then routes every net globally again.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -13,6 +14,10 @@ report_worst_slack -min -digits 3
 
 repair_design_helper
 repair_timing_helper
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
+}
 detailed_placement
 check_placement -verbose
 global_connect
