@@ -84,17 +84,23 @@ grt: cts
 	grep -q "^write_db.*5_1_grt.odb" $(FLOW_LOGS)/5_1_grt_hold.log
 
 # The first detailed route is kept as 5_2_route_first.odb, extracted in a
-# session of its own, and repaired on those wires into 5_2_route_repaired.odb,
-# which the fill step then takes as 5_2_route.odb
+# session of its own, and repaired on those wires into 5_2_route_repaired.odb.
+# A second round on its extraction only resizes (5_2_route_resized.odb), and
+# the fill step then takes that as 5_2_route.odb.
 route: grt
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=5_2_route_first EXTRACT_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=5_2_extract
-	grep -q "FLW-0970" $(FLOW_LOGS)/5_2_extract.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
-	grep -q "^write_db.*5_2_route_repaired.odb" $(FLOW_LOGS)/5_2_route_repair.log
-	cp $(FLOW_RESULTS)/5_2_route_repaired.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=1 REPAIR_IN=5_2_route_first REPAIR_OUT=5_2_route_repaired
+	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=2 REPAIR_IN=5_2_route_repaired REPAIR_OUT=5_2_route_resized
+	cp $(FLOW_RESULTS)/5_2_route_resized.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route-repair
+route-repair:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl EXTRACT_STAGE=$(REPAIR_IN) EXTRACT_SDC=5_1_grt.sdc RUN_LOG_NAME_STEM=$(REPAIR_IN)_extract
+	grep -q "FLW-0970" $(FLOW_LOGS)/$(REPAIR_IN)_extract.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl REPAIR_ROUND=$(REPAIR_ROUND) RUN_LOG_NAME_STEM=$(REPAIR_OUT)
+	grep -q "^write_db.*$(REPAIR_OUT).odb" $(FLOW_LOGS)/$(REPAIR_OUT).log
 
 # The flow's last timing report reads the final database as sign-off does
 finish: route

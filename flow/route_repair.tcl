@@ -6,19 +6,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] corner_spef.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
-load_design 5_2_route_first.odb 5_1_grt.sdc
+set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
+lassign [dict get {1 {5_2_route_first 5_2_route_repaired} 2 {5_2_route_repaired 5_2_route_resized}} $round] round_in round_out
+load_design $round_in.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Extracted parasitics and the constraints against the built tree
-read_corner_spef $::env(RESULTS_DIR)/5_2_route_first.spef
+read_corner_spef $::env(RESULTS_DIR)/$round_in.spef
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/${round_in}_electrical.rpt
 
 # Cells and connections before repair
 set before [dict create]
@@ -33,12 +35,18 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
-repair_design_helper
-repair_timing_helper -setup
-if {[remove_rebuffer_chains]} {
-  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
+# A later round only resizes and swaps pins on the paths that still miss,
+# so that no new net has to be estimated before it is routed
+if {$round == 1} {
+  repair_design_helper
+  repair_timing_helper -setup
+  if {[remove_rebuffer_chains]} {
+    repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
+  }
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper -setup -sequence "sizeup,swap"
 }
-repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 global_connect
@@ -75,7 +83,7 @@ utl::info FLW 972 "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 # Detailed routing of the changed nets, then antennas
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${round_out}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
@@ -85,7 +93,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_repair_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${round_out}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 973 "unrouted nets after repair"
 }
@@ -94,4 +102,4 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
+orfs_write_db $::env(RESULTS_DIR)/$round_out.odb
