@@ -58,9 +58,27 @@ every clock gate open and drives the block's flops from the reset ports, so
 BIST ports are tied inactive in the block, and memory BIST is left to the
 chip.
 
+Revisions
+---------
+
+Two revisions are delivered, and both have the same outline, pins, pin
+order, macros, power grid and clock tree. The base revision wraps its 24-bit
+accumulator sums and reads ID version 0x01. The saturating revision clamps
+them, records any clamp in ``OVERFLOW.saturated`` and reads ID version 0x02
+(``doc/interface.rst``, *Register map*). It was made by an ECO on the base's
+routed database (``eco/``), so the two GDS files differ only by its added
+cells, their wiring and the fill around them, and one view of either can
+stand in for the other during floorplanning. The saturating revision's scan
+chain 4 is one flop longer (the flag), which the chip's test program must
+know.
+
 Views
 -----
 
-The hand-off views are built by ``make views`` from the routed database: GDS,
-LEF, Liberty for the slow and fast corners, the netlist, SPEF and the SDC of
-each mode.
+``make views`` builds the hand-off views of a revision from its routed
+database into ``build/views/base`` and, with ``FLOW_VARIANT=eco``, into
+``build/views/eco``: GDS, LEF, Liberty for the slow and fast corners (each
+written in a session of its own), the netlist, a SPEF for each corner and the
+SDC of each mode. The SPEF of each corner is the typical extraction with the
+capacitance scaled by 1.12 at slow and 0.88 at fast, as the block's sign-off
+reads it.

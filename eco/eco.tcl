@@ -10,16 +10,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 
-# Base extraction
-# Unchanged nets keep the base's extracted parasitics through the repair
-# below. New nets have none until they are routed, so their drivers are sized
-# for their loads here.
 if {![file exists $::env(ECO_START_SPEF)]} {
   utl::error FLW 977 "eco.tcl: no base extraction $::env(ECO_START_SPEF)"
 }
-read_corner_spef $::env(ECO_START_SPEF)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # Base cells and connections
 set block [ord::get_db_block]
@@ -559,12 +552,12 @@ set even_cells [list [cell_of [dict get $selects even i]] [cell_of [dict get $se
 place_near [cell_of $even_any] $even_cells
 place_near [cell_of $even_sent] $even_cells
 
-set held [gate sg13g2_and2_1 eco_overflow_held [list A $flag_net B $keep]]
+set flag_kept [gate sg13g2_and2_1 eco_overflow_held [list A $flag_net B $keep]]
 set odd_quiet [gate sg13g2_nor2_1 eco_odd_quiet [list A [dict get $selects odd i] B [dict get $selects odd q]]]
-set rest_quiet [gate sg13g2_nor2_1 eco_rest_quiet [list A $even_sent B $held]]
+set rest_quiet [gate sg13g2_nor2_1 eco_rest_quiet [list A $even_sent B $flag_kept]]
 set update [gate sg13g2_nand2_1 eco_overflow_next [list A $odd_quiet B $rest_quiet]]
 join_pin $flag D $update
-foreach net [list $held $odd_quiet $rest_quiet $update] {
+foreach net [list $flag_kept $odd_quiet $rest_quiet $update] {
   place_at [cell_of $net] $fx $fy
 }
 
@@ -606,13 +599,25 @@ foreach inst $::added {
 }
 place_unlocked $new_names
 
+# Parasitics for the repair
+# New nets get placement estimates, and every net of the base gets its
+# extraction back on top of them. A base net that gained a load keeps its old
+# wires, which misses only the short branch to the new pin, and the D nets
+# that lost their flop still list it (STA-1651, silenced).
+estimate_parasitics -placement
+suppress_message STA 1651
+file copy -force $::env(ECO_START_SPEF) $::env(RESULTS_DIR)/eco_base.spef
+read_corner_spef $::env(RESULTS_DIR)/eco_base.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Timing repair held to the change
 # Repair may size and buffer only the new cells and the logic in the fan-in
 # cones of the changed endpoints (the write data D pins, response_rdata bits
-# 0, 8 and 9, and the flag). Every other cell and net is don't-touch. A cone
-# net that also feeds a held cell is don't-touch too, since a buffer cannot
-# go in front of a held load. Flops are left touchable for that reason but
-# keep their size, because every flop master is don't-use here.
+# 0, 8 and 9, and the flag). Every other cell and net is don't-touch, except
+# the cells that load a cone net and the flops, which stay touchable because
+# repair stops with ODB-0372 where a move rewires a don't-touch pin or net.
+# Flops keep their size, since every flop master is don't-use here.
 set endpoints [list [$flag findITerm D] [$response findITerm D] [$bit8 findITerm D] [$bit9 findITerm D]]
 foreach lane {even odd} {
   for {set bit 0} {$bit < 48} {incr bit} {
@@ -650,72 +655,135 @@ foreach inst $::added {
   dict set cone [$inst getName] 1
 }
 
-set held_insts {}
-set free [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isSequential]} {
-    dict set free [$inst getName] 1
-  } else {
-    lappend held_insts $inst
-  }
-}
-set held_nets {}
-set free_nets 0
+set cone_nets [dict create]
 foreach net [$block getNets] {
-  set hold [expr {[$net isSpecial] || [$net getSigType] ne "SIGNAL"}]
-  set in_cone 0
   foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[dict exists $cone $name]} {
-      set in_cone 1
-    } elseif {![dict exists $free $name]} {
-      set hold 1
+    if {[dict exists $cone [[$iterm getInst] getName]]} {
+      dict set cone_nets [$net getName] 1
+      break
     }
   }
-  if {$hold || !$in_cone} {
-    lappend held_nets $net
-  } else {
-    incr free_nets
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cone $name] || [[$inst getMaster] isSequential]} {
+    dict set free $name 1
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $cone_nets [[$iterm getNet] getName]]} {
+      dict set free $name 1
+      break
+    }
   }
 }
-utl::info FLW 978 "repair on [dict size $cone] cells and $free_nets nets of the change"
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free [$inst getName]]} {
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![dict exists $cone_nets [$net getName]]} {
+    lappend held $net
+  }
+}
+utl::info FLW 978 "repair on [dict size $cone] cells and [dict size $cone_nets] nets of the change"
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dl* */sg13g2_slgcp* */sg13g2_lgcp*}]
 set held_here {}
-foreach object [concat $held_insts $held_nets] {
+foreach object $held {
   if {![$object isDoNotTouch]} {
     $object setDoNotTouch 1
     lappend held_here $object
   }
 }
 
-repair_design_helper
-repair_timing_helper -setup -skip_buffer_removal
-repair_timing_helper -hold -skip_buffer_removal
+# Every other endpoint is taken out of this session's timing, so that repair
+# works only on paths of the change and never on a held net. The exception
+# lives in this session alone, since the stage writes the base's SDC.
+set changed [dict create]
+foreach iterm $endpoints {
+  dict set changed [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+}
+set others {}
+set kept 0
+foreach pin [concat [get_pins -of_objects [all_registers] -filter "direction == input"] [all_outputs]] {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {[dict exists $changed $name]} {
+    incr kept
+  } elseif {![string match *CLK $name]} {
+    lappend others $pin
+  }
+}
+if {$kept != [dict size $changed]} {
+  utl::error FLW 982 "eco.tcl: $kept of [dict size $changed] changed endpoints found in the timing"
+}
+set_false_path -to $others
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Setup repair only sizes cells and swaps pins. Its buffering moves rate new
+# nets on placement estimates, and on the route-1 trial they built chains of
+# more than 30 buf_1 in series that cost 2 ns once routed.
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+unset_path_exceptions -to $others
 
 foreach object $held_here {
   $object setDoNotTouch 0
 }
 
-# Placement of the repair's cells
-# Base cells that repair left alone stay locked again.
-set unlocked [dict create]
-set resized 0
+# Resized cells stay where they are
+# Every base cell keeps its place, so a resized cell that no longer fits
+# between its neighbours goes back to its old master.
+set rows [dict create]
+set resized_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    dict set unlocked $name 1
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set unlocked $name 1
-    incr resized
+  if {![dict exists $before $name] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized_cells $inst
+  }
+}
+set core [$block getCoreArea]
+set reverted 0
+foreach inst $resized_cells {
+  set box [$inst getBBox]
+  set fits [expr {[$box xMax] <= [$core xMax]}]
+  foreach other [dict get $rows [$box yMin]] {
+    lassign $other xmin xmax name
+    if {$name ne [$inst getName] && $xmin < [$box xMax] && $xmax > [$box xMin]} {
+      set fits 0
+      break
+    }
+  }
+  if {!$fits} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
+    incr reverted
+  }
+}
+
+# Placement of the repair's buffers, every base cell locked
+set unlocked [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set unlocked [$inst getName] 1
   }
 }
 place_unlocked $unlocked
 global_connect
-utl::info FLW 979 "[expr {[dict size $unlocked] - $resized - $new_count}] cells added by repair, $resized resized"
+set resized [expr {[llength $resized_cells] - $reverted}]
+utl::info FLW 979 "[expr {[dict size $unlocked] - $new_count}] cells added by repair, $resized resized, $reverted resizes undone for lack of room"
 
 # Nets to route again
 set touched [dict create]

@@ -1,8 +1,9 @@
 # Late change, layout side: the saturating RTL resynthesised, and the ECO on the base's routed database
 #
 #   make eco-synth   synthesis of build/eco/src/rtl with the base's settings (FLOW_VARIANT=eco_synth)
-#   make eco         the ECO on the base's 6_final.odb, then the flow's final
-#                    report and GDS (FLOW_VARIANT=eco)
+#   make eco         the ECO on the base's 6_final.odb with its extraction
+#                    6_final.spef, then the flow's final report and GDS
+#                    (FLOW_VARIANT=eco)
 
 ECO_CORES ?= 4
 ECO_START ?= $(FLOW_WORK)/results/ihp-sg13g2/maesteg_frm/base
@@ -12,15 +13,17 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ECO_CORES)
 
 .PHONY: eco-synth eco
+# The sources exist only once eco-src has run, so the shell lists them
 eco-synth: eco-src
-	$(ECO_FLOW) FLOW_VARIANT=eco_synth VERILOG_FILES="$(sort $(abspath $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
+	$(ECO_FLOW) FLOW_VARIANT=eco_synth VERILOG_FILES="$$(echo $(CURDIR)/$(ECO_SRC)/rtl/*.sv)" \
 	  do-yosys-canonicalize do-yosys
 
 # The run target pipes through tee, so the ECO's verdict is read from its log
 eco:
-	test -s $(ECO_START)/6_final.odb -a -s $(ECO_START)/6_final.sdc
+	test -s $(ECO_START)/6_final.odb -a -s $(ECO_START)/6_final.sdc -a -s $(ECO_START)/6_final.spef
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_START_DB=$(abspath $(ECO_START))/6_final.odb ECO_START_SDC=$(abspath $(ECO_START))/6_final.sdc \
+	  ECO_START_SPEF=$(abspath $(ECO_START))/6_final.spef \
 	  $(ECO_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	grep -q "^write_db.*6_1_fill.odb" $(ECO_LOGS)/6_eco.log
 	$(ECO_FLOW) FLOW_VARIANT=eco do-6_report do-gds

@@ -105,10 +105,11 @@ foreach inst [macros_of $sample_master "*u_stimulus*"] {
 
 # Result store
 # Back to back with the lower row of the odd sandwich and aligned with its
-# east end, pins facing the middle band
+# east end, pins facing the middle band. It keeps the sandwiches' gap, since
+# abutted it gave route-2 1,678 DRC markers along that seam.
 set result [only_macro $sample_master "*u_result_store*"]
 lassign [size_of $result] result_width result_height
-place_at $result [expr {$accumulator_x1 - $result_width}] [expr {$odd_lower_y - $result_height}] R0
+place_at $result [expr {$accumulator_x1 - $result_width}] [expr {$odd_lower_y - $back_gap - $result_height}] R0
 
 # Every macro fixed
 foreach inst [$block getInsts] {
