@@ -292,6 +292,31 @@ The port budgets count from the mean clock arrival at the registers: 2.8 ns
 each way for the streams, 3.5 ns for the sequencer and 18 ns for the ring.
 Every port has a register next to its pin.
 
+Late change
+-----------
+
+The saturating revision is built on the base's routed database and changes
+nothing frozen: macros, pins, the power grid and the clock tree except for
+one new sink. ``eco/rtl.patch`` gives its RTL. Since an overflow shows in the
+operands' signs and the wrapped sum's sign, the four adders stay, and the
+clamp is a mux ahead of each of the 96 write-data D pins, selected by
+``add_valid`` and the overflow of its sum. The sticky flag is one flop,
+``u_accumulator.overflow``, on an ungated ``core_clk`` leaf of the odd band
+that had room (``flow/band_leaves.tcl`` checks each band has one), and it is
+stitched into scan chain 4 ahead of a write-data flop on the same leaf. The
+register file reads it at 0x0005 and clears it on a write of 1, and reads ID
+version 0x02.
+
+``eco/eco.tcl`` builds that logic from new cells rather than copying the
+fan-in cones of the resynthesised netlist, because a copy would replace the
+adders (several hundred cells) and break the limit of 400 cells added or
+moved. Each band taps its own copies of the selects near the band, so the
+base's adder nets see one small input at most. The new cells are placed in
+the free rows of the bands with every base cell locked, a sizing-only repair
+is held to the fan-in cones of the changed endpoints, and only the touched
+nets are routed again. On route-2 it adds 183 cells, moves none and resizes
+3 (``runs/eco_trial.rst``).
+
 Resets
 ------
 
@@ -311,3 +336,10 @@ scan-inserted netlist of that commit before clock tree synthesis (run
 2,335.68 x 1,459.08 um inside a die of 2,355.84 x 1,481.76 um, 1.60:1. Any
 later RTL change needs a reason from a report, a review finding or a failing
 test, and is recorded with it in ``runs/``.
+
+One change followed (commit 37ed638). Sign-off of the first routed layout
+found the ring read path of ``frm_regs`` 1.73 ns short at the slow corner,
+because the three memory read registers sit across the block from the read
+mux (``runs/signoff_route1.rst``). Each read word now passes a register of
+its own before the mux, and the access waits one core cycle more, well
+inside the ring's 16-cycle bound (``doc/interface.rst``, *Timing*).

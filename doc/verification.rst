@@ -67,11 +67,14 @@ Mutants and coverage
 --------------------
 
 The figures below come from ``signoff run signoff/maesteg_frm.toml --only
-lock,design,bench,mutants,coverage`` on the frozen RTL (commit efb5df4 with
-the bench of df1eea8). Lines are 98.99% covered (785 of 793) and branches
-97.92% (283 of 289). Of 30 mutants drawn over all modules, 28 were caught
-(2 more proved equivalent and 3 set aside by the command's rule), and 20 of
-20 in control logic. An earlier draw, on commit df1eea8 before the lanes'
+lock,design,bench,mutants,coverage`` on the RTL with the register stage in
+the ring read path (commit 37ed638, the only change after freeze). All 12
+runs pass. Lines are 99.00% covered (789 of 797) and branches 97.92% (283 of
+289). Of 30 mutants drawn over all modules, 28 were caught (2 more proved
+equivalent and 3 set aside by the command's rule), and 20 of 20 in control
+logic. The four-state reset check (``make check-xprop``) passes on the same
+RTL. The frozen RTL (efb5df4) gave the same mutant counts, 98.99% of lines
+(785 of 793) and the same branch figure. An earlier draw, on commit df1eea8 before the lanes'
 timing change, caught 26 of 30 and 19 of 20, and its survivors are traced
 below. The survivors of the frozen RTL's draw are the ring node's request
 guard and the bank's ``real_enable``, both in the table.

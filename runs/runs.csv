@@ -15,3 +15,13 @@ grt-adjust-03,efb5df4,5_1_grt (stopped in hold repair),0.000,0.0,-0.965,0,,
 grt-gate-clone,866b2e0,5_1_grt and repair,-0.075,-0.093,-0.011,0,,
 route-1,866b2e0,6_final,-1.731,-79.81,0.026,0,5116,1899821
 place-timing3,fa0a75e,3_6_place_repair_timing,-0.052,-0.052,0.001,,,1773337
+route-repair-trial,f9f4840,5_2_route_repaired on route-1's route,-2.152,,,0,,
+route2-place,581d98f,3_6_place_repair_timing,0.157,0.000,-0.018,,,
+route2-cts,7ce9bea,4_cts,-0.254,,0.094,,,
+route2-grt,62fb907,5_1_grt (after the hold session),-2.154,-29.835,-0.152,0,,
+route2-route,62fb907,5_2_route_first (extracted),-2.243,,-0.181,0,,
+route2-round1,62fb907,5_2_route_repaired (extracted),-1.332,,-0.195,0,,
+route-2,e7eb9a4,6_final,-1.365,-11.82,-0.195,0,1678,1944792
+eco-trial-1,24bb78a,eco 6_final on route-1,-4.571,-395.3,0.014,0,,
+eco-trial-2b,5116809,eco 6_final on route-1,-2.414,,0.015,0,,
+eco-route2,5116809,eco 6_final on route-2,-2.630,,-0.076,0,,
