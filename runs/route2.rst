@@ -73,3 +73,14 @@ the first round's reroute. Four pins miss the slew limit at slow by 0.07 ns.
 Everything route-1 failed on besides setup is closed: capacitance, fanout,
 port buffers and clock-pin slew pass, and slew misses fell from 163 pins to
 4.
+
+Hold cells
+----------
+
+The final layout carries 2,194 hold cells, all sg13g2_dlygate4sd3_1. By the
+unit of the cell that each one drives: Goertzel bank 1,026, accumulator 220,
+tone table 35, registers 35, stimulus 33, result store 30, capture 20,
+sequencer 5 and ring node 2. The other 788 drive another hold cell or a
+repair buffer, so they sit in chains of those paths. The count was read
+from the database (instances named ``hold*``), and which paths they guard
+was not read.
