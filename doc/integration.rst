@@ -69,7 +69,7 @@ them, records any clamp in ``OVERFLOW.saturated`` and reads ID version 0x02
 routed database (``eco/``), so the two GDS files differ only by its added
 cells, their wiring and the fill around them, and one view of either can
 stand in for the other during floorplanning. The saturating revision's scan
-chain 4 is one flop longer (the flag), which the chip's test program must
+chain 5 is one flop longer (the flag, 1,087 flops), which the chip's test program must
 know.
 
 Views

@@ -303,7 +303,7 @@ clamp is a mux ahead of each of the 96 write-data D pins, selected by
 ``add_valid`` and the overflow of its sum. The sticky flag is one flop,
 ``u_accumulator.overflow``, on an ungated ``core_clk`` leaf of the odd band
 that had room (``flow/band_leaves.tcl`` checks each band has one), and it is
-stitched into scan chain 4 ahead of a write-data flop on the same leaf. The
+stitched into scan chain 5 ahead of a write-data flop on the same leaf. The
 register file reads it at 0x0005 and clears it on a write of 1, and reads ID
 version 0x02.
 

@@ -8,61 +8,84 @@ periods, and runs a bank of Goertzel recurrences over the averaged period.
 Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
 The block is one flat level, `maesteg_frm`, in IHP SG13G2 at 142 MHz, with
-six Goertzel lanes, about 41,000 logic cells (60,564 placed cells with ties,
-buffers, the clock tree and hold cells) and 14 SRAM macros.
+six Goertzel lanes, about 41,000 logic cells (62,274 placed cells with ties,
+buffers, the clock tree and hold cells) and 14 SRAM macros. Two revisions are
+delivered: the base revision, whose accumulator sums wrap, and the saturating
+revision of the late change, made by an ECO on the base's routed database.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run `route-1`, commit 82f6b5c (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of run `route-2` (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
-**Status.** The design is not signed off. The RTL is complete at its full
-size with six lanes, its testbench passes all twelve runs with mutants and
-coverage, and the flow takes it to a routed GDS with no router, antenna or
-LVS fault. Sign-off of that layout leaves setup at the slow corner 1.73 ns
-short on one path group, DRC markers on one macro seam, and slew,
-capacitance, fanout and clock-slew misses. Every open item stands in
-`signoff/pending` with its figure. The late change (saturating accumulator)
-is not started.
+**Status.** Neither revision is signed off, and no release is made. The
+second routed base (run `route-2`) fails three sign-off checks: setup at the
+slow corner misses by 1.365 ns on 12 endpoints of one adder, hold misses by
+up to 0.195 ns on 8 input pins of one SRAM, and 4 pins are up to 0.07 ns over
+the slew limit. The kit's DRC deck finds 1,678 markers on the seam between
+the result store and the accumulator, which the flow now spaces but which
+has not been rebuilt. The saturating revision's ECO on that database passes
+equivalence, the frozen-design check (183 cells added, none moved) and the
+bench on both netlists, and inherits those misses with a setup miss of
+2.630 ns on the changed adder paths. `make signoff` has not yet run end to
+end from a clean build. Every open item stands in `signoff/pending` with its
+figure and cause.
 
-**RTL freeze.** The RTL is frozen at commit efb5df4, with the outline fixed
+**RTL freeze.** The RTL was frozen at commit efb5df4, with the outline fixed
 from its placed, scan-inserted netlist (run `place-outline3`): a core of
-2,335.68 x 1,459.08 um in a die of 2,355.84 x 1,481.76 um at 52.04%. Later RTL
-changes need a reason from a report, a review finding or a failing test.
+2,335.68 x 1,459.08 um in a die of 2,355.84 x 1,481.76 um. One change
+followed at commit 37ed638, a register stage in the ring read path, for the
+reason recorded in `runs/signoff_route1.rst`.
 
 ## Targets and results
 
-Routed figures come from the sign-off command on the routed database of
-commit 82f6b5c (run `route-1` in `runs/runs.csv`, recorded in
-`runs/signoff_route1.rst`), with the RTL at its freeze commit efb5df4. The
-bench figures come from
-`signoff run signoff/maesteg_frm.toml --only lock,design,bench,mutants,coverage`
-on the frozen RTL.
+Routed figures of the base come from `signoff run signoff/maesteg_frm.toml`
+on the routed database of run `route-2` (RTL 37ed638, flow stages from
+commits f9f4840 to e7eb9a4 as `runs/route2.rst` lists; not one clean
+`make signoff` run). The bench figures come from the same sign-off run.
 
-| Target | Specification | Measured | Met |
+| Target | Specification | Measured (route-2) | Met |
 |---|---|---|---|
-| Setup at slow after placement (func) | within 5% of the period (-0.35 ns) | -0.052 ns (`place-timing3`) | yes |
-| Core clock, setup at slow after routing (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | -1.731 ns on 125 endpoints (ring read path of `frm_regs`) | no |
-| Setup at typical and fast (func) | 0 ns or better | +1.931 ns, +2.937 ns | yes |
-| Hold at slow, typical and fast (func) | 0 ns or better, 0.05 ns uncertainty | +0.072, +0.053, +0.026 ns | yes |
-| Scan shift, setup and hold (shift) | 50 MHz | +4.893 ns, +0.026 ns | yes |
+| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | -1.365 ns on 12 endpoints (`odd_write_data[36..47]`) | no |
+| Setup at typical and fast (func) | 0 ns or better | +1.629 ns, +2.795 ns | yes |
+| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | -0.195, -0.091, -0.076 ns on 7 to 8 `A_DIN` pins of stimulus SRAM 3 | no |
+| Scan shift, setup (shift) | 50 MHz | +4.283 ns | yes |
 | Ring clock | 25 MHz, 1 ns uncertainty | met in every mode and corner | yes |
-| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met; port register skew 0.27 ns | yes |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 163 slew, 80 capacitance and 5 fanout misses at slow | no |
-| Clock-pin slew at typical | 150 ps | 413 ps on 13 of 7,621 pins | no |
-| Static IR drop | at most 3% per rail | 0.14% | yes |
-| Power on the workload | | 33.1 mW | |
-| DRC and LVS | clean, no waiver | LVS clean; DRC 5,116 markers on the seam between the accumulator sandwiches | LVS only |
-| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations | yes |
+| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met; port register skew 0.289 ns | yes |
+| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 4 slew pins over at slow (2.577 ns against 2.507); the rest met | no |
+| Clock-pin slew at typical | 150 ps | 96.9 ps | yes |
+| Static IR drop | at most 3% per rail | 0.13% | yes |
+| Power on the workload | | 38.95 mW | |
+| DRC and LVS | clean, no waiver | LVS clean; DRC 1,678 markers on the result store seam | LVS only |
+| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; 0 TopMetal2 shapes | yes |
 | 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | yes |
 | Lanes | 4 to 8, planned 6 | 6 | yes |
-| Standard cells | about 33,000 | 41,014 logic cells at synthesis, 60,564 placed with ties, buffers, tree and hold cells | over the estimate |
+| Standard cells | about 33,000 (limit 66,000) | 41,010 logic cells, 62,274 placed | over the estimate |
 | SRAM macros | 14 | 14 | yes |
-| Outline | 1.6:1 at 52% | 2,335.68 x 1,459.08 um core, 52.04% before the tree | yes |
+| Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | yes |
 | Gate-level simulation | every run on both netlists | 24 of 24 | yes |
-| Equivalence, RTL match, crossings | | pass | yes |
+| Equivalence, RTL match, crossings, structure | | pass | yes |
 | Bench runs | all pass | 12 of 12 | yes |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | yes |
-| Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | yes |
+| Coverage | 90% of lines and branches | 99.00% lines, 97.92% branches | yes |
+| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,718 of 7,718 flops on chains) | yes |
+
+The saturating revision (`signoff/maesteg_frm_eco.toml`, ECO run
+`eco-route2` on route-2) is in the table below.
+
+| Target | Specification | Measured (eco-route2) | Met |
+|---|---|---|---|
+| Cells added or moved | at most 400 | 183 added, 0 moved (3 resized, 552 nets rerouted) | yes |
+| Frozen design | macros, pins, pin order, outline, placement, clock tree but the flag, grid layers | 0 changes | yes |
+| Equivalence and RTL match | against the resynthesised patched RTL | pass | yes |
+| Bench runs on RTL and both netlists | all pass | 12 of 12 on the RTL, 24 of 24 on the netlists | yes |
+| Setup at slow (func) | 0 ns or better | -2.630 ns on 98 endpoints, the changed write-data pins | no |
+| Setup at typical and fast (func) | 0 ns or better | +0.882 ns, +2.798 ns | yes |
+| Hold at slow, typical and fast | 0 ns or better | -0.195, -0.091, -0.076 ns (the base's SRAM 3 inputs) | no |
+| Slew, capacitance, fanout, clock-pin slew | as the base | 4 slew pins over at slow (2.665 ns); the rest met, clock pins 96.9 ps | no |
+| Static IR drop, power | at most 3% | 0.13%, 39.05 mW | yes |
+| DRC and LVS | clean, no waiver | LVS clean; DRC 1,678 markers (the base's seam) | LVS only |
+| Mutants, coverage | as the base | 28 of 30 and 20 of 20; 99.01% lines, 98.00% branches | yes |
+| Scan, four-state reset, TopMetal2 | own checks | pass; 7,719 of 7,719 flops on chains, chain 5 one flop longer | yes |
 
 ## Using the repository
 
@@ -70,16 +93,22 @@ The test command is `make ci`, which is what `.ci/run` runs on every landing.
 It runs the sign-off command on the sources (lock, design, the 12 bench runs,
 mutants and coverage), the flow through detailed placement with its placement
 gate and floorplan check, and the early sign-off of the placed database. It
-takes about 15 minutes on 8 cores.
+takes about 20 minutes on 8 cores.
 
 | Target | What it does |
 |---|---|
 | `make ci` | The landing checks above |
-| `make signoff` | Rebuilds everything from a clean checkout to GDS, runs the whole sign-off and the project's own checks |
+| `make signoff` | Rebuilds both revisions from a clean build to GDS, then runs `signoff-base` and `signoff-eco` |
+| `make signoff-base`, `make signoff-eco` | Views, the sign-off command and the project's own checks of one revision's routed database |
 | `make synth`, `make floorplan`, `make place`, `make place-detail`, `make place-timing` | Flow stages, each saving its database under `build/flow/` |
-| `make check-scan` | Scan shift simulation through all eight chains of the newest database |
+| `make cts`, `make grt`, `make route`, `make finish` | Clock tree, global routing with its repair, detailed routing with two repair rounds on the extracted wires, fill and GDS |
+| `make final-timing` | The flow's last timing report, extracted and read per corner in the functional mode |
+| `make eco-src`, `make eco-function`, `make eco-xprop` | The saturating revision's patched sources, its bench, mutants and coverage, and its four-state check |
+| `make eco-synth`, `make eco` | Synthesis of the patched RTL, and the ECO on the base's routed database (`FLOW_VARIANT=eco`) |
+| `make check-scan` | Scan shift simulation through all eight chains of a database, with the count of flops on chains |
 | `make check-xprop` | Four-state reset simulation of the RTL in Icarus |
-| `make views` | Hand-off views from the routed database: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC of each mode |
+| `make check-tm2`, `make check-tm2-bad` | TopMetal2 spacing (TM2.bR) on a GDS, and the same check seen to fail on a copy with two close lines |
+| `make views` | Hand-off views of a revision (`FLOW_VARIANT=base` or `eco`): GDS, LEF, Liberty at slow and fast, netlist, SPEF per corner, SDC of each mode |
 | `make power-sources` | Feed points of the static drop, from the floorplan's TopMetal1 straps |
 | `make picture-units PICTURE_STAGE=...` | Picture of a saved stage with registers coloured by unit |
 | `make picture PICTURE_STAGE=...` | Layout picture of a saved stage |
@@ -105,10 +134,11 @@ starts from an empty `build/`.
 | `model/` | Bit-exact reference model, test-case generator and error table |
 | `tests/cases/` | Generated test inputs and expected results |
 | `tests/scan/`, `tests/xprop/` | Testbenches of the scan shift and four-state checks |
+| `eco/` | The late change: RTL, model and bench patches, its ECO stage and make targets |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Flow configuration and the scripts of each stage |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configuration of each revision, locked limits and the pending list |
 | `doc/` | Plan, interface, review table and integration notes |
 | `runs/` | Table of runs and the record of each run that decided something |
 
