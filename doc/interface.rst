@@ -144,13 +144,41 @@ Bits     Field
 63:48    Q of sample 2k+1
 =======  ===============
 
-South-edge pin order
-~~~~~~~~~~~~~~~~~~~~
+Pin order
+~~~~~~~~~
 
-The front end sits directly south of the block and sets the order. From west
-to east, at one pitch: ``tx_data[0]`` to ``tx_data[63]``, ``tx_valid``,
-``rx_valid``, ``rx_data[0]`` to ``rx_data[63]``, at a pitch of 16.32 um.
-Every other port is on the west edge.
+The front end sits directly south of the block and sets the order of the
+stream pins, from west to east at one pitch. Every other signal port is on the west
+edge, from south to north, and the supplies are TopMetal1 straps over the core. Positions are pin centres in um from the die's
+lower-left corner (die 2,355.84 x 1,481.76 um), the same in both revisions,
+as read from the routed database of route-2. Pin n of a group lies at the
+first position plus n times the pitch.
+
+====================================  ======  ==========  ===========  ======
+Pins                                  Edge    Layer       First        Pitch
+====================================  ======  ==========  ===========  ======
+``tx_data[0]`` to ``[63]``            south   Metal2      x 125.28     16.32
+``tx_valid``                          south   Metal2      x 1,169.76
+``rx_valid``                          south   Metal2      x 1,186.08
+``rx_data[0]`` to ``[63]``            south   Metal2      x 1,202.40   16.32
+``scan_in[0]`` to ``[7]``             west    Metal3      y 250.32     5.04
+``scan_out[0]`` to ``[7]``            west    Metal3      y 290.64     5.04
+``ring_rst_n``                        west    Metal3      y 330.96
+``ring_clk``                          west    Metal3      y 336.00
+``ring_in_sop``                       west    Metal3      y 341.04
+``ring_in_valid``                     west    Metal3      y 346.08
+``ring_in_data[0]`` to ``[15]``       west    Metal3      y 351.12     5.04
+``ring_out_sop``                      west    Metal3      y 431.76
+``ring_out_valid``                    west    Metal3      y 436.80
+``ring_out_data[0]`` to ``[15]``      west    Metal3      y 441.84     5.04
+``seq_start``                         west    Metal3      y 522.48
+``seq_done``                          west    Metal3      y 527.52
+``core_rst_n``                        west    Metal3      y 532.56
+``core_clk``                          west    Metal3      y 537.60
+``scan_en``                           west    Metal3      y 542.64
+``test_mode``                         west    Metal3      y 547.68
+``VDD``, ``VSS``                      top     TopMetal1   straps       75.6
+====================================  ======  ==========  ===========  ======
 
 Measurement sequence
 --------------------
