@@ -148,11 +148,12 @@ Pin order
 ~~~~~~~~~
 
 The front end sits directly south of the block and sets the order of the
-stream pins, from west to east at one pitch. Every other signal port is on the west
-edge, from south to north, and the supplies are TopMetal1 straps over the core. Positions are pin centres in um from the die's
-lower-left corner (die 2,355.84 x 1,481.76 um), the same in both revisions,
-as read from the routed database of route-2. Pin n of a group lies at the
-first position plus n times the pitch.
+stream pins, from west to east at one pitch. Every other signal port is on the
+west edge, from south to north, and the supplies are TopMetal1 straps over the
+core. Positions are pin centres in um from the die's lower-left corner (die
+2,355.84 x 1,481.76 um), the same in both revisions, as read from the routed
+database of route-2. Pin n of a group lies at the first position plus n times
+the pitch.
 
 ====================================  ======  ==========  ===========  ======
 Pins                                  Edge    Layer       First        Pitch
