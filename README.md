@@ -41,7 +41,9 @@ reason recorded in `runs/signoff_route1.rst`.
 Routed figures of the base come from `signoff run signoff/maesteg_frm.toml`
 on the routed database of run `route-2` (RTL 37ed638, flow stages from
 commits f9f4840 to e7eb9a4 as `runs/route2.rst` lists; not one clean
-`make signoff` run). The bench figures come from the same sign-off run.
+`make signoff` run). The bench figures come from the same sign-off run, and
+`runs/signoff.csv` holds the main figures of both revisions, written by
+`signoff run --record` on the same databases.
 
 | Target | Specification | Measured (route-2) | Met |
 |---|---|---|---|
