@@ -85,8 +85,9 @@ grt: cts
 
 # The first detailed route is kept as 5_2_route_first.odb, extracted in a
 # session of its own, and repaired on those wires into 5_2_route_repaired.odb.
-# A second round on its extraction only resizes (5_2_route_resized.odb), and
-# the fill step then takes that as 5_2_route.odb.
+# A second round on its extraction resizes on setup paths and buffers only
+# nets near a limit or short of hold (5_2_route_resized.odb), and the fill
+# step then takes that as 5_2_route.odb.
 route: grt
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb
@@ -151,7 +152,8 @@ ECO_SIGNOFF_CONFIG = signoff/maesteg_frm_eco.toml
 ECO_SIGNOFF_OUT = build/signoff/maesteg_frm_eco
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/maesteg_frm/eco
 
-# Every check runs even after one fails, so that one run shows all misses.
+# Every check runs even after one fails, so that one run shows all misses,
+# and the two revisions' sign-off runs side by side (make -k -j2).
 # The command exits 0 for OPEN, so its verdict is read from its log.
 .PHONY: signoff signoff-base signoff-eco
 signoff:
@@ -159,12 +161,15 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory power-sources
 	git diff --exit-code signoff/maesteg_frm.power.toml
+	$(MAKE) --no-print-directory -k -j2 signoff-base eco-signoff SIGNOFF_CORES=7
+
+# The saturating revision from the base's routed database, while the base's
+# sign-off runs beside it
+.PHONY: eco-signoff
+eco-signoff:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-eco
 
 # Sign-off of each revision on its routed database, with its views and checks
 signoff-base:

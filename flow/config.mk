@@ -43,6 +43,8 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7042
 # Drop the buffers that ABC leaves and let repair size the nets instead
 export REMOVE_ABC_BUFFERS = 1
+# The accumulator is mapped as a module of its own (reason in synth.tcl)
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 
 # Floorplan
 # Core of 4,866 sites by 386 rows (2,335.68 x 1,459.08 um, 1.6:1), sized for

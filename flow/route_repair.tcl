@@ -35,8 +35,12 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
-# A later round only resizes and swaps pins on the paths that still miss,
-# so that no new net has to be estimated before it is routed
+# A later round resizes and swaps pins on the setup paths that still miss,
+# and buffers only the nets that its extraction shows over a limit or short
+# of hold: on route-2, the first round's reroute left 4 slew pins and 8
+# hold misses at the stimulus SRAMs' data pins that a resizing round kept.
+# Its margins are 10% on slew and capacitance, against the first round's 30%,
+# so that it buffers nets near a limit and not every long net again.
 if {$round == 1} {
   repair_design_helper
   repair_timing_helper -setup
@@ -45,7 +49,9 @@ if {$round == 1} {
   }
   repair_timing_helper -hold
 } else {
+  log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10 -match_cell_footprint
   repair_timing_helper -setup -sequence "sizeup,swap"
+  repair_timing_helper -hold
 }
 detailed_placement
 check_placement -verbose
