@@ -151,6 +151,10 @@ SIGNOFF_OUT = build/signoff/maesteg_frm
 ECO_SIGNOFF_CONFIG = signoff/maesteg_frm_eco.toml
 ECO_SIGNOFF_OUT = build/signoff/maesteg_frm_eco
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/maesteg_frm/eco
+# Each sign-off run writes its figures to runs/signoff.csv (one row set per
+# revision), so that git diff shows whether a rebuild repeats the last
+# committed run; SIGNOFF_RECORD= leaves the file alone
+SIGNOFF_RECORD ?= --record
 
 # Every check runs even after one fails, so that one run shows all misses,
 # and the two revisions' sign-off runs side by side (make -k -j2).
@@ -176,7 +180,7 @@ signoff-base:
 	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm.log; \
 	grep -q "^SIGNOFF PASS" build/signoff/maesteg_frm.log || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_RESULTS)/6_final.odb CHECK_WORK=$(CHECK_WORK)/base || status=1; \
@@ -188,7 +192,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory views FLOW_VARIANT=eco
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm_eco.log; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm_eco.log; \
 	grep -q "^SIGNOFF PASS" build/signoff/maesteg_frm_eco.log || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_FLOW_RESULTS)/6_final.odb CHECK_WORK=$(CHECK_WORK)/eco || status=1; \
 	$(MAKE) --no-print-directory eco-xprop || status=1; \
