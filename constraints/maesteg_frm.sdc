@@ -129,6 +129,22 @@ if {$mode eq "flow"} {
   # the ring_clk flops is left out here. Otherwise the core_clk input delay and
   # tree latency fill the crossing's one-period bound and repair stalls on it.
   set_false_path -setup -from $scan_controls -to [get_clocks ring_clk]
+
+  # Room for the late change
+  # The saturating revision puts a clamp after each accumulator sum, on the
+  # paths into the write-data registers, by an ECO that may only size its own
+  # cells. The flow therefore closes those registers 1.2 ns early: their setup
+  # uncertainty here is 1.41 ns against the 0.21 ns that sign-off applies.
+  # On route-2 the clamp cost 1.265 ns (setup -1.365 ns in the base and
+  # -2.630 ns after the ECO). The ECO's own session sets FLOW_ECO_ROOM to 0.
+  if {![info exists ::env(FLOW_ECO_ROOM)] || $::env(FLOW_ECO_ROOM) != 0} {
+    set eco_registers [get_cells {u_accumulator.even_write_data* u_accumulator.odd_write_data*}]
+    set eco_clock_pins [get_pins -of_objects $eco_registers -filter "direction == input && is_clock"]
+    if {[llength $eco_clock_pins] != 96} {
+      error "maesteg_frm.sdc: [llength $eco_clock_pins] write-data clock pins, not 96"
+    }
+    set_clock_uncertainty -setup 1.41 $eco_clock_pins
+  }
 }
 
 # Ring and core crossing

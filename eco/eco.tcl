@@ -5,6 +5,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] .. flow corner_spef.tcl]
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
+# The base flow's room for this change is not applied to the change itself
+set ::env(FLOW_ECO_ROOM) 0
 read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -287,9 +289,9 @@ foreach lane {even odd} {
 # Saturation of one 24-bit sum
 # The wrapped sum's sign is the D net of the sign bit's write register, which
 # holds the sum while add_valid is high and the register's own output
-# otherwise. Both operands have the sample's sign when a sum can overflow, so
-# the limit is taken from the sample's sign, and the late wrapped sign only
-# picks which of the two early overflow cases applies.
+# otherwise. A sum can overflow only when both operands have one sign, which
+# is known early (the positive and negative cases), and the late wrapped sign
+# only decides whether the case overflows.
 set selects [dict create]
 foreach {lane half} {even i even q odd i odd q} {
   set prefix "eco_${lane}_${half}"
@@ -319,41 +321,51 @@ foreach {lane half} {even i even q odd i odd q} {
   set both_clear [gate sg13g2_nor2_1 ${prefix}_both_clear [list A $sample_sign B $base_sign]]
   set positive [gate sg13g2_and2_1 ${prefix}_positive [list A $valid B $both_clear]]
   set negative [gate sg13g2_and3_1 ${prefix}_negative [list A $valid B $sample_sign C $base_sign]]
-  set select [gate sg13g2_mux2_2 ${prefix}_saturate [list A0 $negative A1 $positive S $wrapped_sign]]
-  set limited [gate sg13g2_or2_1 ${prefix}_limited [list A $positive B $negative]]
-  foreach net [list $read_sign_net $base_sign $sample_sign $both_clear $positive $negative $select $limited] {
+  set select [gate sg13g2_mux2_1 ${prefix}_saturate [list A0 $negative A1 $positive S $wrapped_sign]]
+  set not_positive [gate sg13g2_inv_1 ${prefix}_not_positive [list A $positive]]
+  set not_negative [gate sg13g2_inv_1 ${prefix}_not_negative [list A $negative]]
+  set sign_sent [gate sg13g2_buf_4 ${prefix}_sign_sent [list A $wrapped_sign]]
+  foreach net [list $read_sign_net $base_sign $sample_sign $both_clear $positive $negative $select $not_positive $not_negative $sign_sent] {
     place_at [cell_of $net] $x $y
   }
+  # The select is the overflow of this sum, and feeds only the flag
   dict set selects $lane $half $select
 
-  # Select and limit drivers for each eight bits
-  set group_selects {}
-  set group_limits {}
+  # Set and keep terms for each eight bits
+  # A positive overflow (both operands positive, wrapped sign set) sets bits
+  # 0 to 22, and a negative one (both negative, wrapped sign clear) clears
+  # them, so each bit is wrapped & keep | set with set = positive & sign and
+  # keep = ~negative | sign. The wrapped sign then passes one buffer and two
+  # gates to the D pins, where the mux of route-2's trial took a mux, a
+  # buffer and a mux with the select's long net between them.
+  set group_sets {}
+  set group_keeps {}
   for {set k 0} {$k < 3} {incr k} {
     set group {}
     for {set bit [expr {8 * $k}]} {$bit < min(8 * $k + 8, 23)} {incr bit} {
       lappend group [register u_accumulator.${lane}_write_data\[[expr {$low + $bit}]\]]
     }
     lassign [centroid $group] gx gy
-    set group_select [gate sg13g2_buf_4 ${prefix}_saturate_$k [list A $select]]
-    set group_limit [gate sg13g2_inv_2 ${prefix}_limit_$k [list A $sample_sign]]
-    place_at [cell_of $group_select] $gx $gy
-    place_at [cell_of $group_limit] $gx $gy
-    lappend group_selects $group_select
-    lappend group_limits $group_limit
+    set group_set [gate sg13g2_and2_2 ${prefix}_set_$k [list A $positive B $sign_sent]]
+    set group_keep [gate sg13g2_or2_2 ${prefix}_keep_$k [list A $not_negative B $sign_sent]]
+    place_at [cell_of $group_set] $gx $gy
+    place_at [cell_of $group_keep] $gx $gy
+    lappend group_sets $group_set
+    lappend group_keeps $group_keep
   }
 
-  # Write data muxes ahead of the D pins
-  # The sign bit always takes the sample's sign when a sum can overflow,
-  # because a sum that does not overflow keeps it too.
+  # Write data gates ahead of the D pins
+  # The sign bit is cleared by a positive overflow and set by a negative one,
+  # which is sign & ~positive | negative, since a sum that cannot overflow
+  # keeps its wrapped sign.
   for {set bit 0} {$bit < 24} {incr bit} {
     set target [register u_accumulator.${lane}_write_data\[[expr {$low + $bit}]\]]
     set wrapped [pin_net $target D]
     if {$bit == 23} {
-      set output [gate sg13g2_mux2_1 ${prefix}_bit_$bit [list A0 $wrapped A1 $sample_sign S $limited]]
+      set output [gate sg13g2_a21o_1 ${prefix}_bit_$bit [list A1 $wrapped A2 $not_positive B1 $negative]]
     } else {
       set k [expr {$bit / 8}]
-      set output [gate sg13g2_mux2_1 ${prefix}_bit_$bit [list A0 $wrapped A1 [lindex $group_limits $k] S [lindex $group_selects $k]]]
+      set output [gate sg13g2_a21o_1 ${prefix}_bit_$bit [list A1 $wrapped A2 [lindex $group_keeps $k] B1 [lindex $group_sets $k]]]
     }
     join_pin $target D $output
     place_near [cell_of $output] [list $target]
