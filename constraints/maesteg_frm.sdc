@@ -138,8 +138,7 @@ if {$mode eq "flow"} {
   # On route-2 the clamp cost 1.265 ns (setup -1.365 ns in the base and
   # -2.630 ns after the ECO). The ECO's own session sets FLOW_ECO_ROOM to 0.
   if {![info exists ::env(FLOW_ECO_ROOM)] || $::env(FLOW_ECO_ROOM) != 0} {
-    set eco_registers [get_cells {u_accumulator.even_write_data* u_accumulator.odd_write_data*}]
-    set eco_clock_pins [get_pins -of_objects $eco_registers -filter "direction == input && is_clock"]
+    set eco_clock_pins [get_pins {u_accumulator.even_write_data*/CLK u_accumulator.odd_write_data*/CLK}]
     if {[llength $eco_clock_pins] != 96} {
       error "maesteg_frm.sdc: [llength $eco_clock_pins] write-data clock pins, not 96"
     }

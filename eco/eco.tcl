@@ -324,30 +324,34 @@ foreach {lane half} {even i even q odd i odd q} {
   set select [gate sg13g2_mux2_1 ${prefix}_saturate [list A0 $negative A1 $positive S $wrapped_sign]]
   set not_positive [gate sg13g2_inv_1 ${prefix}_not_positive [list A $positive]]
   set not_negative [gate sg13g2_inv_1 ${prefix}_not_negative [list A $negative]]
-  set sign_sent [gate sg13g2_buf_4 ${prefix}_sign_sent [list A $wrapped_sign]]
-  foreach net [list $read_sign_net $base_sign $sample_sign $both_clear $positive $negative $select $not_positive $not_negative $sign_sent] {
+  set sign_sent [list [gate sg13g2_buf_8 ${prefix}_sign_sent_0 [list A $wrapped_sign]] \
+                     [gate sg13g2_buf_8 ${prefix}_sign_sent_1 [list A $wrapped_sign]]]
+  foreach net [concat [list $read_sign_net $base_sign $sample_sign $both_clear $positive $negative $select $not_positive $not_negative] $sign_sent] {
     place_at [cell_of $net] $x $y
   }
   # The select is the overflow of this sum, and feeds only the flag
   dict set selects $lane $half $select
 
-  # Set and keep terms for each eight bits
+  # Set and keep terms for each four bits
   # A positive overflow (both operands positive, wrapped sign set) sets bits
   # 0 to 22, and a negative one (both negative, wrapped sign clear) clears
   # them, so each bit is wrapped & keep | set with set = positive & sign and
   # keep = ~negative | sign. The wrapped sign then passes one buffer and two
   # gates to the D pins, where the mux of route-2's trial took a mux, a
-  # buffer and a mux with the select's long net between them.
+  # buffer and a mux with the select's long net between them. Groups of
+  # eight bits left each term 0.12 pF of wire and 0.55 ns on the trial of
+  # this stage on route-3, so each term drives four bits.
   set group_sets {}
   set group_keeps {}
-  for {set k 0} {$k < 3} {incr k} {
+  for {set k 0} {$k < 6} {incr k} {
     set group {}
-    for {set bit [expr {8 * $k}]} {$bit < min(8 * $k + 8, 23)} {incr bit} {
+    for {set bit [expr {4 * $k}]} {$bit < min(4 * $k + 4, 23)} {incr bit} {
       lappend group [register u_accumulator.${lane}_write_data\[[expr {$low + $bit}]\]]
     }
     lassign [centroid $group] gx gy
-    set group_set [gate sg13g2_and2_2 ${prefix}_set_$k [list A $positive B $sign_sent]]
-    set group_keep [gate sg13g2_or2_2 ${prefix}_keep_$k [list A $not_negative B $sign_sent]]
+    set sent [lindex $sign_sent [expr {$k / 3}]]
+    set group_set [gate sg13g2_and2_2 ${prefix}_set_$k [list A $positive B $sent]]
+    set group_keep [gate sg13g2_or2_2 ${prefix}_keep_$k [list A $not_negative B $sent]]
     place_at [cell_of $group_set] $gx $gy
     place_at [cell_of $group_keep] $gx $gy
     lappend group_sets $group_set
@@ -364,7 +368,7 @@ foreach {lane half} {even i even q odd i odd q} {
     if {$bit == 23} {
       set output [gate sg13g2_a21o_1 ${prefix}_bit_$bit [list A1 $wrapped A2 $not_positive B1 $negative]]
     } else {
-      set k [expr {$bit / 8}]
+      set k [expr {$bit / 4}]
       set output [gate sg13g2_a21o_1 ${prefix}_bit_$bit [list A1 $wrapped A2 [lindex $group_keeps $k] B1 [lindex $group_sets $k]]]
     }
     join_pin $target D $output
@@ -555,21 +559,21 @@ join_pin $next SCD $flag_net
 place_at $flag $fx $fy
 
 # Flag set from the four selects
-# The selects arrive with the adders' sign bits, late in the cycle. The even
-# band's two are combined in that band and sent to the flop through a buf_8,
-# and the rest is two levels of nor and nand.
-set even_any [gate sg13g2_or2_1 eco_even_saturated [list A [dict get $selects even i] B [dict get $selects even q]]]
-set even_sent [gate sg13g2_buf_8 eco_even_saturated_sent [list A $even_any]]
+# The selects arrive with the adders' sign bits, late in the cycle. Each
+# band's two are combined by a nor in that band, the even band's result goes
+# to the flop through a buf_8, and one nand3 with the held flag makes the next
+# value: set when any sum overflows, else kept unless cleared.
+set even_quiet [gate sg13g2_nor2_1 eco_even_quiet [list A [dict get $selects even i] B [dict get $selects even q]]]
+set even_sent [gate sg13g2_buf_8 eco_even_quiet_sent [list A $even_quiet]]
 set even_cells [list [cell_of [dict get $selects even i]] [cell_of [dict get $selects even q]]]
-place_near [cell_of $even_any] $even_cells
+place_near [cell_of $even_quiet] $even_cells
 place_near [cell_of $even_sent] $even_cells
 
-set flag_kept [gate sg13g2_and2_1 eco_overflow_held [list A $flag_net B $keep]]
+set flag_open [gate sg13g2_nand2_1 eco_overflow_open [list A $flag_net B $keep]]
 set odd_quiet [gate sg13g2_nor2_1 eco_odd_quiet [list A [dict get $selects odd i] B [dict get $selects odd q]]]
-set rest_quiet [gate sg13g2_nor2_1 eco_rest_quiet [list A $even_sent B $flag_kept]]
-set update [gate sg13g2_nand2_1 eco_overflow_next [list A $odd_quiet B $rest_quiet]]
+set update [gate sg13g2_nand3_1 eco_overflow_next [list A $even_sent B $odd_quiet C $flag_open]]
 join_pin $flag D $update
-foreach net [list $flag_kept $odd_quiet $rest_quiet $update] {
+foreach net [list $flag_open $odd_quiet $update] {
   place_at [cell_of $net] $fx $fy
 }
 

@@ -41,6 +41,69 @@ global_route -start_incremental
 # hold misses at the stimulus SRAMs' data pins that a resizing round kept.
 # Its margins are 10% on slew and capacitance, against the first round's 30%,
 # so that it buffers nets near a limit and not every long net again.
+# Nets that repair_design leaves over the slew limit
+# On route-3 it counted a 332 um net driven by an o21ai_1 (a cell with one
+# size) as repaired and changed nothing, and sign-off read 2.555 ns against
+# 2.507 ns at slow. Each net still over the limit gets a buf_4 halfway
+# between its driver and its loads.
+set ::slew_buffers 0
+set ::round $round
+proc mend_slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  set rows 0
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      utl::error FLW 974 "route_repair.tcl: unread slew line '$line'"
+    }
+    incr rows
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  if {$rows != [sta::max_slew_violation_count]} {
+    utl::error FLW 975 "route_repair.tcl: read $rows slew violations of [sta::max_slew_violation_count]"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach name [dict keys $nets] {
+    set db_net [[ord::get_db_block] findNet $name]
+    set driver ""
+    set loads {}
+    set lx 0
+    set ly 0
+    foreach iterm [$db_net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set lx [expr {$lx + $x}]
+        set ly [expr {$ly + $y}]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      utl::error FLW 976 "route_repair.tcl: slew net $name has no driver or no load"
+    }
+    lassign $driver dx dy
+    set n [llength $loads]
+    set x [expr {($dx + $lx / $n) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly / $n) / 2.0 / $dbu}]
+    # Without its own names insert_buffer stops on signal 11 (makeNewInstName)
+    set index [incr ::slew_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
+      -buffer_name slew_buffer_${::round}_$index -net_name slew_net_${::round}_$index
+    utl::info FLW 977 "slew net $name: buf_4 at ($x, $y) for $n loads"
+  }
+  return [dict size $nets]
+}
+
 if {$round == 1} {
   repair_design_helper
   repair_timing_helper -setup
@@ -50,6 +113,7 @@ if {$round == 1} {
   repair_timing_helper -hold
 } else {
   log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10 -match_cell_footprint
+  mend_slew_nets
   repair_timing_helper -setup -sequence "sizeup,swap"
   repair_timing_helper -hold
 }

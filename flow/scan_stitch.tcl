@@ -132,6 +132,30 @@ proc first_stage {inst root} {
   return [expr {[clock_root $clock] ne $root}]
 }
 
+# Flops behind a clock gate
+# A chain's first and last flops are port registers (scan_in and scan_out are
+# ports), and sign-off holds every port register within 500 ps of their mean
+# clock arrival. Behind a lane's clock gate the tree is deeper: on route-3
+# chain 0 ended on a Goertzel lane register 0.526 ns after the mean. So each
+# chain starts and ends on a flop of the ungated tree.
+proc gated {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set source [driver_of $iterm]
+    if {$source eq ""} {
+      return 0
+    }
+    if {[$source findITerm GATE] ne "NULL"} {
+      return 1
+    }
+    set iterm [$source findITerm A]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+  utl::error FLW 934 "scan_stitch.tcl: clock of [$inst getName] not traced in 32 cells"
+}
+
 # Serpentine through strips of four rows, east on even strips and west on odd ones
 set strip [expr {4 * 3.78 * [$block getDbUnitsPerMicron]}]
 proc serpentine {flops strip} {
@@ -162,23 +186,92 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [list 7 ring_clk [serpentine [dict get $domains ring_clk] $strip]]
 
-# Stitching
-set scan_enable [port_net scan_en]
+# Chain ends
+# The last flop is the last in order that is neither a synchroniser's first
+# stage nor gated, and the first is the first that is not gated. A chain
+# whose flops are all gated (a strip of Goertzel lanes) takes the ungated
+# flop of its own clock that lies nearest to its own end from another
+# chain, whose neighbours then join up.
+proc usable_end {inst root} {
+  return [expr {![first_stage $inst $root] && ![gated $inst]}]
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set ends [dict create]
 foreach item $chains {
   lassign $item chain root flops
   if {![llength $flops]} {
     utl::error FLW 932 "scan_stitch.tcl: chain $chain on $root has no flops"
   }
-
-  set end [expr {[llength $flops] - 1}]
-  while {$end > 0 && [first_stage [lindex $flops $end] $root]} {
-    incr end -1
+  dict set ends $chain $flops
+}
+# Flops already taken as an end, by name
+set taken [dict create]
+foreach item $chains {
+  lassign $item chain root
+  foreach side {last first} {
+    set flops [dict get $ends $chain]
+    set order [expr {$side eq "last" ? [lreverse $flops] : $flops}]
+    set found ""
+    foreach inst $order {
+      if {![dict exists $taken [$inst getName]] && ($side eq "first" ? ![gated $inst] : [usable_end $inst $root])} {
+        set found $inst
+        break
+      }
+    }
+    if {$found eq ""} {
+      # Nearest usable flop of the same clock in another chain, not an end there
+      set reference [lindex $order 0]
+      set best ""
+      foreach other $chains {
+        lassign $other other_chain other_root
+        if {$other_chain == $chain || $other_root ne $root} {
+          continue
+        }
+        set other_flops [dict get $ends $other_chain]
+        foreach inst [lrange $other_flops 1 end-1] {
+          if {[dict exists $taken [$inst getName]] || ![usable_end $inst $root]} {
+            continue
+          }
+          set cost [distance $inst $reference]
+          if {$best eq "" || $cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+            set best_chain $other_chain
+          }
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 935 "scan_stitch.tcl: no ungated flop for the $side flop of chain $chain"
+      }
+      set other_flops [dict get $ends $best_chain]
+      set index [lsearch -exact $other_flops $best]
+      dict set ends $best_chain [lreplace $other_flops $index $index]
+      set found $best
+      set flops [dict get $ends $chain]
+      utl::info FLW 936 "scan chain $chain takes [$best getName] from chain $best_chain as its $side flop"
+    } else {
+      set index [lsearch -exact $flops $found]
+      set flops [lreplace $flops $index $index]
+    }
+    if {$side eq "last"} {
+      set flops [concat $flops [list $found]]
+    } else {
+      set flops [concat [list $found] $flops]
+    }
+    dict set ends $chain $flops
+    dict set taken [$found getName] 1
   }
-  if {$end != [llength $flops] - 1} {
-    set keep [lindex $flops $end]
-    set flops [concat [lreplace $flops $end $end] [list $keep]]
-  }
+}
 
+# Stitching
+set scan_enable [port_net scan_en]
+foreach item $chains {
+  lassign $item chain root
+  set flops [dict get $ends $chain]
   set scan_in [port_net "scan_in\[$chain\]"]
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   port_buffer "scan_in_buffer_$chain" $scan_in $previous [$block findBTerm "scan_in\[$chain\]"]
