@@ -86,14 +86,17 @@ grt: cts
 # The first detailed route is kept as 5_2_route_first.odb, extracted in a
 # session of its own, and repaired on those wires into 5_2_route_repaired.odb.
 # A second round on its extraction resizes on setup paths and buffers only
-# nets near a limit or short of hold (5_2_route_resized.odb), and the fill
-# step then takes that as 5_2_route.odb.
+# nets near a limit or short of hold (5_2_route_resized.odb). A third round
+# reads the functional constraints without the room for the late change,
+# buffers the weak drivers of paths that still miss (5_2_route_mended.odb),
+# and the fill step then takes that as 5_2_route.odb.
 route: grt
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb
 	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=1 REPAIR_IN=5_2_route_first REPAIR_OUT=5_2_route_repaired
 	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=2 REPAIR_IN=5_2_route_repaired REPAIR_OUT=5_2_route_resized
-	cp $(FLOW_RESULTS)/5_2_route_resized.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=3 REPAIR_IN=5_2_route_resized REPAIR_OUT=5_2_route_mended
+	cp $(FLOW_RESULTS)/5_2_route_mended.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: route-repair

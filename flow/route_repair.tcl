@@ -7,8 +7,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] corner_spef.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
-lassign [dict get {1 {5_2_route_first 5_2_route_repaired} 2 {5_2_route_repaired 5_2_route_resized}} $round] round_in round_out
+lassign [dict get {1 {5_2_route_first 5_2_route_repaired} 2 {5_2_route_repaired 5_2_route_resized} 3 {5_2_route_resized 5_2_route_mended}} $round] round_in round_out
 load_design $round_in.odb 5_1_grt.sdc
+# The third round repairs what sign-off will read, without the room for the
+# late change that the earlier stages keep on the write-data registers
+if {$round == 3} {
+  unset_clock_uncertainty -setup [get_pins {u_accumulator.even_write_data*/CLK u_accumulator.odd_write_data*/CLK}]
+  set ::env(FLOW_ECO_ROOM) 0
+}
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -104,6 +110,46 @@ proc mend_slew_nets {} {
   return [dict size $nets]
 }
 
+# Weak drivers on the paths that still miss setup
+# The resizing rounds can't help a cell with one size that drives a long net:
+# on route-4 an o21ai_1 took 1.19 ns into 0.062 pF of wire with a 0.97 ns edge
+# on the accumulator's sample read, and setup missed by 0.063 ns. Each driver
+# on a failing path whose edge is over 0.5 ns and whose delay is over 0.5 ns,
+# and which is not a buffer or a flop, gets a buf_8 beside it that takes all
+# its loads.
+proc mend_setup_paths {} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 3 -format full
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+\d+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+) \((\S+)\)$} $line -> cap slew delay pin cell]} {
+      if {$slew > 0.5 && $delay > 0.5 && ![string match sg13g2_buf_* $cell] && ![string match sg13g2_*df* $cell]} {
+        dict set drivers $pin $cell
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set index 0
+  dict for {name cell} $drivers {
+    set pin [get_pins $name]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {![llength $loads]} {
+      utl::error FLW 978 "route_repair.tcl: $name drives no input"
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr index
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
+      -buffer_name setup_buffer_$index -net_name setup_net_$index
+    utl::info FLW 979 "weak driver $name ($cell): buf_8 beside it for [llength $loads] loads"
+  }
+  return $index
+}
+
 if {$round == 1} {
   repair_design_helper
   repair_timing_helper -setup
@@ -111,8 +157,13 @@ if {$round == 1} {
     repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
   }
   repair_timing_helper -hold
-} else {
+} elseif {$round == 2} {
   log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10 -match_cell_footprint
+  mend_slew_nets
+  repair_timing_helper -setup -sequence "sizeup,swap"
+  repair_timing_helper -hold
+} else {
+  mend_setup_paths
   mend_slew_nets
   repair_timing_helper -setup -sequence "sizeup,swap"
   repair_timing_helper -hold
