@@ -25,7 +25,10 @@ FLOW_VARIANT ?= base
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/maesteg_frm/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/maesteg_frm/$(FLOW_VARIANT)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1: the flow's targets on one command line run in order even when this
+# make runs side by side (make signoff); with a job slot to spare, route-4's
+# ECO ran do-6_report and do-gds together and the GDS step found no DEF
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place place-detail place-timing picture check-place check-floorplan

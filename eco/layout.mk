@@ -9,7 +9,8 @@ ECO_CORES ?= 4
 ECO_START ?= $(FLOW_WORK)/results/ihp-sg13g2/maesteg_frm/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/maesteg_frm/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/maesteg_frm/eco
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1, as ORFS in the Makefile: its targets on one line run in order
+ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ECO_CORES)
 
 .PHONY: eco-synth eco
