@@ -96,13 +96,14 @@ findings of the same kind are added at the end of the table.
        accumulator band.
      - the flow's leaf check on the tree (route-2: 35 ungated ``core_clk``
        leaves under 8 sinks in each band), and the late change's sign-off on
-       route-2, whose frozen check passes with the flag as the one new sink
+       route-2 and on route-4, whose frozen check passes with the flag as the
+       one new sink (route-4: ``clknet_leaf_70_core_clk_regs``)
    * - DR-11
      - Spare cells serve no function in the base revision.
      - minor
      - No spare cells, and free area in both accumulator bands.
-     - the late change's sign-off on route-2: 183 cells added and none
-       moved, against the limit of 400
+     - the late change's sign-off on route-2 (183 cells added, none moved)
+       and on route-4 (217 added, none moved), against the limit of 400
    * - DR-12
      - Capture and playback both start at ``seq_start``. With a loopback
        latency of 64 cycles the first 128 of 1,024 averaged samples hold no

@@ -54,7 +54,10 @@ The block is full scan with eight chains, seven on ``core_clk`` and one on
 ``ring_clk``, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` holds
 every clock gate open and drives the block's flops from the reset ports, so
 ``core_rst_n`` and ``ring_rst_n`` must be held high while shifting.
-``scan_en`` and ``test_mode`` are tied low in functional use. The SRAMs'
+``scan_en`` and ``test_mode`` are tied low in functional use. Every chain
+starts and ends on a flop of the ungated clock tree, so the registers behind
+``scan_in`` and ``scan_out`` keep the port register skew of the streams
+(route-4: 0.245 ns at slow over 146 core port registers). The SRAMs'
 BIST ports are tied inactive in the block, and memory BIST is left to the
 chip.
 
@@ -68,9 +71,11 @@ them, records any clamp in ``OVERFLOW.saturated`` and reads ID version 0x02
 (``doc/interface.rst``, *Register map*). It was made by an ECO on the base's
 routed database (``eco/``), so the two GDS files differ only by its added
 cells, their wiring and the fill around them, and one view of either can
-stand in for the other during floorplanning. The saturating revision's scan
-chain 5 is one flop longer (the flag, 1,087 flops), which the chip's test program must
-know.
+stand in for the other during floorplanning. In the saturating revision one
+scan chain is one flop longer, the flag going onto the chain of a write-data
+flop on its clock leaf, so its number follows from the base's layout: chain 5
+(1,087 flops) on route-2 and chain 4 (1,087 flops) on route-4. The chip's
+test program must take it from the delivered revision's scan check.
 
 Views
 -----

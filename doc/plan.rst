@@ -299,11 +299,17 @@ The saturating revision is built on the base's routed database and changes
 nothing frozen: macros, pins, the power grid and the clock tree except for
 one new sink. ``eco/rtl.patch`` gives its RTL. Since an overflow shows in the
 operands' signs and the wrapped sum's sign, the four adders stay, and the
-clamp is a mux ahead of each of the 96 write-data D pins, selected by
-``add_valid`` and the overflow of its sum. The sticky flag is one flop,
+clamp is one gate ahead of each of the 96 write-data D pins. A sum can
+overflow only when both operands have one sign (the positive and negative
+cases, known early and gated by ``add_valid``), so bits 0 to 22 take
+``wrapped & keep | set`` with ``set = positive & sign`` and
+``keep = ~negative | sign``, and the sign bit takes
+``sign & ~positive | negative``: the late wrapped sign passes a buffer and
+two gates. The sticky flag is one flop,
 ``u_accumulator.overflow``, on an ungated ``core_clk`` leaf of the odd band
 that had room (``flow/band_leaves.tcl`` checks each band has one), and it is
-stitched into scan chain 5 ahead of a write-data flop on the same leaf. The
+stitched into the scan chain just ahead of a write-data flop on the same
+leaf (chain 5 on route-2, chain 4 on route-4). The
 register file reads it at 0x0005 and clears it on a write of 1, and reads ID
 version 0x02.
 
@@ -314,8 +320,12 @@ moved. Each band taps its own copies of the selects near the band, so the
 base's adder nets see one small input at most. The new cells are placed in
 the free rows of the bands with every base cell locked, a sizing-only repair
 is held to the fan-in cones of the changed endpoints, and only the touched
-nets are routed again. On route-2 it adds 183 cells, moves none and resizes
-3 (``runs/eco_trial.rst``).
+nets are routed again. The base flow leaves room for it: its own SDC gives
+the 96 write-data registers 1.2 ns more setup uncertainty than sign-off does
+(``constraints/maesteg_frm.sdc``, *Room for the late change*), since the
+clamp cost 1.2 to 1.6 ns on route-2 and route-3 (``runs/eco_trial.rst``,
+``runs/eco_route3.rst``). On route-4 it adds 217 cells, moves
+none and resizes none (``runs/eco_route4.rst``).
 
 Resets
 ------

@@ -121,7 +121,9 @@ Project checks
        ``test_mode`` holds open, are left off. The database of run route-1
        gives ``flops on chains: 7,621 of 7,621`` with 43 latches off. Copies
        of it with one link cut and with one flop taken out of an intact chain
-       failed at 7,555 and 7,620 of 7,621.
+       failed at 7,555 and 7,620 of 7,621. On route-4, whose chains start
+       and end on ungated flops, it gives ``flops on chains: 7,718 of
+       7,718`` with 43 latches off.
    * - ``make check-tm2``
      - TopMetal2 space of at least 5 um between lines over a parallel run of
        more than 50 um where one of them is wider than 5 um (the PDK's

@@ -25,3 +25,20 @@ route-2,e7eb9a4,6_final,-1.365,-11.82,-0.195,0,1678,1944792
 eco-trial-1,24bb78a,eco 6_final on route-1,-4.571,-395.3,0.014,0,,
 eco-trial-2b,5116809,eco 6_final on route-1,-2.414,,0.015,0,,
 eco-route2,5116809,eco 6_final on route-2,-2.630,,-0.076,0,,
+route3-place,c41b438,3_6_place_repair_timing,-0.205,-0.738,0.007,,,
+route3-cts,c41b438,4_cts,-0.047,,0.084,,,
+route3-grt,c41b438,5_1_grt (after the hold session),-0.306,-7.373,-0.196,0,,
+route3-route,c41b438,5_2_route_first (extracted),-0.898,,-0.047,0,,
+route3-round1,c41b438,5_2_route_repaired (extracted),-0.563,,0.072,0,,
+route-3,c41b438,6_final,0.039,0.0,0.101,0,0,1948349
+route3b-grt,8a9cf31,5_1_grt (stopped after it; room matched SCE pins before the tree),-0.952,,-0.324,,,
+eco-route3-a,8a9cf31,eco 6_final on route-3,-1.110,-60.975,0.099,0,,
+eco-route3-b,e68dc79,eco 6_final on route-3,-1.297,-59.394,0.100,0,,
+route4-place,e68dc79,3_6_place_repair_timing (func),-0.160,-0.850,0.008,,,
+route4-cts,e68dc79,4_cts (flow mode with the ECO room),-0.138,,0.078,,,
+route4-grt,e68dc79,5_1_grt (after the hold session; flow mode),-0.775,-13.627,-0.218,0,,
+route4-route,e68dc79,5_2_route_first (extracted; flow mode),-1.329,,-0.051,0,,
+route4-round1,e68dc79,5_2_route_repaired (extracted; flow mode),-0.708,,-0.106,0,,
+route-4,e68dc79,6_final,-0.063,-0.077,0.068,0,0,1943988
+route-4m,a7ce424,6_final (route-4 round 2 + round 3),0.038,0.0,0.101,0,0,1944244
+eco-route4,e68dc79,eco 6_final on route-4,-0.587,-6.369,0.091,0,0,

@@ -2,35 +2,35 @@ name,figure,value
 maesteg_frm,bench_analysis_cycles,16496
 maesteg_frm,bench_workload_end_ns,783462
 maesteg_frm,bench_workload_start_ns,557902
-maesteg_frm,cell_area_um2,1.08006e+06
+maesteg_frm,cell_area_um2,1.07951e+06
 maesteg_frm,core_area_um2,3.40794e+06
 maesteg_frm,core_aspect,1.60079
 maesteg_frm,die_area_um2,3.49079e+06
 maesteg_frm,excepted_endpoints,356
 maesteg_frm,exceptions,12
-maesteg_frm,hold_slack_ns,-0.195066
+maesteg_frm,hold_slack_ns,0.100754
 maesteg_frm,max_delays_ns,7.042
 maesteg_frm,period_ns,7.042
-maesteg_frm,power_mw,38.954
-maesteg_frm,setup_slack_ns,-1.36465
-maesteg_frm,synth_cells,51525
+maesteg_frm,power_mw,38.6457
+maesteg_frm,setup_slack_ns,0.038008
+maesteg_frm,synth_cells,50921
 maesteg_frm,timed_endpoints,33051
-maesteg_frm,wire_length_um,3.53977e+06
+maesteg_frm,wire_length_um,3.51199e+06
 maesteg_frm_eco,bench_analysis_cycles,16496
 maesteg_frm_eco,bench_workload_end_ns,783462
 maesteg_frm_eco,bench_workload_start_ns,557902
-maesteg_frm_eco,cell_area_um2,1.08304e+06
+maesteg_frm_eco,cell_area_um2,1.082e+06
 maesteg_frm_eco,core_area_um2,3.40794e+06
 maesteg_frm_eco,core_aspect,1.60079
 maesteg_frm_eco,die_area_um2,3.49079e+06
-maesteg_frm_eco,eco_cells_added_or_moved,183
+maesteg_frm_eco,eco_cells_added_or_moved,217
 maesteg_frm_eco,excepted_endpoints,356
 maesteg_frm_eco,exceptions,12
-maesteg_frm_eco,hold_slack_ns,-0.195385
+maesteg_frm_eco,hold_slack_ns,0.091461
 maesteg_frm_eco,max_delays_ns,7.042
 maesteg_frm_eco,period_ns,7.042
-maesteg_frm_eco,power_mw,39.0459
-maesteg_frm_eco,setup_slack_ns,-2.62959
-maesteg_frm_eco,synth_cells,51826
+maesteg_frm_eco,power_mw,38.6803
+maesteg_frm_eco,setup_slack_ns,-0.587447
+maesteg_frm_eco,synth_cells,50929
 maesteg_frm_eco,timed_endpoints,33056
-maesteg_frm_eco,wire_length_um,3.55424e+06
+maesteg_frm_eco,wire_length_um,3.53217e+06

@@ -8,27 +8,30 @@ periods, and runs a bank of Goertzel recurrences over the averaged period.
 Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
 The block is one flat level, `maesteg_frm`, in IHP SG13G2 at 142 MHz, with
-six Goertzel lanes, about 41,000 logic cells (62,274 placed cells with ties,
+six Goertzel lanes, about 41,000 logic cells (62,154 placed cells with ties,
 buffers, the clock tree and hold cells) and 14 SRAM macros. Two revisions are
 delivered: the base revision, whose accumulator sums wrap, and the saturating
 revision of the late change, made by an ECO on the base's routed database.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run `route-2` (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of run `route-4m` (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
-**Status.** Neither revision is signed off, and no release is made. The
-second routed base (run `route-2`) fails three sign-off checks: setup at the
-slow corner misses by 1.365 ns on 12 endpoints of one adder, hold misses by
-up to 0.195 ns on 8 input pins of one SRAM, and 4 pins are up to 0.07 ns over
-the slew limit. The kit's DRC deck finds 1,678 markers on the seam between
-the result store and the accumulator, which the flow now spaces but which
-has not been rebuilt. The saturating revision's ECO on that database passes
-equivalence, the frozen-design check (183 cells added, none moved) and the
-bench on both netlists, and inherits those misses with a setup miss of
-2.630 ns on the changed adder paths. `make signoff` has not yet run end to
-end from a clean build. Every open item stands in `signoff/pending` with its
-figure and cause.
+**Status.** The base revision is signed off on one routed database:
+`signoff run signoff/maesteg_frm.toml` gives SIGNOFF PASS on run `route-4m`,
+and the project's own checks (floorplan, scan, four-state reset, TopMetal2)
+pass on it. Route-4m is not one clean `make signoff` run: it is the clean
+run `route-4` (commit e68dc79) through its second routed repair round, then
+the third round of commit a7ce424, fill, finish and sign-off
+(`runs/route4.rst`). Route-4 itself missed setup at slow by 0.063 ns on 2
+endpoints, which the third round closed. A clean `make signoff` of the
+current commit, which builds route-4m's flow in one pass, has not been run.
+The saturating revision is not signed off: its ECO on route-4 (run
+`eco-route4`, 217 cells added, none moved) passes equivalence, the frozen
+check and the bench on both netlists, and misses setup at slow by 0.587 ns
+on 55 endpoints, the worst on the new overflow flag (`runs/eco_route4.rst`).
+No release is made. Open items stand in `signoff/pending` with their
+figures and causes.
 
 **RTL freeze.** The RTL was frozen at commit efb5df4, with the outline fixed
 from its placed, scan-inserted netlist (run `place-outline3`): a core of
@@ -38,56 +41,55 @@ reason recorded in `runs/signoff_route1.rst`.
 
 ## Targets and results
 
-Routed figures of the base come from `signoff run signoff/maesteg_frm.toml`
-on the routed database of run `route-2` (RTL 37ed638, flow stages from
-commits f9f4840 to e7eb9a4 as `runs/route2.rst` lists; not one clean
-`make signoff` run). The bench figures come from the same sign-off run, and
-`runs/signoff.csv` holds the main figures of both revisions, written by
-`signoff run --record` on the same databases.
+Figures of the base come from `signoff run signoff/maesteg_frm.toml
+--record` on run `route-4m` (`runs/route4.rst`); those of the saturating
+revision from `signoff run signoff/maesteg_frm_eco.toml --record` on run
+`eco-route4` (`runs/eco_route4.rst`). `runs/signoff.csv` holds the main
+figures of both, written by those runs.
 
-| Target | Specification | Measured (route-2) | Met |
+| Target | Specification | Measured (route-4m) | Met |
 |---|---|---|---|
-| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | -1.365 ns on 12 endpoints (`odd_write_data[36..47]`) | no |
-| Setup at typical and fast (func) | 0 ns or better | +1.629 ns, +2.795 ns | yes |
-| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | -0.195, -0.091, -0.076 ns on 7 to 8 `A_DIN` pins of stimulus SRAM 3 | no |
-| Scan shift, setup (shift) | 50 MHz | +4.283 ns | yes |
+| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.038 ns | yes |
+| Setup at typical and fast (func) | 0 ns or better | +2.447 ns, +2.774 ns | yes |
+| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.308, +0.179, +0.101 ns | yes |
+| Scan shift, setup (shift) | 50 MHz | +3.913 ns | yes |
 | Ring clock | 25 MHz, 1 ns uncertainty | met in every mode and corner | yes |
-| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met; port register skew 0.289 ns | yes |
-| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 4 slew pins over at slow (2.577 ns against 2.507); the rest met | no |
-| Clock-pin slew at typical | 150 ps | 96.9 ps | yes |
-| Static IR drop | at most 3% per rail | 0.13% | yes |
-| Power on the workload | | 38.95 mW | |
-| DRC and LVS | clean, no waiver | LVS clean; DRC 1,678 markers on the result store seam | LVS only |
+| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met; port register skew 0.245 ns (limit 0.5) | yes |
+| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met, 0 pins over | yes |
+| Clock-pin slew at typical | 150 ps | 92.6 ps | yes |
+| Static IR drop | at most 3% per rail | 0.134% | yes |
+| Power on the workload | | 38.65 mW | |
+| DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck; LVS clean | yes |
 | Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; 0 TopMetal2 shapes | yes |
 | 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | yes |
 | Lanes | 4 to 8, planned 6 | 6 | yes |
-| Standard cells | about 33,000 (limit 66,000) | 41,010 logic cells, 62,274 placed | over the estimate |
+| Standard cells | about 33,000 (limit 66,000) | 41,116 logic cells, 62,154 placed | over the estimate |
 | SRAM macros | 14 | 14 | yes |
 | Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | yes |
 | Gate-level simulation | every run on both netlists | 24 of 24 | yes |
 | Equivalence, RTL match, crossings, structure | | pass | yes |
 | Bench runs | all pass | 12 of 12 | yes |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | yes |
-| Coverage | 90% of lines and branches | 99.00% lines, 97.92% branches | yes |
+| Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | yes |
 | Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,718 of 7,718 flops on chains) | yes |
 
 The saturating revision (`signoff/maesteg_frm_eco.toml`, ECO run
-`eco-route2` on route-2) is in the table below.
+`eco-route4` on route-4, not on route-4m) is in the table below.
 
-| Target | Specification | Measured (eco-route2) | Met |
+| Target | Specification | Measured (eco-route4) | Met |
 |---|---|---|---|
-| Cells added or moved | at most 400 | 183 added, 0 moved (3 resized, 552 nets rerouted) | yes |
-| Frozen design | macros, pins, pin order, outline, placement, clock tree but the flag, grid layers | 0 changes | yes |
+| Cells added or moved | at most 400 | 217 added, 0 moved (0 resized, 537 nets rerouted in the frozen check) | yes |
+| Frozen design | macros, pins, pin order, outline, placement, clock tree but the flag, grid layers | 0 changes but the flag's sink | yes |
 | Equivalence and RTL match | against the resynthesised patched RTL | pass | yes |
 | Bench runs on RTL and both netlists | all pass | 12 of 12 on the RTL, 24 of 24 on the netlists | yes |
-| Setup at slow (func) | 0 ns or better | -2.630 ns on 98 endpoints, the changed write-data pins | no |
-| Setup at typical and fast (func) | 0 ns or better | +0.882 ns, +2.798 ns | yes |
-| Hold at slow, typical and fast | 0 ns or better | -0.195, -0.091, -0.076 ns (the base's SRAM 3 inputs) | no |
-| Slew, capacitance, fanout, clock-pin slew | as the base | 4 slew pins over at slow (2.665 ns); the rest met, clock pins 96.9 ps | no |
-| Static IR drop, power | at most 3% | 0.13%, 39.05 mW | yes |
-| DRC and LVS | clean, no waiver | LVS clean; DRC 1,678 markers (the base's seam) | LVS only |
+| Setup at slow (func) | 0 ns or better | -0.587 ns on 55 endpoints: the overflow flag, write-data pins to -0.255 ns, and route-4's two sample-read endpoints | no |
+| Setup at typical and fast, hold | 0 ns or better | setup +2.167 ns typical, +2.773 ns fast; hold +0.308, +0.179, +0.091 ns | yes |
+| Slew, capacitance, fanout, clock-pin slew | as the base | met | yes |
+| Static IR drop, power | at most 3% | 0.134%, 38.68 mW | yes |
+| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | yes |
 | Mutants, coverage | as the base | 28 of 30 and 20 of 20; 99.01% lines, 98.00% branches | yes |
-| Scan, four-state reset, TopMetal2 | own checks | pass; 7,719 of 7,719 flops on chains, chain 5 one flop longer | yes |
+| Scan, four-state reset, TopMetal2 | own checks | pass; 7,719 of 7,719 flops on chains, chain 4 one flop longer (1,087) | yes |
+
 
 ## Using the repository
 
@@ -100,10 +102,10 @@ takes about 20 minutes on 8 cores.
 | Target | What it does |
 |---|---|
 | `make ci` | The landing checks above |
-| `make signoff` | Rebuilds both revisions from a clean build to GDS, then runs `signoff-base` and `signoff-eco` |
+| `make signoff` | Rebuilds both revisions from a clean build to GDS, then runs `signoff-base` and the saturating revision's ECO and `signoff-eco` side by side; each sign-off run writes its figures to `runs/signoff.csv` |
 | `make signoff-base`, `make signoff-eco` | Views, the sign-off command and the project's own checks of one revision's routed database |
 | `make synth`, `make floorplan`, `make place`, `make place-detail`, `make place-timing` | Flow stages, each saving its database under `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make finish` | Clock tree, global routing with its repair, detailed routing with two repair rounds on the extracted wires, fill and GDS |
+| `make cts`, `make grt`, `make route`, `make finish` | Clock tree, global routing with its repair, detailed routing with three repair rounds on the extracted wires, fill and GDS |
 | `make final-timing` | The flow's last timing report, extracted and read per corner in the functional mode |
 | `make eco-src`, `make eco-function`, `make eco-xprop` | The saturating revision's patched sources, its bench, mutants and coverage, and its four-state check |
 | `make eco-synth`, `make eco` | Synthesis of the patched RTL, and the ECO on the base's routed database (`FLOW_VARIANT=eco`) |
