@@ -10,8 +10,10 @@ ran together under the side-by-side sign-off, and the GDS step found no DEF
 afterwards in the same checkout with ``do-gds`` and the revision signed off
 with ``make signoff-eco`` there.
 
-It was not run on route-4m, whose third repair round closed the base: an ECO
-and its sign-off take about 85 minutes, which the session did not have left.
+It was not run on route-4m, whose third repair round closed the base, so
+the two revisions' figures come from bases that differ by that round's two
+buffers and 60 rerouted nets; the ECO on route-4m (about 85 minutes with its
+sign-off) has not been run.
 
 The tool's lines
 ----------------
