@@ -297,35 +297,46 @@ Late change
 
 The saturating revision is built on the base's routed database and changes
 nothing frozen: macros, pins, the power grid and the clock tree except for
-one new sink. ``eco/rtl.patch`` gives its RTL. Since an overflow shows in the
-operands' signs and the wrapped sum's sign, the four adders stay, and the
-clamp is one gate ahead of each of the 96 write-data D pins. A sum can
-overflow only when both operands have one sign (the positive and negative
-cases, known early and gated by ``add_valid``), so bits 0 to 22 take
-``wrapped & keep | set`` with ``set = positive & sign`` and
+the flag's new sinks. ``eco/rtl.patch`` gives its RTL. Since an overflow
+shows in the operands' signs and the wrapped sum's sign, the four adders
+stay, and the clamp is one gate ahead of each of the 96 write-data D pins. A
+sum can overflow only when both operands have one sign (the positive and
+negative cases, known early and gated by ``add_valid``), so bits 0 to 22
+take ``wrapped & keep | set`` with ``set = positive & sign`` and
 ``keep = ~negative | sign``, and the sign bit takes
-``sign & ~positive | negative``: the late wrapped sign passes a buffer and
-two gates. The sticky flag is one flop,
-``u_accumulator.overflow``, on an ungated ``core_clk`` leaf of the odd band
-that had room (``flow/band_leaves.tcl`` checks each band has one), and it is
-stitched into the scan chain just ahead of a write-data flop on the same
-leaf (chain 5 on route-2, chain 4 on route-4). The
-register file reads it at 0x0005 and clears it on a write of 1, and reads ID
-version 0x02.
+``sign & ~positive | negative``. The late wrapped sign drives five inputs
+beside its register: three inverters take its inverse to the set and keep
+terms, one inverting gate for each two bits, and an inverter and an a22oi
+serve the sign bit and the flag.
+
+The sticky flag is held as one flop for each sum,
+``u_accumulator.overflow_even_i``, ``_even_q``, ``_odd_i`` and ``_odd_q``,
+and the register file reads their OR, so the ring sees one flag with the
+behaviour that the interface gives. Each flop lies beside its sum's sign
+register, so that its next value is one a22oi and one nand2 after the
+wrapped sign; a single flop in the odd band took the even band's term over
+628 um and missed setup by 0.587 ns (``runs/eco_route4.rst``). Each is
+clocked from a free ungated ``core_clk`` leaf of its band near that register
+(``flow/band_leaves.tcl`` checks that each band has free leaves), the latest
+within 40 um of the nearest, and is stitched into the scan chain just ahead
+of a flop on the same leaf. The register file reads the flag at 0x0005 and
+clears it on a write of 1, and reads ID version 0x02.
 
 ``eco/eco.tcl`` builds that logic from new cells rather than copying the
 fan-in cones of the resynthesised netlist, because a copy would replace the
 adders (several hundred cells) and break the limit of 400 cells added or
 moved. Each band taps its own copies of the selects near the band, so the
-base's adder nets see one small input at most. The new cells are placed in
-the free rows of the bands with every base cell locked, a sizing-only repair
-is held to the fan-in cones of the changed endpoints, and only the touched
-nets are routed again. The base flow leaves room for it: its own SDC gives
+base's adder nets see one small input at most, and the wrapped sign's own
+driver takes the strongest cell of its kind. The new cells are placed in the
+free rows of the bands with every base cell locked, and a sizing-only repair
+held to the fan-in cones of the changed endpoints runs twice: on placement
+estimates for the changed nets (the base's extraction for the rest), and
+again on the routed change's own extraction, each followed by routing of
+the nets it touched. The base flow leaves room for it: its own SDC gives
 the 96 write-data registers 1.2 ns more setup uncertainty than sign-off does
 (``constraints/maesteg_frm.sdc``, *Room for the late change*), since the
 clamp cost 1.2 to 1.6 ns on route-2 and route-3 (``runs/eco_trial.rst``,
-``runs/eco_route3.rst``). On route-4 it adds 217 cells, moves
-none and resizes none (``runs/eco_route4.rst``).
+``runs/eco_route3.rst``).
 
 Resets
 ------

@@ -22,10 +22,21 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set pins [dict create]
-foreach net [$block getNets] {
-  dict set pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+set terms [dict create]
+proc net_terms {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $names]
 }
+foreach net [$block getNets] {
+  dict set terms [$net getName] [net_terms $net]
+}
+
+# The base's extraction, for the clock latencies that choose the flag's leaf
+file copy -force $::env(ECO_START_SPEF) $::env(RESULTS_DIR)/eco_base.spef
+read_corner_spef $::env(RESULTS_DIR)/eco_base.spef
 
 # Incremental routing follows every edit from here on
 source [file join [file dirname [file normalize [info script]]] .. flow route_layers.tcl]
@@ -266,6 +277,28 @@ proc cell_of {net} {
   return [[driver $net] getInst]
 }
 
+# A base cell swapped for the strongest master of its function
+# The legaliser may move it to make room, which the frozen check counts.
+set ::upsized {}
+proc upsize {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master -> function size]} {
+    return
+  }
+  foreach stronger {16 8 4 2} {
+    if {$stronger <= $size} {
+      break
+    }
+    set cell [[ord::get_db] findMaster ${function}_$stronger]
+    if {$cell ne "NULL"} {
+      $inst swapMaster $cell
+      lappend ::upsized $inst
+      utl::info FLW 983 "[$inst getName] from $master to ${function}_$stronger"
+      return
+    }
+  }
+}
+
 # Band copies of the shared controls
 # Each accumulator band gets its own buffer of the bank pair, the capture set,
 # add_first and add_valid, between its two sign registers. These registers
@@ -316,59 +349,104 @@ foreach {lane half} {even i even q odd i odd q} {
 
   set sample_sign [local_signal ${prefix}_sample_sign [pin_net [register u_accumulator.add_data\[$sample_bit\]] Q] $x $y sg13g2_buf_4]
 
+  # The wrapped sign is the latest signal of the sum, so its base driver
+  # takes the strongest cell of its kind that the library has.
+  upsize [cell_of $wrapped_sign]
+
+  # Bits 0 to 22 in three clusters along the band
+  # The bits of one sum lie up to 420 um apart along the band (odd Q on
+  # route-4m), so each cluster of about eight bits, taken in order of x, gets
+  # its own inverted sign and its own copies of the cases, placed at its
+  # centre.
+  set bits {}
+  for {set bit 0} {$bit < 23} {incr bit} {
+    set target [register u_accumulator.${lane}_write_data\[[expr {$low + $bit}]\]]
+    lappend bits [list $bit [lindex [center $target] 0] $target]
+  }
+  set bits [lsort -integer -index 1 $bits]
+  set clusters [list [lrange $bits 0 7] [lrange $bits 8 15] [lrange $bits 16 22]]
+
   # Overflow cases
   set valid [dict get $band_controls $lane valid]
   set both_clear [gate sg13g2_nor2_1 ${prefix}_both_clear [list A $sample_sign B $base_sign]]
   set positive [gate sg13g2_and2_1 ${prefix}_positive [list A $valid B $both_clear]]
-  set negative [gate sg13g2_and3_1 ${prefix}_negative [list A $valid B $sample_sign C $base_sign]]
-  set select [gate sg13g2_mux2_1 ${prefix}_saturate [list A0 $negative A1 $positive S $wrapped_sign]]
-  set not_positive [gate sg13g2_inv_1 ${prefix}_not_positive [list A $positive]]
-  set not_negative [gate sg13g2_inv_1 ${prefix}_not_negative [list A $negative]]
-  set sign_sent [list [gate sg13g2_buf_8 ${prefix}_sign_sent_0 [list A $wrapped_sign]] \
-                     [gate sg13g2_buf_8 ${prefix}_sign_sent_1 [list A $wrapped_sign]]]
-  foreach net [concat [list $read_sign_net $base_sign $sample_sign $both_clear $positive $negative $select $not_positive $not_negative] $sign_sent] {
+  set negatives {}
+  set not_positives {}
+  foreach copy {0 1 2} {
+    lappend negatives [gate sg13g2_and3_1 ${prefix}_negative_$copy [list A $valid B $sample_sign C $base_sign]]
+    lappend not_positives [gate sg13g2_inv_1 ${prefix}_not_positive_$copy [list A $positive]]
+  }
+  set not_negative [gate sg13g2_inv_1 ${prefix}_not_negative [list A [lindex $negatives 1]]]
+
+  # The wrapped sign drives three inputs beside its register: a buf_8 that
+  # takes it along the band to the clusters' inverters, and an inverter and
+  # an a22oi for the sign bit and the flag. On eco-route4 and its trials the
+  # sign drove copies, the flag's gate and the sign bit's gate with 0.05 pF,
+  # and the copies drove terms up to 400 um away, 0.6 to 1.0 ns in all from
+  # the sign to the D pins.
+  set sign_sent [gate sg13g2_buf_8 ${prefix}_sign_sent [list A $wrapped_sign]]
+  set flag_inverse [gate sg13g2_inv_1 ${prefix}_flag_inverse [list A $wrapped_sign]]
+  # The sum's overflow, inverted: ~(positive & sign | negative & ~sign)
+  set quiet [gate sg13g2_a22oi_1 ${prefix}_quiet [list A1 $positive A2 $wrapped_sign B1 [lindex $negatives 0] B2 $flag_inverse]]
+  foreach net [list $read_sign_net $base_sign $sample_sign $both_clear $positive $not_negative $flag_inverse $quiet $sign_sent] {
     place_at [cell_of $net] $x $y
   }
-  # The select is the overflow of this sum, and feeds only the flag
-  dict set selects $lane $half $select
+  # The inverted overflow of this sum feeds only its flag
+  dict set selects $lane $half $quiet
 
-  # Set and keep terms for each four bits
+  # Set and keep terms for each two bits
   # A positive overflow (both operands positive, wrapped sign set) sets bits
   # 0 to 22, and a negative one (both negative, wrapped sign clear) clears
   # them, so each bit is wrapped & keep | set with set = positive & sign and
-  # keep = ~negative | sign. The wrapped sign then passes one buffer and two
-  # gates to the D pins, where the mux of route-2's trial took a mux, a
-  # buffer and a mux with the select's long net between them. Groups of
-  # eight bits left each term 0.12 pF of wire and 0.55 ns on the trial of
-  # this stage on route-3, so each term drives four bits.
+  # keep = ~negative | sign. Both terms come from the cluster's inverted sign
+  # in one inverting gate, set = ~(~positive | ~sign) and
+  # keep = ~(negative & ~sign). Terms of four bits drove 0.04 pF with a
+  # 0.36 ns edge on the trial of this stage on route-4m, so each term drives
+  # two bits, neighbours in x.
+  set group_of [dict create]
   set group_sets {}
   set group_keeps {}
-  for {set k 0} {$k < 6} {incr k} {
-    set group {}
-    for {set bit [expr {4 * $k}]} {$bit < min(4 * $k + 4, 23)} {incr bit} {
-      lappend group [register u_accumulator.${lane}_write_data\[[expr {$low + $bit}]\]]
+  set group 0
+  foreach cluster $clusters copy {0 1 2} {
+    set targets {}
+    foreach entry $cluster {
+      lappend targets [lindex $entry 2]
     }
-    lassign [centroid $group] gx gy
-    set sent [lindex $sign_sent [expr {$k / 3}]]
-    set group_set [gate sg13g2_and2_2 ${prefix}_set_$k [list A $positive B $sent]]
-    set group_keep [gate sg13g2_or2_2 ${prefix}_keep_$k [list A $not_negative B $sent]]
-    place_at [cell_of $group_set] $gx $gy
-    place_at [cell_of $group_keep] $gx $gy
-    lappend group_sets $group_set
-    lappend group_keeps $group_keep
+    lassign [centroid $targets] cx cy
+    set inverse [gate sg13g2_inv_4 ${prefix}_sign_inverse_$copy [list A $sign_sent]]
+    place_at [cell_of $inverse] $cx $cy
+    place_at [cell_of [lindex $negatives $copy]] $cx $cy
+    place_at [cell_of [lindex $not_positives $copy]] $cx $cy
+    for {set first 0} {$first < [llength $cluster]} {incr first 2} {
+      set pair [lrange $cluster $first [expr {$first + 1}]]
+      set pair_targets {}
+      foreach entry $pair {
+        lappend pair_targets [lindex $entry 2]
+        dict set group_of [lindex $entry 0] $group
+      }
+      lassign [centroid $pair_targets] gx gy
+      set group_set [gate sg13g2_nor2_2 ${prefix}_set_$group [list A [lindex $not_positives $copy] B $inverse]]
+      set group_keep [gate sg13g2_nand2_2 ${prefix}_keep_$group [list A [lindex $negatives $copy] B $inverse]]
+      place_at [cell_of $group_set] $gx $gy
+      place_at [cell_of $group_keep] $gx $gy
+      lappend group_sets $group_set
+      lappend group_keeps $group_keep
+      incr group
+    }
   }
 
   # Write data gates ahead of the D pins
   # The sign bit is cleared by a positive overflow and set by a negative one,
   # which is sign & ~positive | negative, since a sum that cannot overflow
-  # keeps its wrapped sign.
+  # keeps its wrapped sign: ~((~sign | positive) & ~negative), one o21ai on
+  # the flag's inverted sign.
   for {set bit 0} {$bit < 24} {incr bit} {
     set target [register u_accumulator.${lane}_write_data\[[expr {$low + $bit}]\]]
     set wrapped [pin_net $target D]
     if {$bit == 23} {
-      set output [gate sg13g2_a21o_1 ${prefix}_bit_$bit [list A1 $wrapped A2 $not_positive B1 $negative]]
+      set output [gate sg13g2_o21ai_1 ${prefix}_bit_$bit [list A1 $flag_inverse A2 $positive B1 $not_negative]]
     } else {
-      set k [expr {$bit / 4}]
+      set k [dict get $group_of $bit]
       set output [gate sg13g2_a21o_1 ${prefix}_bit_$bit [list A1 $wrapped A2 [lindex $group_keeps $k] B1 [lindex $group_sets $k]]]
     }
     join_pin $target D $output
@@ -459,15 +537,29 @@ place_near [cell_of [pin_net $bit8 D]] [list $bit8]
 place_near [cell_of [pin_net $bit9 D]] [list $bit9]
 
 # Overflow flag
-# The flop is clocked from the shortest free leaf of the ungated core_clk
-# tree in the odd band, and goes on the scan chain just ahead of a flop of
-# that leaf, so that the shift path between them has no skew.
+# The flag is one flop for each sum (overflow_even_i, overflow_even_q,
+# overflow_odd_i and overflow_odd_q), read as their OR. Each lies beside its
+# sum's sign register in its lane's band, between the two banks of that lane,
+# on a free leaf of the ungated core_clk tree, and goes on the scan chain just
+# ahead of a flop of that leaf. On eco-route4 a single flop in the odd band
+# took the even band's term over 628 um and two more gates, and missed by
+# 0.587 ns; one flop for each lane missed by 0.25 ns on the trial on route-4m,
+# with 0.3 ns in the nand3 and the a22oi's wires between the two sums.
+set band_banks {even {0 2} odd {1 3}}
+set band_limits [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" && [string match "u_accumulator.g_bank?1?.*" [string map {\\ {}} [$inst getName]]]} {
-    set odd_top [[$inst getBBox] yMin]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
   }
-  if {[[$inst getMaster] getType] eq "BLOCK" && [string match "u_accumulator.g_bank?3?.*" [string map {\\ {}} [$inst getName]]]} {
-    set odd_bottom [[$inst getBBox] yMax]
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {lane banks} $band_banks {
+    lassign $banks above below
+    if {[string match "u_accumulator.g_bank?$above?.*" $name]} {
+      dict set band_limits $lane top [[$inst getBBox] yMin]
+    }
+    if {[string match "u_accumulator.g_bank?$below?.*" $name]} {
+      dict set band_limits $lane bottom [[$inst getBBox] yMax]
+    }
   }
 }
 set reference [register u_accumulator.add_valid]
@@ -499,95 +591,115 @@ proc clock_path {net} {
 }
 set reference_path [clock_path $reference_clock]
 
-lassign [center [register u_accumulator.odd_write_data\[23\]]] target_x target_y
-set leaf ""
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
-    continue
+# Of the free leaves of the band within 40 um of the nearest one to the sum's
+# sign register, the flag takes the latest one: its setup path starts at the
+# adders' sign bits, whose registers lie on the band's ordinary leaves, so
+# each picosecond of later clock at the flag is a picosecond of setup. Hold
+# repair covers its scan input.
+proc flag_leaf {lane sign_register} {
+  global block band_limits fanout_limit reference_path
+  set bottom [dict get $band_limits $lane bottom]
+  set top [dict get $band_limits $lane top]
+  lassign [center $sign_register] target_x target_y
+  if {$target_y < $bottom || $target_y > $top} {
+    utl::error FLW 988 "eco.tcl: [$sign_register getName] lies outside the $lane band"
   }
-  set source [driver $net]
-  if {$source eq "" || ![is_buffer [$source getInst]] || [loads $net] >= $fanout_limit} {
-    continue
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set source [driver $net]
+    if {$source eq "" || ![is_buffer [$source getInst]] || [loads $net] >= $fanout_limit} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    lassign [center [$source getInst]] x y
+    if {$y < $bottom || $y > $top || [clock_path $net] ne $reference_path} {
+      continue
+    }
+    # A leaf whose only chained sinks are synchroniser stages cannot take the flag
+    set chained {}
+    foreach sink $sinks {
+      if {[[$sink findITerm SCD] getNet] ne "NULL" && ![string match u_*sync* [$sink getName]]} {
+        lappend chained $sink
+      }
+    }
+    if {![llength $chained]} {
+      continue
+    }
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    set latency [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] arrival_max_rise]
+    lappend leaves [list $net $distance $latency [lindex $chained 0]]
   }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
-      lappend sinks [$iterm getInst]
+  if {![llength $leaves]} {
+    utl::error FLW 974 "eco.tcl: no free core_clk leaf in the $lane accumulator band"
+  }
+  set leaves [lsort -real -index 1 $leaves]
+  set nearest [lindex $leaves 0]
+  set reach [expr {[lindex $nearest 1] + 40 * [$block getDbUnitsPerMicron]}]
+  set chosen $nearest
+  foreach candidate $leaves {
+    if {[lindex $candidate 1] <= $reach && [lindex $candidate 2] > [lindex $chosen 2]} {
+      set chosen $candidate
     }
   }
-  if {![llength $sinks]} {
-    continue
-  }
-  lassign [center [$source getInst]] x y
-  if {$y < $odd_bottom || $y > $odd_top || [clock_path $net] ne $reference_path} {
-    continue
-  }
-  set cost [expr {abs($x - $target_x) + abs($y - $target_y)}]
-  if {$leaf eq "" || $cost < $leaf_cost} {
-    set leaf $net
-    set leaf_cost $cost
-    set leaf_sinks $sinks
-  }
-}
-if {$leaf eq ""} {
-  utl::error FLW 974 "eco.tcl: no free core_clk leaf in the odd accumulator band"
+  lassign $chosen leaf distance latency next
+  utl::info FLW 985 "[$sign_register getName]: [llength $leaves] free leaves in the $lane band; [$leaf getName] at [expr {$distance / [$block getDbUnitsPerMicron]}] um with [format %.3f $latency] ns of clock, the nearest [[lindex $nearest 0] getName] with [format %.3f [lindex $nearest 2]] ns"
+  return [list $leaf $next]
 }
 
-# Chain neighbour on that leaf, not a synchroniser stage
-set next ""
-foreach sink $leaf_sinks {
-  set scan_net [[$sink findITerm SCD] getNet]
-  if {$scan_net eq "NULL" || [string match u_*sync* [$sink getName]]} {
-    continue
-  }
-  set next $sink
-  break
-}
-if {$next eq ""} {
-  utl::error FLW 975 "eco.tcl: no chained flop on [$leaf getName]"
-}
-lassign [center $next] fx fy
+# Each sum's flag: set when the sum overflows, else kept unless cleared, one
+# nand2 of the sum's inverted overflow and the held flag's
+set flags [dict create]
+set flag_nets {}
+foreach {lane half} {even i even q odd i odd q} {
+  set sign_register [register u_accumulator.${lane}_write_data\[[expr {$half eq "i" ? 23 : 47}]\]]
+  lassign [flag_leaf $lane $sign_register] leaf next
+  lassign [center $sign_register] fx fy
+  set name u_accumulator.overflow_${lane}_${half}
+  set flag [new_cell sg13g2_sdfrbpq_1 "${name}\$_DFF_PN0_"]
+  set flag_net [new_net $name]
+  join_pin $flag Q $flag_net
+  join_pin $flag CLK $leaf
+  lassign [center $next] nx ny
+  join_signal $flag RESET_B [pin_net $reference RESET_B] $fx $fy
+  join_signal $flag SCE [pin_net $next SCE] $nx $ny
+  join_pin $flag SCD [pin_net $next SCD]
+  join_pin $next SCD $flag_net
+  place_at $flag $fx $fy
+  utl::info FLW 976 "flag $name on [$leaf getName] ahead of [$next getName]"
 
-set flag [new_cell sg13g2_sdfrbpq_1 "u_accumulator.overflow\$_DFF_PN0_"]
-set flag_net [new_net u_accumulator.overflow]
-join_pin $flag Q $flag_net
-join_pin $flag CLK $leaf
-join_signal $flag RESET_B [pin_net $reference RESET_B] $fx $fy
-join_signal $flag SCE [pin_net $next SCE] $fx $fy
-join_pin $flag SCD [pin_net $next SCD]
-join_pin $next SCD $flag_net
-place_at $flag $fx $fy
-
-# Flag set from the four selects
-# The selects arrive with the adders' sign bits, late in the cycle. Each
-# band's two are combined by a nor in that band, the even band's result goes
-# to the flop through a buf_8, and one nand3 with the held flag makes the next
-# value: set when any sum overflows, else kept unless cleared.
-set even_quiet [gate sg13g2_nor2_1 eco_even_quiet [list A [dict get $selects even i] B [dict get $selects even q]]]
-set even_sent [gate sg13g2_buf_8 eco_even_quiet_sent [list A $even_quiet]]
-set even_cells [list [cell_of [dict get $selects even i]] [cell_of [dict get $selects even q]]]
-place_near [cell_of $even_quiet] $even_cells
-place_near [cell_of $even_sent] $even_cells
-
-set flag_open [gate sg13g2_nand2_1 eco_overflow_open [list A $flag_net B $keep]]
-set odd_quiet [gate sg13g2_nor2_1 eco_odd_quiet [list A [dict get $selects odd i] B [dict get $selects odd q]]]
-set update [gate sg13g2_nand3_1 eco_overflow_next [list A $even_sent B $odd_quiet C $flag_open]]
-join_pin $flag D $update
-foreach net [list $flag_open $odd_quiet $update] {
-  place_at [cell_of $net] $fx $fy
+  set flag_open [gate sg13g2_nand2_1 eco_overflow_${lane}_${half}_open [list A $flag_net B $keep]]
+  set update [gate sg13g2_nand2_2 eco_overflow_${lane}_${half}_next [list A [dict get $selects $lane $half] B $flag_open]]
+  join_pin $flag D $update
+  place_at [cell_of $flag_open] $fx $fy
+  place_at [cell_of $update] $fx $fy
+  dict set flags ${lane}_${half} $flag
+  lappend flag_nets $flag_net
 }
+lassign $flag_nets flag_a flag_b flag_c flag_d
+set flag_net [gate sg13g2_or4_1 eco_overflow [list A $flag_a B $flag_b C $flag_c D $flag_d]]
 
 # Read of register 0x0005 into bit 0
 set overflow_read [gate sg13g2_and3_1 eco_overflow_read [list A $register5 B $read_enable C $flag_net]]
 join_pin $response D [gate sg13g2_or2_1 eco_response_bit_0 [list A [pin_net $response D] B $overflow_read]]
-foreach net [concat $zero_groups [list $high_zero $register5 $read_enable $keep $id_low $id_read $overflow_read [pin_net $response D]]] {
+foreach net [concat $zero_groups [list $high_zero $register5 $read_enable $keep $id_low $id_read $flag_net $overflow_read [pin_net $response D]]] {
   place_at [cell_of $net] $rx $ry
 }
 
 # Supplies of the new cells
 global_connect
 set new_count [llength $::added]
-utl::info FLW 976 "$new_count cells added, flag on [$leaf getName] ahead of [$next getName]"
+utl::info FLW 989 "$new_count cells added"
 
 # Placement of the new cells
 # Fill cells come out so that the new cells find room, and every other cell
@@ -610,20 +722,40 @@ proc place_unlocked {keep_names} {
 
 remove_fillers
 set new_names [dict create]
-foreach inst $::added {
+foreach inst [concat $::added $::upsized] {
   dict set new_names [$inst getName] 1
 }
 place_unlocked $new_names
 
 # Parasitics for the repair
-# New nets get placement estimates, and every net of the base gets its
-# extraction back on top of them. A base net that gained a load keeps its old
-# wires, which misses only the short branch to the new pin, and the D nets
-# that lost their flop still list it (STA-1651, silenced).
+# New nets and every base net whose pins changed get placement estimates, and
+# every other net of the base gets its extraction back on top of them. On
+# eco-route4 the changed nets kept their old wires, without the new loads'
+# branches, and this session read the flag 0.32 ns better than sign-off.
 estimate_parasitics -placement
-suppress_message STA 1651
-file copy -force $::env(ECO_START_SPEF) $::env(RESULTS_DIR)/eco_base.spef
-read_corner_spef $::env(RESULTS_DIR)/eco_base.spef
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $terms $name] && [dict get $terms $name] ne [net_terms $net]} {
+    lappend changed_nets [string map {\\ {}} $name]
+  }
+}
+set list_file [open $::env(RESULTS_DIR)/eco_changed_nets.txt w]
+puts $list_file [join $changed_nets "\n"]
+close $list_file
+exec awk -f [file join [file dirname [file normalize [info script]]] spef_drop.awk] \
+  $::env(RESULTS_DIR)/eco_changed_nets.txt $::env(ECO_START_SPEF) > $::env(RESULTS_DIR)/eco_kept.spef
+# A changed net without a section in the base's extraction (a net with no
+# wire) is listed by the filter, and every other one must have left it.
+set kept_nets [exec grep -c {^\*D_NET} $::env(RESULTS_DIR)/eco_kept.spef]
+set base_nets [exec grep -c {^\*D_NET} $::env(ECO_START_SPEF)]
+set absent [exec awk -f [file join [file dirname [file normalize [info script]]] spef_drop.awk] -v absent=1 \
+  $::env(RESULTS_DIR)/eco_changed_nets.txt $::env(ECO_START_SPEF)]
+if {$base_nets - $kept_nets + [llength $absent] != [llength $changed_nets]} {
+  utl::error FLW 986 "eco.tcl: [expr {$base_nets - $kept_nets}] nets left the extraction and [llength $absent] had none, for [llength $changed_nets] changed nets"
+}
+utl::info FLW 987 "[llength $changed_nets] changed base nets on placement estimates ([llength $absent] without extraction: $absent), $kept_nets on the base's extraction"
+read_corner_spef $::env(RESULTS_DIR)/eco_kept.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -634,222 +766,344 @@ report_worst_slack -min -digits 3
 # the cells that load a cone net and the flops, which stay touchable because
 # repair stops with ODB-0372 where a move rewires a don't-touch pin or net.
 # Flops keep their size, since every flop master is don't-use here.
-set endpoints [list [$flag findITerm D] [$response findITerm D] [$bit8 findITerm D] [$bit9 findITerm D]]
+set endpoints [list [$response findITerm D] [$bit8 findITerm D] [$bit9 findITerm D]]
+foreach flag [dict values $flags] {
+  lappend endpoints [$flag findITerm D]
+}
 foreach lane {even odd} {
   for {set bit 0} {$bit < 48} {incr bit} {
     lappend endpoints [[register u_accumulator.${lane}_write_data\[$bit\]] findITerm D]
   }
 }
-set cone [dict create]
-set queue {}
-foreach iterm $endpoints {
-  lappend queue [$iterm getNet]
-}
-set seen [dict create]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $seen [$net getName]]} {
-    continue
+# Cells and nets that a repair may change: the fan-in cones of the given
+# endpoints and the new cells, with every other endpoint taken out of the
+# timing (::others) and every other cell and net held (::held)
+proc hold_to {endpoints} {
+  set block [ord::get_db_block]
+  set cone [dict create]
+  set queue {}
+  foreach iterm $endpoints {
+    lappend queue [$iterm getNet]
   }
-  dict set seen [$net getName] 1
-  set source [driver $net]
-  if {$source eq ""} {
-    continue
-  }
-  set inst [$source getInst]
-  if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  dict set cone [$inst getName] 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend queue [$iterm getNet]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set source [driver $net]
+    if {$source eq ""} {
+      continue
+    }
+    set inst [$source getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    dict set cone [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
     }
   }
-}
-foreach inst $::added {
-  dict set cone [$inst getName] 1
-}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::before [$inst getName]]} {
+      dict set cone [$inst getName] 1
+    }
+  }
 
-set cone_nets [dict create]
-foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
-    if {[dict exists $cone [[$iterm getInst] getName]]} {
-      dict set cone_nets [$net getName] 1
-      break
+  set cone_nets [dict create]
+  foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $cone [[$iterm getInst] getName]]} {
+        dict set cone_nets [$net getName] 1
+        break
+      }
     }
   }
-}
-set free [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cone $name] || [[$inst getMaster] isSequential]} {
-    dict set free $name 1
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $cone_nets [[$iterm getNet] getName]]} {
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cone $name] || [[$inst getMaster] isSequential]} {
       dict set free $name 1
-      break
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $cone_nets [[$iterm getNet] getName]]} {
+        dict set free $name 1
+        break
+      }
     }
   }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $free [$inst getName]]} {
-    lappend held $inst
+  set ::held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free [$inst getName]]} {
+      lappend ::held $inst
+    }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![dict exists $cone_nets [$net getName]]} {
-    lappend held $net
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![dict exists $cone_nets [$net getName]]} {
+      lappend ::held $net
+    }
   }
-}
-utl::info FLW 978 "repair on [dict size $cone] cells and [dict size $cone_nets] nets of the change"
+  utl::info FLW 978 "repair on [dict size $cone] cells and [dict size $cone_nets] nets for [llength $endpoints] endpoints"
 
+
+  # Every other endpoint is taken out of this session's timing, so that repair
+  # works only on paths of the change and never on a held net. The exception
+  # lives in this session alone, since the stage writes the base's SDC.
+  set changed [dict create]
+  foreach iterm $endpoints {
+    dict set changed [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+  }
+  set ::others {}
+  set kept 0
+  foreach pin [concat [get_pins -of_objects [all_registers] -filter "direction == input"] [all_outputs]] {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {[dict exists $changed $name]} {
+      incr kept
+    } elseif {![string match *CLK $name]} {
+      lappend ::others $pin
+    }
+  }
+  if {$kept != [dict size $changed]} {
+    utl::error FLW 982 "eco.tcl: $kept of [dict size $changed] changed endpoints found in the timing"
+  }
+}
+hold_to $endpoints
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dl* */sg13g2_slgcp* */sg13g2_lgcp*}]
-set held_here {}
-foreach object $held {
-  if {![$object isDoNotTouch]} {
-    $object setDoNotTouch 1
-    lappend held_here $object
-  }
-}
-
-# Every other endpoint is taken out of this session's timing, so that repair
-# works only on paths of the change and never on a held net. The exception
-# lives in this session alone, since the stage writes the base's SDC.
-set changed [dict create]
-foreach iterm $endpoints {
-  dict set changed [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
-}
-set others {}
-set kept 0
-foreach pin [concat [get_pins -of_objects [all_registers] -filter "direction == input"] [all_outputs]] {
-  set name [string map {\\ {}} [get_full_name $pin]]
-  if {[dict exists $changed $name]} {
-    incr kept
-  } elseif {![string match *CLK $name]} {
-    lappend others $pin
-  }
-}
-if {$kept != [dict size $changed]} {
-  utl::error FLW 982 "eco.tcl: $kept of [dict size $changed] changed endpoints found in the timing"
-}
-set_false_path -to $others
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Held objects and exceptions, set for each repair and taken off after it
+proc hold_change {} {
+  set held_here {}
+  foreach object $::held {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held_here $object
+    }
+  }
+  set_false_path -to $::others
+  return $held_here
+}
+proc release_change {held_here} {
+  unset_path_exceptions -to $::others
+  foreach object $held_here {
+    $object setDoNotTouch 0
+  }
+}
 
 # Setup repair only sizes cells and swaps pins. Its buffering moves rate new
 # nets on placement estimates, and on the route-1 trial they built chains of
 # more than 30 buf_1 in series that cost 2 ns once routed.
-repair_design_helper
-repair_timing_helper -setup -skip_buffer_removal -sequence "sizeup,swap"
-repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-unset_path_exceptions -to $others
+proc repair_change {margin} {
+  set held_here [hold_change]
+  repair_design_helper
+  repair_timing_helper -setup -skip_buffer_removal -sequence "sizeup,swap" -setup_margin $margin
+  repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  release_change $held_here
+}
 
-foreach object $held_here {
-  $object setDoNotTouch 0
+# Cells as they stand: master and location by name, and pins by net
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+proc all_terms {} {
+  set all [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set all [$net getName] [net_terms $net]
+  }
+  return $all
 }
 
 # Resized cells stay where they are
-# Every base cell keeps its place, so a resized cell that no longer fits
-# between its neighbours goes back to its old master.
-set rows [dict create]
-set resized_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] eq "NONE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend resized_cells $inst
-  }
-}
-set core [$block getCoreArea]
-set reverted 0
-foreach inst $resized_cells {
-  set box [$inst getBBox]
-  set fits [expr {[$box xMax] <= [$core xMax]}]
-  foreach other [dict get $rows [$box yMin]] {
-    lassign $other xmin xmax name
-    if {$name ne [$inst getName] && $xmin < [$box xMax] && $xmax > [$box xMin]} {
-      set fits 0
-      break
+# Every base cell keeps its place, so a resized base cell that no longer fits
+# between its neighbours goes back to its master in the reference. Returns
+# the number of base cells resized against the reference and of those undone.
+proc keep_in_place {reference} {
+  global before
+  set block [ord::get_db_block]
+  set rows [dict create]
+  set resized_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $reference $name] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
+    if {[dict exists $before $name] && [lindex [dict get $reference $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized_cells $inst
     }
   }
-  if {!$fits} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
-    incr reverted
+  set core [$block getCoreArea]
+  set reverted 0
+  foreach inst $resized_cells {
+    set box [$inst getBBox]
+    set fits [expr {[$box xMax] <= [$core xMax]}]
+    foreach other [dict get $rows [$box yMin]] {
+      lassign $other xmin xmax name
+      if {$name ne [$inst getName] && $xmin < [$box xMax] && $xmax > [$box xMin]} {
+        set fits 0
+        break
+      }
+    }
+    if {!$fits} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $reference [$inst getName]] 0]]
+      incr reverted
+    }
   }
+  return [list [llength $resized_cells] $reverted]
 }
 
-# Placement of the repair's buffers, every base cell locked
-set unlocked [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    dict set unlocked [$inst getName] 1
+# Placement of the new cells and the repair's, every base cell locked
+proc place_new {} {
+  set unlocked [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::before [$inst getName]]} {
+      dict set unlocked [$inst getName] 1
+    }
   }
+  place_unlocked $unlocked
+  global_connect
 }
-place_unlocked $unlocked
-global_connect
-set resized [expr {[llength $resized_cells] - $reverted}]
-utl::info FLW 979 "[expr {[dict size $unlocked] - $new_count}] cells added by repair, $resized resized, $reverted resizes undone for lack of room"
 
-# Nets to route again
-set touched [dict create]
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+# Routing of every net whose cells changed against the reference or whose
+# pins changed (a pin swap keeps the count), then antennas
+# Rerouted nets can break the antenna ratio again, so repair and route up to
+# three times. Returns the number of nets routed again.
+proc route_touched {reference reference_terms} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name] && [dict get $reference $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    incr moved
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $reference_terms [$net getName]] || [dict get $reference_terms [$net getName]] ne [net_terms $net]} {
       dict set touched [$net getName] $net
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] != $count} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 980 "$moved base cells moved, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
-
-# Antennas
-# Rerouted nets can break the ratio again, so repair and route up to three
-# times.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   detailed_route {*}$route_arguments
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 981 "eco.tcl: unrouted nets after the change"
+  }
+  return [dict size $touched]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 981 "eco.tcl: unrouted nets after the change"
+
+# First repair, on placement estimates for the changed nets
+repair_change 0
+lassign [keep_in_place $before] resized reverted
+place_new
+# Register inputs whose setup slack is below a margin
+proc violating_endpoints {margin} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [string map {\\ {}} [$inst getName]] $inst
+  }
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    set full [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]]
+    set slash [string last / $full]
+    set cell [string range $full 0 [expr {$slash - 1}]]
+    if {$slash < 0 || ![dict exists $names $cell]} {
+      continue
+    }
+    set iterm [[dict get $names $cell] findITerm [string range $full [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL"} {
+      lappend found $iterm
+    }
+  }
+  return $found
 }
+
+# Cells that a reference does not hold (fill cells came out before the first)
+proc count_new {reference} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $reference [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set added_by_repair [expr {[count_new $before] - $new_count}]
+utl::info FLW 979 "$added_by_repair cells added by repair, [expr {$resized - $reverted}] base cells resized, $reverted resizes undone for lack of room"
+set rerouted [route_touched $before $terms]
+utl::info FLW 980 "$rerouted nets routed again"
+
+# Second repair, on the routed change's own extraction
+# The first repair reads new wires from placement, and on the trials on
+# route-4m this session's timing then read 0.2 ns better than the flow's
+# final report. The second reads the extraction that sign-off reads, sizes
+# and swaps again within the same hold, and routes the nets it touched.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_routed.spef
+read_corner_spef $::env(RESULTS_DIR)/eco_routed.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3
+global_route -start_incremental
+set routed [snapshot]
+set routed_terms [all_terms]
+# Endpoints outside the change that it slowed (new loads on the base's
+# control trees: the tap on add_valid took a bank address register 0.06 ns
+# below zero on a trial on route-4m) join the repair, each with its cone
+set extra [violating_endpoints 0.05]
+utl::info FLW 993 "second repair: [llength $extra] endpoints within 0.05 ns of zero or below, before the repair"
+hold_to [concat $endpoints $extra]
+# A margin of 0.05 ns keeps the repair at work on the paths just met, since
+# the reroute after it moves their wires by a few picoseconds
+repair_change 0.05
+lassign [keep_in_place $routed] resized reverted
+place_new
+set count [count_new $routed]
+utl::info FLW 990 "second repair: $count cells added, [expr {$resized - $reverted}] base cells resized, $reverted resizes undone for lack of room"
+set rerouted [route_touched $routed $routed_terms]
+utl::info FLW 991 "second repair: $rerouted nets routed again"
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3
+
+# Base cells moved against the base, for the record
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+utl::info FLW 992 "$moved base cells moved, [count_new $before] cells added in all"
 
 # Fill
 filler_placement $::env(FILL_CELLS)

@@ -53,19 +53,34 @@
  
    always_ff @(posedge clk) begin
      if (add_valid) begin
-@@ -217,6 +239,16 @@
+@@ -217,6 +239,31 @@
      end
    end
  
 +  // Sticky overflow flag
-+  // A saturation in the cycle of a clear leaves the flag set.
++  // One register for each of the four sums, so that each records its own
++  // saturation beside its adder; the flag is their OR, so a clear clears
++  // all four and a saturation in the cycle of a clear leaves the flag set.
++  logic overflow_even_i;
++  logic overflow_even_q;
++  logic overflow_odd_i;
++  logic overflow_odd_q;
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      overflow <= 1'b0;
++      overflow_even_i <= 1'b0;
++      overflow_even_q <= 1'b0;
++      overflow_odd_i  <= 1'b0;
++      overflow_odd_q  <= 1'b0;
 +    end else begin
-+      overflow <= (overflow & ~overflow_clear) | (add_valid & (|saturated));
++      overflow_even_i <= (overflow_even_i & ~overflow_clear) | (add_valid & saturated[0]);
++      overflow_even_q <= (overflow_even_q & ~overflow_clear) | (add_valid & saturated[1]);
++      overflow_odd_i  <= (overflow_odd_i & ~overflow_clear) | (add_valid & saturated[2]);
++      overflow_odd_q  <= (overflow_odd_q & ~overflow_clear) | (add_valid & saturated[3]);
 +    end
 +  end
++
++  assign overflow = overflow_even_i | overflow_even_q | overflow_odd_i | overflow_odd_q;
 +
    // Set clock gates
    logic [1:0] set_enable;
