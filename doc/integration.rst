@@ -71,11 +71,12 @@ them, records any clamp in ``OVERFLOW.saturated`` and reads ID version 0x02
 (``doc/interface.rst``, *Register map*). It was made by an ECO on the base's
 routed database (``eco/``), so the two GDS files differ only by its added
 cells, their wiring and the fill around them, and one view of either can
-stand in for the other during floorplanning. In the saturating revision one
-scan chain is one flop longer, the flag going onto the chain of a write-data
-flop on its clock leaf, so its number follows from the base's layout: chain 5
-(1,087 flops) on route-2 and chain 4 (1,087 flops) on route-4. The chip's
-test program must take it from the delivered revision's scan check.
+stand in for the other during floorplanning. In the saturating revision the
+flag's four flops (one for each sum) each go onto the chain of a flop on
+their clock leaf, so which chains grow follows from the base's layout: on
+route-6, chains 4 and 6 have 1,088 flops instead of 1,086 (7,722 flops on
+chains). The chip's test program must take the lengths from the delivered
+revision's scan check.
 
 Views
 -----

@@ -274,7 +274,11 @@ survivors are the ring node's request guard and the bank's ``real_enable``,
 the same as the base revision's draw and traced in the table above. So that
 the new logic is tested too, we ran the revision's bench on copies of the
 patched RTL, each with one change in the clamp, the flag, its clear or the ID
-(``build/h_eco_fn2/mut``). Every one of them fails the bench:
+(``build/h_eco_fn2/mut``). Every one of them fails the bench. These copies
+were made of the patched RTL before commit 1c9e3cb, when the flag was one
+register; 1c9e3cb holds it as one register for each sum, read as their OR,
+and the copies were not made again on that RTL. The revision's bench, mutant
+draw and coverage did run on it (``make eco-function``: 5 of 5 checks pass).
 
 .. list-table::
    :header-rows: 1

@@ -42,3 +42,14 @@ route4-round1,e68dc79,5_2_route_repaired (extracted; flow mode),-0.708,,-0.106,0
 route-4,e68dc79,6_final,-0.063,-0.077,0.068,0,0,1943988
 route-4m,a7ce424,6_final (route-4 round 2 + round 3),0.038,0.0,0.101,0,0,1944244
 eco-route4,e68dc79,eco 6_final on route-4,-0.587,-6.369,0.091,0,0,
+route-5,5602aab,6_final (make finish from a clean clone),0.038,0.0,0.101,0,,1944244
+eco-4m-t1,5602aab+,eco final report on route-4m (working eco.tcl),-0.589,-8.094,0.048,0,,
+eco-4m-t2,5602aab+,eco final report on route-4m (working eco.tcl),-0.295,-7.759,0.101,0,,
+eco-4m-t3,5602aab+,eco final report on route-4m (working eco.tcl),-0.377,-7.760,0.059,0,,
+eco-4m-t4,5602aab+,eco final report on route-4m (working eco.tcl),-0.346,-5.818,0.059,0,,
+eco-4m-t5,5602aab+,eco final report on route-4m (working eco.tcl),-0.044,-0.371,0.062,0,,
+eco-4m-t6,5602aab+,eco final report on route-4m (working eco.tcl),-0.043,-0.247,0.060,0,,
+eco-5-t7,1c9e3cb,eco final report on route-5,-0.064,-0.667,0.061,0,,
+eco-5-t8,1c9e3cb+,eco final report on route-5 (working eco.tcl),-0.071,-0.650,0.061,0,,
+route-6,1c9e3cb,6_final (make signoff from a clean clone),0.038,0.0,0.101,0,0,1944244
+eco-route6,1c9e3cb,eco 6_final on route-6 (make signoff),-0.064,-0.667,0.061,0,0,

@@ -15,23 +15,31 @@ revision of the late change, made by an ECO on the base's routed database.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run `route-4m` (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of run `route-4m` (`make picture-units PICTURE_STAGE=6_final`), whose database route-6 rebuilt exactly: SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
-**Status.** The base revision is signed off on one routed database:
-`signoff run signoff/maesteg_frm.toml` gives SIGNOFF PASS on run `route-4m`,
-and the project's own checks (floorplan, scan, four-state reset, TopMetal2)
-pass on it. Route-4m is not one clean `make signoff` run: it is the clean
-run `route-4` (commit e68dc79) through its second routed repair round, then
-the third round of commit a7ce424, fill, finish and sign-off
-(`runs/route4.rst`). Route-4 itself missed setup at slow by 0.063 ns on 2
-endpoints, which the third round closed. A clean `make signoff` of the
-current commit, which builds route-4m's flow in one pass, has not been run.
-The saturating revision is not signed off: its ECO on route-4 (run
-`eco-route4`, 217 cells added, none moved) passes equivalence, the frozen
-check and the bench on both netlists, and misses setup at slow by 0.587 ns
-on 55 endpoints, the worst on the new overflow flag (`runs/eco_route4.rst`).
-No release is made. Open items stand in `signoff/pending` with their
-figures and causes.
+**Status.** The base revision is signed off. `make signoff` of commit
+1c9e3cb from a clean clone with an empty `build/` (run `route-6`) rebuilt it
+from synthesis to GDS, and `signoff run signoff/maesteg_frm.toml` gave
+SIGNOFF PASS on it, with the project's own checks passing (floorplan, scan,
+four-state reset, TopMetal2). Its netlist and extraction are identical to
+those of run `route-4m`, so its figures equal route-4m's
+(`runs/route6.rst`).
+
+The saturating revision is not signed off. Its ECO in the same run
+(`eco-route6`) adds 303 cells, four of them the overflow flag's flops, and
+moves 2; equivalence with the resynthesised patched RTL, the RTL match, the
+bench on both netlists, DRC, LVS, IR drop, electrical and every other check
+pass except two. Setup at slow misses by 0.064 ns on 25 write-data
+endpoints (listed in `signoff/pending` with its cause), and the frozen check
+failed on the 2 moved base cells, because the configuration then kept
+placement frozen. The specification freezes macros, pins, the clock tree and
+the grid and counts moved cells into the limit of 400, so the configuration
+no longer keeps placement; on route-6's ECO database the frozen check then
+passes (`signoff run --only frozen,goals`, 10 of 10 items, 305 cells added
+or moved), but no full sign-off has run with it. The late change is larger
+than the specification's expected size (about 120 gates and one flop): see
+`doc/plan.rst`, *Late change*. No release is made, since the saturating
+revision is open.
 
 **RTL freeze.** The RTL was frozen at commit efb5df4, with the outline fixed
 from its placed, scan-inserted netlist (run `place-outline3`): a core of
@@ -41,13 +49,13 @@ reason recorded in `runs/signoff_route1.rst`.
 
 ## Targets and results
 
-Figures of the base come from `signoff run signoff/maesteg_frm.toml
---record` on run `route-4m` (`runs/route4.rst`); those of the saturating
-revision from `signoff run signoff/maesteg_frm_eco.toml --record` on run
-`eco-route4` (`runs/eco_route4.rst`). `runs/signoff.csv` holds the main
-figures of both, written by those runs.
+Figures of both revisions come from run `route-6`, `make signoff` of commit
+1c9e3cb from a clean clone: `signoff run signoff/maesteg_frm.toml --record`
+on the base and `signoff run signoff/maesteg_frm_eco.toml --record` on the
+ECO (`runs/route6.rst`). `runs/signoff.csv` holds the main figures of both,
+written by those runs; the base's rows did not change from route-4m's.
 
-| Target | Specification | Measured (route-4m) | Met |
+| Target | Specification | Measured (route-6) | Met |
 |---|---|---|---|
 | Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.038 ns | yes |
 | Setup at typical and fast (func) | 0 ns or better | +2.447 ns, +2.774 ns | yes |
@@ -74,21 +82,21 @@ figures of both, written by those runs.
 | Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,718 of 7,718 flops on chains) | yes |
 
 The saturating revision (`signoff/maesteg_frm_eco.toml`, ECO run
-`eco-route4` on route-4, not on route-4m) is in the table below.
+`eco-route6` on route-6's base) is in the table below.
 
-| Target | Specification | Measured (eco-route4) | Met |
+| Target | Specification | Measured (eco-route6) | Met |
 |---|---|---|---|
-| Cells added or moved | at most 400 | 217 added, 0 moved (0 resized, 537 nets rerouted in the frozen check) | yes |
-| Frozen design | macros, pins, pin order, outline, placement, clock tree but the flag, grid layers | 0 changes but the flag's sink | yes |
+| Cells added or moved | at most 400 | 303 added, 2 moved (4 resized, 741 nets rerouted in the frozen check) | yes |
+| Frozen design | macros, pins, pin order, outline, clock tree but the flag, grid layers | 0 changes but the flag's four sinks; placement, then kept too, failed on the 2 moved cells | no (placement; see Status) |
 | Equivalence and RTL match | against the resynthesised patched RTL | pass | yes |
 | Bench runs on RTL and both netlists | all pass | 12 of 12 on the RTL, 24 of 24 on the netlists | yes |
-| Setup at slow (func) | 0 ns or better | -0.587 ns on 55 endpoints: the overflow flag, write-data pins to -0.255 ns, and route-4's two sample-read endpoints | no |
-| Setup at typical and fast, hold | 0 ns or better | setup +2.167 ns typical, +2.773 ns fast; hold +0.308, +0.179, +0.091 ns | yes |
+| Setup at slow (func) | 0 ns or better | -0.064 ns on 25 write-data endpoints (TNS -0.667 ns) | no |
+| Setup at typical and fast, hold | 0 ns or better | setup +2.430 ns typical, +2.774 ns fast; hold +0.309, +0.180, +0.061 ns | yes |
 | Slew, capacitance, fanout, clock-pin slew | as the base | met | yes |
-| Static IR drop, power | at most 3% | 0.134%, 38.68 mW | yes |
+| Static IR drop, power | at most 3% | 0.134%, 38.73 mW | yes |
 | DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | yes |
-| Mutants, coverage | as the base | 28 of 30 and 20 of 20; 99.01% lines, 98.00% branches | yes |
-| Scan, four-state reset, TopMetal2 | own checks | pass; 7,719 of 7,719 flops on chains, chain 4 one flop longer (1,087) | yes |
+| Mutants, coverage | as the base | 28 of 30 and 20 of 20; 99.02% lines, 98.00% branches | yes |
+| Scan, four-state reset, TopMetal2 | own checks | pass; 7,722 of 7,722 flops on chains | yes |
 
 
 ## Using the repository
