@@ -277,26 +277,57 @@ proc cell_of {net} {
   return [[driver $net] getInst]
 }
 
-# A base cell swapped for the strongest master of its function
-# The legaliser may move it to make room, which the frozen check counts.
-set ::upsized {}
-proc upsize {inst} {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_([0-9]+)$} $master -> function size]} {
-    return
-  }
-  foreach stronger {16 8 4 2} {
-    if {$stronger <= $size} {
-      break
+# The gated sum of a sign register
+# The base maps each write register's hold as D = nand2(gated, hold), with
+# hold = nand2(x, Q) on the register's own output (through buffers or hold
+# delay cells) and gated a gate of the
+# adder with add_valid among its inputs: while add_valid is high, x is low and
+# D is ~gated, so ~gated is the sum. The script stops where a sign register is
+# not mapped so, and the ECO revision's equivalence check proves the result.
+# A net traced back through buffers and hold delay cells
+proc unbuffered {net} {
+  while {1} {
+    set source [driver $net]
+    if {$source eq ""} {
+      return $net
     }
-    set cell [[ord::get_db] findMaster ${function}_$stronger]
-    if {$cell ne "NULL"} {
-      $inst swapMaster $cell
-      lappend ::upsized $inst
-      utl::info FLW 983 "[$inst getName] from $master to ${function}_$stronger"
-      return
+    set inst [$source getInst]
+    if {![is_buffer $inst] && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [pin_net $inst A]
+  }
+}
+
+proc gated_sum {sign_register} {
+  set output [pin_net $sign_register Q]
+  set base_driver [cell_of [pin_net $sign_register D]]
+  set name [$base_driver getName]
+  if {![string match sg13g2_nand2_* [[$base_driver getMaster] getName]]} {
+    utl::error FLW 994 "eco.tcl: $name drives a sign register's D and is no nand2"
+  }
+  set gated {}
+  foreach pin {A B} {
+    set input [pin_net $base_driver $pin]
+    set source [driver $input]
+    if {$source eq ""} {
+      utl::error FLW 994 "eco.tcl: $name/$pin has no driver"
+    }
+    set holds 0
+    foreach iterm [[$source getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [unbuffered [$iterm getNet]] eq $output} {
+        set holds 1
+      }
+    }
+    if {!$holds} {
+      lappend gated $input
     }
   }
+  if {[llength $gated] != 1} {
+    utl::error FLW 994 "eco.tcl: $name has [llength $gated] inputs that do not read the register's Q, not one"
+  }
+  utl::info FLW 995 "[$sign_register getName]: gated sign [[lindex $gated 0] getName] from [[cell_of [lindex $gated 0]] getName]"
+  return [lindex $gated 0]
 }
 
 # Band copies of the shared controls
@@ -349,9 +380,9 @@ foreach {lane half} {even i even q odd i odd q} {
 
   set sample_sign [local_signal ${prefix}_sample_sign [pin_net [register u_accumulator.add_data\[$sample_bit\]] Q] $x $y sg13g2_buf_4]
 
-  # The wrapped sign is the latest signal of the sum, so its base driver
-  # takes the strongest cell of its kind that the library has.
-  upsize [cell_of $wrapped_sign]
+  # The gated sum's sign, inverted: ~(sum sign & add_valid), the latest
+  # signal of the sum and one stage ahead of the wrapped sign
+  set gated_sign [gated_sum $sign_register]
 
   # Bits 0 to 22 in three clusters along the band
   # The bits of one sum lie up to 420 um apart along the band (odd Q on
@@ -378,19 +409,21 @@ foreach {lane half} {even i even q odd i odd q} {
   }
   set not_negative [gate sg13g2_inv_1 ${prefix}_not_negative [list A [lindex $negatives 1]]]
 
-  # The wrapped sign drives three inputs beside its register: a buf_8 that
-  # takes it along the band to the clusters' inverters, and an inverter and
-  # an a22oi for the sign bit and the flag. On eco-route4 and its trials the
-  # sign drove copies, the flag's gate and the sign bit's gate with 0.05 pF,
-  # and the copies drove terms up to 400 um away, 0.6 to 1.0 ns in all from
-  # the sign to the D pins.
-  set sign_sent [gate sg13g2_buf_8 ${prefix}_sign_sent [list A $wrapped_sign]]
+  # The gated sign drives one buf_16 beside its base gate, which takes it
+  # along the band to every term. The wrapped sign drives an inverter and an
+  # a22oi for the sign bit and the flag. On eco-route6 the terms took the
+  # wrapped sign through an upsized base driver, a buf_8 and an inverter for
+  # each cluster, about 0.8 ns from the gated sign to the D pins against 0.79
+  # to 1.30 ns of base slack at the sign bits; this tap leaves out the base
+  # driver and the inverter.
+  set sign_sent [gate sg13g2_buf_16 ${prefix}_sign_sent [list A $gated_sign]]
   set flag_inverse [gate sg13g2_inv_1 ${prefix}_flag_inverse [list A $wrapped_sign]]
   # The sum's overflow, inverted: ~(positive & sign | negative & ~sign)
   set quiet [gate sg13g2_a22oi_1 ${prefix}_quiet [list A1 $positive A2 $wrapped_sign B1 [lindex $negatives 0] B2 $flag_inverse]]
-  foreach net [list $read_sign_net $base_sign $sample_sign $both_clear $positive $not_negative $flag_inverse $quiet $sign_sent] {
+  foreach net [list $read_sign_net $base_sign $sample_sign $both_clear $positive $not_negative $flag_inverse $quiet] {
     place_at [cell_of $net] $x $y
   }
+  place_near [cell_of $sign_sent] [list [cell_of $gated_sign]]
   # The inverted overflow of this sum feeds only its flag
   dict set selects $lane $half $quiet
 
@@ -398,11 +431,12 @@ foreach {lane half} {even i even q odd i odd q} {
   # A positive overflow (both operands positive, wrapped sign set) sets bits
   # 0 to 22, and a negative one (both negative, wrapped sign clear) clears
   # them, so each bit is wrapped & keep | set with set = positive & sign and
-  # keep = ~negative | sign. Both terms come from the cluster's inverted sign
-  # in one inverting gate, set = ~(~positive | ~sign) and
-  # keep = ~(negative & ~sign). Terms of four bits drove 0.04 pF with a
-  # 0.36 ns edge on the trial of this stage on route-4m, so each term drives
-  # two bits, neighbours in x.
+  # keep = ~negative | sign. Both terms come from the sent gated sign in one
+  # inverting gate, set = ~(~positive | gated) and keep = ~(negative & gated);
+  # positive and negative hold add_valid, so the gated sign's value while
+  # add_valid is low does not reach them. Terms of four bits drove 0.04 pF
+  # with a 0.36 ns edge on a trial on route-4m, so each term drives two bits,
+  # neighbours in x.
   set group_of [dict create]
   set group_sets {}
   set group_keeps {}
@@ -413,8 +447,6 @@ foreach {lane half} {even i even q odd i odd q} {
       lappend targets [lindex $entry 2]
     }
     lassign [centroid $targets] cx cy
-    set inverse [gate sg13g2_inv_4 ${prefix}_sign_inverse_$copy [list A $sign_sent]]
-    place_at [cell_of $inverse] $cx $cy
     place_at [cell_of [lindex $negatives $copy]] $cx $cy
     place_at [cell_of [lindex $not_positives $copy]] $cx $cy
     for {set first 0} {$first < [llength $cluster]} {incr first 2} {
@@ -425,8 +457,8 @@ foreach {lane half} {even i even q odd i odd q} {
         dict set group_of [lindex $entry 0] $group
       }
       lassign [centroid $pair_targets] gx gy
-      set group_set [gate sg13g2_nor2_2 ${prefix}_set_$group [list A [lindex $not_positives $copy] B $inverse]]
-      set group_keep [gate sg13g2_nand2_2 ${prefix}_keep_$group [list A [lindex $negatives $copy] B $inverse]]
+      set group_set [gate sg13g2_nor2_2 ${prefix}_set_$group [list A [lindex $not_positives $copy] B $sign_sent]]
+      set group_keep [gate sg13g2_nand2_2 ${prefix}_keep_$group [list A [lindex $negatives $copy] B $sign_sent]]
       place_at [cell_of $group_set] $gx $gy
       place_at [cell_of $group_keep] $gx $gy
       lappend group_sets $group_set
@@ -722,7 +754,7 @@ proc place_unlocked {keep_names} {
 
 remove_fillers
 set new_names [dict create]
-foreach inst [concat $::added $::upsized] {
+foreach inst $::added {
   dict set new_names [$inst getName] 1
 }
 place_unlocked $new_names
