@@ -277,13 +277,6 @@ proc cell_of {net} {
   return [[driver $net] getInst]
 }
 
-# The gated sum of a sign register
-# The base maps each write register's hold as D = nand2(gated, hold), with
-# hold = nand2(x, Q) on the register's own output (through buffers or hold
-# delay cells) and gated a gate of the
-# adder with add_valid among its inputs: while add_valid is high, x is low and
-# D is ~gated, so ~gated is the sum. The script stops where a sign register is
-# not mapped so, and the ECO revision's equivalence check proves the result.
 # A net traced back through buffers and hold delay cells
 proc unbuffered {net} {
   while {1} {
@@ -299,7 +292,14 @@ proc unbuffered {net} {
   }
 }
 
-proc gated_sum {sign_register} {
+# The sum's sign at a sign register
+# The base maps each write register's hold as D = nand2(gated, hold), with
+# hold = nand2(x, Q) on the register's own output (through buffers or hold
+# delay cells) and gated = nand3(a, b, add_valid): while add_valid is high,
+# x is low and D is a & b, the sum. The answer is the nand3 and its nets a
+# and b. The script stops where a sign register is not mapped so, and the
+# ECO revision's equivalence check proves the result.
+proc sum_sign {sign_register} {
   set output [pin_net $sign_register Q]
   set base_driver [cell_of [pin_net $sign_register D]]
   set name [$base_driver getName]
@@ -326,8 +326,23 @@ proc gated_sum {sign_register} {
   if {[llength $gated] != 1} {
     utl::error FLW 994 "eco.tcl: $name has [llength $gated] inputs that do not read the register's Q, not one"
   }
-  utl::info FLW 995 "[$sign_register getName]: gated sign [[lindex $gated 0] getName] from [[cell_of [lindex $gated 0]] getName]"
-  return [lindex $gated 0]
+  set gate [cell_of [lindex $gated 0]]
+  if {![string match sg13g2_nand3_* [[$gate getMaster] getName]]} {
+    utl::error FLW 994 "eco.tcl: [$gate getName] gates a sign register's sum and is no nand3"
+  }
+  set valid [pin_net [register u_accumulator.add_valid] Q]
+  set sum_inputs {}
+  foreach pin {A B C} {
+    set input [pin_net $gate $pin]
+    if {[unbuffered $input] ne $valid} {
+      lappend sum_inputs $input
+    }
+  }
+  if {[llength $sum_inputs] != 2} {
+    utl::error FLW 994 "eco.tcl: [$gate getName] has [llength $sum_inputs] inputs besides add_valid, not two"
+  }
+  utl::info FLW 995 "[$sign_register getName]: sum sign from [$gate getName], the AND of [[lindex $sum_inputs 0] getName] and [[lindex $sum_inputs 1] getName]"
+  return [list $gate {*}$sum_inputs]
 }
 
 # Band copies of the shared controls
@@ -380,9 +395,9 @@ foreach {lane half} {even i even q odd i odd q} {
 
   set sample_sign [local_signal ${prefix}_sample_sign [pin_net [register u_accumulator.add_data\[$sample_bit\]] Q] $x $y sg13g2_buf_4]
 
-  # The gated sum's sign, inverted: ~(sum sign & add_valid), the latest
-  # signal of the sum and one stage ahead of the wrapped sign
-  set gated_sign [gated_sum $sign_register]
+  # The sum's sign, the latest signal of the sum, two stages ahead of the
+  # wrapped sign
+  lassign [sum_sign $sign_register] sign_gate sign_a sign_b
 
   # Bits 0 to 22 in three clusters along the band
   # The bits of one sum lie up to 420 um apart along the band (odd Q on
@@ -409,21 +424,28 @@ foreach {lane half} {even i even q odd i odd q} {
   }
   set not_negative [gate sg13g2_inv_1 ${prefix}_not_negative [list A [lindex $negatives 1]]]
 
-  # The gated sign drives one buf_16 beside its base gate, which takes it
-  # along the band to every term. The wrapped sign drives an inverter and an
-  # a22oi for the sign bit and the flag. On eco-route6 the terms took the
-  # wrapped sign through an upsized base driver, a buf_8 and an inverter for
-  # each cluster, about 0.8 ns from the gated sign to the D pins against 0.79
-  # to 1.30 ns of base slack at the sign bits; this tap leaves out the base
-  # driver and the inverter.
-  set sign_sent [gate sg13g2_buf_16 ${prefix}_sign_sent [list A $gated_sign]]
+  # The base gates the sum's sign with add_valid in a nand3_1, weak for a
+  # long wire: driving a buf_16 beside it took 0.38 ns with a 0.40 ns edge on
+  # a trial on route-6's base, and an inv_4 0.29 ns. So a nand2_2 beside it
+  # gives the inverted sign from the same two nets; positive and negative
+  # hold add_valid, so the terms need no gating of their own. An inverter
+  # takes the sign along the band to an inverter for each cluster, whose
+  # output, the inverted sign again, drives the cluster's terms (at most
+  # eight inputs a net). The wrapped sign drives an inverter and an a22oi for
+  # the sign bit and the flag. On eco-route6 the terms took the wrapped sign
+  # through its base driver, a buf_8 and an inverter for each cluster, about
+  # 0.8 ns from the sum's sign to the D pins against 0.79 to 1.30 ns of base
+  # slack at the sign bits.
+  set sign_inverse [gate sg13g2_nand2_2 ${prefix}_sign_inverse [list A $sign_a B $sign_b]]
+  set sign_sent [gate sg13g2_inv_4 ${prefix}_sign_sent [list A $sign_inverse]]
   set flag_inverse [gate sg13g2_inv_1 ${prefix}_flag_inverse [list A $wrapped_sign]]
   # The sum's overflow, inverted: ~(positive & sign | negative & ~sign)
   set quiet [gate sg13g2_a22oi_1 ${prefix}_quiet [list A1 $positive A2 $wrapped_sign B1 [lindex $negatives 0] B2 $flag_inverse]]
   foreach net [list $read_sign_net $base_sign $sample_sign $both_clear $positive $not_negative $flag_inverse $quiet] {
     place_at [cell_of $net] $x $y
   }
-  place_near [cell_of $sign_sent] [list [cell_of $gated_sign]]
+  place_near [cell_of $sign_inverse] [list $sign_gate]
+  place_near [cell_of $sign_sent] [list $sign_gate]
   # The inverted overflow of this sum feeds only its flag
   dict set selects $lane $half $quiet
 
@@ -431,10 +453,9 @@ foreach {lane half} {even i even q odd i odd q} {
   # A positive overflow (both operands positive, wrapped sign set) sets bits
   # 0 to 22, and a negative one (both negative, wrapped sign clear) clears
   # them, so each bit is wrapped & keep | set with set = positive & sign and
-  # keep = ~negative | sign. Both terms come from the sent gated sign in one
-  # inverting gate, set = ~(~positive | gated) and keep = ~(negative & gated);
-  # positive and negative hold add_valid, so the gated sign's value while
-  # add_valid is low does not reach them. Terms of four bits drove 0.04 pF
+  # keep = ~negative | sign. Both terms come from the cluster's inverted sign
+  # in one inverting gate, set = ~(~positive | ~sign) and
+  # keep = ~(negative & ~sign). Terms of four bits drove 0.04 pF
   # with a 0.36 ns edge on a trial on route-4m, so each term drives two bits,
   # neighbours in x.
   set group_of [dict create]
@@ -447,6 +468,8 @@ foreach {lane half} {even i even q odd i odd q} {
       lappend targets [lindex $entry 2]
     }
     lassign [centroid $targets] cx cy
+    set inverse [gate sg13g2_inv_4 ${prefix}_sign_inverse_$copy [list A $sign_sent]]
+    place_at [cell_of $inverse] $cx $cy
     place_at [cell_of [lindex $negatives $copy]] $cx $cy
     place_at [cell_of [lindex $not_positives $copy]] $cx $cy
     for {set first 0} {$first < [llength $cluster]} {incr first 2} {
@@ -457,8 +480,8 @@ foreach {lane half} {even i even q odd i odd q} {
         dict set group_of [lindex $entry 0] $group
       }
       lassign [centroid $pair_targets] gx gy
-      set group_set [gate sg13g2_nor2_2 ${prefix}_set_$group [list A [lindex $not_positives $copy] B $sign_sent]]
-      set group_keep [gate sg13g2_nand2_2 ${prefix}_keep_$group [list A [lindex $negatives $copy] B $sign_sent]]
+      set group_set [gate sg13g2_nor2_2 ${prefix}_set_$group [list A [lindex $not_positives $copy] B $inverse]]
+      set group_keep [gate sg13g2_nand2_2 ${prefix}_keep_$group [list A [lindex $negatives $copy] B $inverse]]
       place_at [cell_of $group_set] $gx $gy
       place_at [cell_of $group_keep] $gx $gy
       lappend group_sets $group_set
@@ -1057,6 +1080,7 @@ proc route_touched {reference reference_terms} {
 
 # First repair, on placement estimates for the changed nets
 repair_change 0
+report_checks -path_delay max -through [get_pins eco_*_bit_*_cell/*] -fields {fanout cap slew} -digits 3
 lassign [keep_in_place $before] resized reverted
 place_new
 # Register inputs whose setup slack is below a margin
