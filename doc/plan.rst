@@ -304,10 +304,14 @@ sum can overflow only when both operands have one sign (the positive and
 negative cases, known early and gated by ``add_valid``), so bits 0 to 22
 take ``wrapped & keep | set`` with ``set = positive & sign`` and
 ``keep = ~negative | sign``, and the sign bit takes
-``sign & ~positive | negative``. The late wrapped sign drives five inputs
-beside its register: three inverters take its inverse to the set and keep
-terms, one inverting gate for each two bits, and an inverter and an a22oi
-serve the sign bit and the flag.
+``sign & ~positive | negative``. The set and keep terms, one inverting gate
+for each two bits, take the sum's sign two stages ahead of the wrapped sign:
+the base gates it with ``add_valid`` in a weak nand3 ahead of the sign
+register's hold gate, so a nand2 beside that nand3 reads the same two nets,
+and an inverter takes the sign along the band to one inverter for each
+cluster of eight bits, which drives the cluster's terms. The cases already
+hold ``add_valid``, so the terms need no gating of their own. The wrapped
+sign drives an inverter and an a22oi for the sign bit and the flag.
 
 The sticky flag is held as one flop for each sum,
 ``u_accumulator.overflow_even_i``, ``_even_q``, ``_odd_i`` and ``_odd_q``,
@@ -334,8 +338,10 @@ every net of the clamp at eight inputs or fewer.
 fan-in cones of the resynthesised netlist, because a copy would replace the
 adders (several hundred cells) and break the limit of 400 cells added or
 moved. Each band taps its own copies of the selects near the band, so the
-base's adder nets see one small input at most, and the wrapped sign's own
-driver takes the strongest cell of its kind. The new cells are placed in the
+base's adder nets see one small input at most; the two nets of each sum's
+sign take one nand2 input each. The script checks that each sign register
+is mapped as it expects (a nand2 hold gate on a nand3 with ``add_valid``)
+and stops where it is not. The new cells are placed in the
 free rows of the bands with every base cell locked, and a sizing-only repair
 held to the fan-in cones of the changed endpoints runs twice: on placement
 estimates for the changed nets (the base's extraction for the rest), and

@@ -53,3 +53,7 @@ eco-5-t7,1c9e3cb,eco final report on route-5,-0.064,-0.667,0.061,0,,
 eco-5-t8,1c9e3cb+,eco final report on route-5 (working eco.tcl),-0.071,-0.650,0.061,0,,
 route-6,1c9e3cb,6_final (make signoff from a clean clone),0.038,0.0,0.101,0,0,1944244
 eco-route6,1c9e3cb,eco 6_final on route-6 (make signoff),-0.064,-0.667,0.061,0,0,
+eco-6-t9,d2e4fa4+,eco session after the first repair on route-6 (working eco.tcl; stopped),-0.139,,0.073,,,
+eco-6-t10,d2e4fa4+,eco session after the first repair on route-6 (working eco.tcl; stopped),0.013,,0.075,,,
+eco-6-t10b,d2e4fa4+,eco session after the first repair on route-6 (working eco.tcl; stopped),0.009,,0.076,,,
+eco-6-t11,393a5ed,eco final report on route-6,0.037,0.0,0.075,0,,
