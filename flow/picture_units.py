@@ -5,7 +5,7 @@ colours = {
     "macro": 0x9a9a9a, "u_accumulator": 0xd62728, "u_capture": 0xff7f0e,
     "u_stimulus": 0x2ca02c, "u_tone_table": 0x8c564b, "u_result_store": 0xe377c2,
     "u_regs": 0x17becf, "u_ring_node": 0xbcbd22, "u_sequencer": 0x7f7f7f,
-    "u_goertzel_bank": 0x1f3a93, "cells": 0xd8d8e8,
+    "u_goertzel_bank": 0x1f3a93, "cells": 0xd8d8e8, "eco": 0x000000,
 }
 lane_colours = [0x1f77b4, 0x4a90d9, 0x6baed6, 0x3182bd, 0x08519c, 0x9ecae1, 0x2171b5, 0x4292c6]
 
@@ -28,6 +28,10 @@ for line in open(boxes):
         for side in (pya.DBox(x0, y0, x1, y0 + edge), pya.DBox(x0, y1 - edge, x1, y1),
                      pya.DBox(x0, y0, x0 + edge, y1), pya.DBox(x1 - edge, y0, x1, y1)):
             top.shapes(layers[unit]).insert(side)
+    elif unit == "eco":
+        # The late change's cells are a few um wide: drawn 4 um larger on
+        # each side so that they show at the picture's scale
+        top.shapes(layers[unit]).insert(box.enlarged(4, 4))
     else:
         top.shapes(layers[unit]).insert(box)
 
@@ -36,7 +40,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
-order = sorted(layers, key=lambda unit: (unit != "cells", unit == "outline"))
+order = sorted(layers, key=lambda unit: (unit != "cells", unit == "eco", unit == "outline"))
 for unit in order:
     index = layers[unit]
     props = pya.LayerPropertiesNode()

@@ -1,5 +1,6 @@
 # Instance boxes of a saved stage for the unit picture. Synthesis keeps the
-# unit in the names of registers only, so other cells are drawn alike.
+# unit in the names of registers only, so other cells are drawn alike. The
+# late change's cells (eco_* and the overflow flops) form a unit of their own.
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -16,6 +17,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set unit macro
+  } elseif {[string match eco_* $name] || [string match u_accumulator.overflow_* $name]} {
+    set unit eco
   } elseif {[regexp {^u_goertzel_bank\.g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
     set unit lane$lane
   } elseif {[regexp {^(u_[a-z_]+)\.} $name -> top]} {
