@@ -98,9 +98,10 @@ findings of the same kind are added at the end of the table.
        leaves under 8 sinks in each band), and the late change's sign-off on
        route-2 and on route-4, whose frozen check passes with the flag as the
        one new sink (route-4: ``clknet_leaf_70_core_clk_regs``), and on
-       route-6 (eco-route6), whose clock-tree item passes with the flag's
-       four flops as its four new sinks, each on a different free leaf
-       (``clknet_leaf_99``, ``_102``, ``_71`` and ``_73_core_clk_regs``)
+       route-6 (eco-route6) and route-7 (eco-route7), whose clock-tree
+       item passes with the flag's four flops as its four new sinks, each on
+       a different free leaf (``clknet_leaf_99``, ``_102``, ``_71`` and
+       ``_73_core_clk_regs``)
    * - DR-11
      - Spare cells serve no function in the base revision.
      - minor

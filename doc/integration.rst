@@ -74,8 +74,8 @@ cells, their wiring and the fill around them, and one view of either can
 stand in for the other during floorplanning. In the saturating revision the
 flag's four flops (one for each sum) each go onto the chain of a flop on
 their clock leaf, so which chains grow follows from the base's layout: on
-route-6, chains 4 and 6 have 1,088 flops instead of 1,086 (7,722 flops on
-chains). The chip's test program must take the lengths from the delivered
+route-6 and route-7, chains 4 and 6 have 1,088 flops instead of 1,086
+(7,722 flops on chains). The chip's test program must take the lengths from the delivered
 revision's scan check.
 
 Views

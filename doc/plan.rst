@@ -327,11 +327,11 @@ of a flop on the same leaf. The register file reads the flag at 0x0005 and
 clears it on a write of 1, and reads ID version 0x02.
 
 This departs from the size that the specification's requirements expect for
-the late change, about 120 gates and one flop: on route-6 the change adds 303
-cells, four of them flops (``runs/route6.rst``). Each of the four flops joins
+the late change, about 120 gates and one flop: on route-7 the change adds 306
+cells, four of them flops, and moves none (``runs/route7.rst``). Each of the four flops joins
 an existing clock leaf and scan chain as the requirements ask of the new
 flop, and the ring sees one flag. The extra cells are the set and keep terms
-for each two bits, the sign's buffers and the copies of the cases that keep
+for each two bits, the sign's nand2 and inverters and the copies of the cases that keep
 every net of the clamp at eight inputs or fewer.
 
 ``eco/eco.tcl`` builds that logic from new cells rather than copying the

@@ -57,3 +57,5 @@ eco-6-t9,d2e4fa4+,eco session after the first repair on route-6 (working eco.tcl
 eco-6-t10,d2e4fa4+,eco session after the first repair on route-6 (working eco.tcl; stopped),0.013,,0.075,,,
 eco-6-t10b,d2e4fa4+,eco session after the first repair on route-6 (working eco.tcl; stopped),0.009,,0.076,,,
 eco-6-t11,393a5ed,eco final report on route-6,0.037,0.0,0.075,0,,
+route-7,393a5ed,6_final (make signoff from a clean clone),0.038,0.0,0.101,0,0,1944244
+eco-route7,393a5ed,eco 6_final on route-7 (make signoff),0.037,0.0,0.075,0,0,

@@ -15,31 +15,30 @@ revision of the late change, made by an ECO on the base's routed database.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run `route-4m` (`make picture-units PICTURE_STAGE=6_final`), whose database route-6 rebuilt exactly: SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of run `route-4m` (`make picture-units PICTURE_STAGE=6_final`), whose database route-6 and route-7 rebuilt exactly: SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
-**Status.** The base revision is signed off. `make signoff` of commit
-1c9e3cb from a clean clone with an empty `build/` (run `route-6`) rebuilt it
-from synthesis to GDS, and `signoff run signoff/maesteg_frm.toml` gave
-SIGNOFF PASS on it, with the project's own checks passing (floorplan, scan,
-four-state reset, TopMetal2). Its netlist and extraction are identical to
-those of run `route-4m`, so its figures equal route-4m's
-(`runs/route6.rst`).
+![Saturating revision](doc/layout_eco.png)
 
-The saturating revision is not signed off. Its ECO in the same run
-(`eco-route6`) adds 303 cells, four of them the overflow flag's flops, and
-moves 2; equivalence with the resynthesised patched RTL, the RTL match, the
-bench on both netlists, DRC, LVS, IR drop, electrical and every other check
-pass except two. Setup at slow misses by 0.064 ns on 25 write-data
-endpoints (listed in `signoff/pending` with its cause), and the frozen check
-failed on the 2 moved base cells, because the configuration then kept
-placement frozen. The specification freezes macros, pins, the clock tree and
-the grid and counts moved cells into the limit of 400, so the configuration
-no longer keeps placement; on route-6's ECO database the frozen check then
-passes (`signoff run --only frozen,goals`, 10 of 10 items, 305 cells added
-or moved), but no full sign-off has run with it. The late change is larger
-than the specification's expected size (about 120 gates and one flop): see
-`doc/plan.rst`, *Late change*. No release is made, since the saturating
-revision is open.
+*The saturating revision of run `route-7` (`flow/picture_units.tcl` and `flow/picture_units.py` of commit 5796326 on route-7's ECO database, as `make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco` runs them): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
+
+**Release 1.0.** Both revisions are signed off, from one `make signoff` of
+commit 393a5ed in a clean clone with an empty `build/` (run `route-7`,
+`runs/route7.rst`): SIGNOFF PASS for `signoff/maesteg_frm.toml` (base) and
+for `signoff/maesteg_frm_eco.toml` (saturating revision), with the project's
+own checks passing: scan, four-state reset and TopMetal2 on both revisions,
+the floorplan check on the base (the ECO keeps its outline, pins and
+macros, which the frozen check compares), and the ECO's cell count as the
+configuration's goal. `signoff run
+--release` then gave SIGNOFF PASS for each configuration in the same
+checkout (`runs/release_1_0.rst`). `signoff/pending` is empty. The commits
+after 393a5ed change records, documents and the unit picture's script only.
+
+The base is identical to route-4m's and route-6's (same `6_final.v`, same
+extraction but for its date). The saturating revision is made by an ECO on
+that routed database: 306 cells added, none moved, 2 resized, the clock
+tree unchanged but for the overflow flag's four new sinks, setup +0.037 ns
+at slow. The late change is larger than the specification's expected size
+(about 120 gates and one flop): see `doc/plan.rst`, *Late change*.
 
 **RTL freeze.** The RTL was frozen at commit efb5df4, with the outline fixed
 from its placed, scan-inserted netlist (run `place-outline3`): a core of
@@ -49,54 +48,44 @@ reason recorded in `runs/signoff_route1.rst`.
 
 ## Targets and results
 
-Figures of both revisions come from run `route-6`, `make signoff` of commit
-1c9e3cb from a clean clone: `signoff run signoff/maesteg_frm.toml --record`
+Figures of both revisions come from run `route-7`, `make signoff` of commit
+393a5ed from a clean clone: `signoff run signoff/maesteg_frm.toml --record`
 on the base and `signoff run signoff/maesteg_frm_eco.toml --record` on the
-ECO (`runs/route6.rst`). `runs/signoff.csv` holds the main figures of both,
-written by those runs; the base's rows did not change from route-4m's.
+saturating revision (`runs/route7.rst`). `runs/signoff.csv` holds the main
+figures of both, written by those runs; the base's rows did not change from
+route-4m's.
 
-| Target | Specification | Measured (route-6) | Met |
-|---|---|---|---|
-| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.038 ns | yes |
-| Setup at typical and fast (func) | 0 ns or better | +2.447 ns, +2.774 ns | yes |
-| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.308, +0.179, +0.101 ns | yes |
-| Scan shift, setup (shift) | 50 MHz | +3.913 ns | yes |
-| Ring clock | 25 MHz, 1 ns uncertainty | met in every mode and corner | yes |
-| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met; port register skew 0.245 ns (limit 0.5) | yes |
-| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met, 0 pins over | yes |
-| Clock-pin slew at typical | 150 ps | 92.6 ps | yes |
-| Static IR drop | at most 3% per rail | 0.134% | yes |
-| Power on the workload | | 38.65 mW | |
-| DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck; LVS clean | yes |
-| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; 0 TopMetal2 shapes | yes |
-| 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | yes |
-| Lanes | 4 to 8, planned 6 | 6 | yes |
-| Standard cells | about 33,000 (limit 66,000) | 41,116 logic cells, 62,154 placed | over the estimate |
-| SRAM macros | 14 | 14 | yes |
-| Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | yes |
-| Gate-level simulation | every run on both netlists | 24 of 24 | yes |
-| Equivalence, RTL match, crossings, structure | | pass | yes |
-| Bench runs | all pass | 12 of 12 | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | yes |
-| Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | yes |
-| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,718 of 7,718 flops on chains) | yes |
+| Target | Specification | Base (route-7) | Saturating (eco-route7) | Met |
+|---|---|---|---|---|
+| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.038 ns | +0.037 ns | yes |
+| Setup at typical and fast (func) | 0 ns or better | +2.447, +2.774 ns | +2.426, +2.774 ns | yes |
+| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.308, +0.179, +0.101 ns | +0.308, +0.180, +0.075 ns | yes |
+| Scan shift, setup (shift) | 50 MHz | +3.913 ns | +3.867 ns | yes |
+| Ring clock | 25 MHz, 1 ns uncertainty | met in every mode and corner | met | yes |
+| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met; port register skew 0.245 ns (limit 0.5) | met; 0.244 ns | yes |
+| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met, 0 pins over | met, 0 pins over | yes |
+| Clock-pin slew at typical | 150 ps | 92.6 ps | 92.6 ps | yes |
+| Static IR drop | at most 3% per rail | 0.134% | 0.134% | yes |
+| Power on the workload | | 38.65 mW | 38.81 mW | |
+| DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck; LVS clean | 0 markers; LVS clean | yes |
+| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; 0 TopMetal2 shapes | the same | yes |
+| 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | 16,496 cycles | yes |
+| Lanes | 4 to 8, planned 6 | 6 | 6 | yes |
+| Standard cells | about 33,000 (limit 66,000) | 41,116 logic cells, 62,154 placed | 41,194 logic cells, 62,462 placed | over the estimate |
+| SRAM macros | 14 | 14 | 14 | yes |
+| Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | unchanged | yes |
+| Cells added or moved by the ECO | at most 400 | | 306 added, 0 moved (2 resized) | yes |
+| Frozen design | macros, pins, pin order, outline, clock tree but the flag, grid layers | | 0 changes but the flag's four sinks | yes |
+| Equivalence, RTL match, crossings, structure | | pass | pass, against the resynthesised patched RTL | yes |
+| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | yes |
+| Bench runs | all pass | 12 of 12 | 12 of 12 on the patched RTL | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | yes |
+| Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | 99.02% lines, 98.00% branches | yes |
+| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,718 of 7,718 flops on chains) | pass (7,722 of 7,722; no floorplan change) | yes |
 
-The saturating revision (`signoff/maesteg_frm_eco.toml`, ECO run
-`eco-route6` on route-6's base) is in the table below.
-
-| Target | Specification | Measured (eco-route6) | Met |
-|---|---|---|---|
-| Cells added or moved | at most 400 | 303 added, 2 moved (4 resized, 741 nets rerouted in the frozen check) | yes |
-| Frozen design | macros, pins, pin order, outline, clock tree but the flag, grid layers | 0 changes but the flag's four sinks; placement, then kept too, failed on the 2 moved cells | no (placement; see Status) |
-| Equivalence and RTL match | against the resynthesised patched RTL | pass | yes |
-| Bench runs on RTL and both netlists | all pass | 12 of 12 on the RTL, 24 of 24 on the netlists | yes |
-| Setup at slow (func) | 0 ns or better | -0.064 ns on 25 write-data endpoints (TNS -0.667 ns) | no |
-| Setup at typical and fast, hold | 0 ns or better | setup +2.430 ns typical, +2.774 ns fast; hold +0.309, +0.180, +0.061 ns | yes |
-| Slew, capacitance, fanout, clock-pin slew | as the base | met | yes |
-| Static IR drop, power | at most 3% | 0.134%, 38.73 mW | yes |
-| DRC and LVS | clean, no waiver | 0 DRC markers; LVS clean | yes |
-| Mutants, coverage | as the base | 28 of 30 and 20 of 20; 99.02% lines, 98.00% branches | yes |
-| Scan, four-state reset, TopMetal2 | own checks | pass; 7,722 of 7,722 flops on chains | yes |
+Nothing of either revision is open. Known weaknesses that pass their checks
+are listed in `runs/route7.rst` (the base's worst path, an a21o_1 driving
+0.269 pF) and in `doc/verification.rst`.
 
 
 ## Using the repository
