@@ -13,11 +13,11 @@ more on each configuration with the release bars::
 ``signoff/pending`` was empty in both runs. The verdicts::
 
   SIGNOFF PASS maesteg_frm: 30 passed; not applicable: frozen, rebuilt, levels, faults
-  @ECO_VERDICT@
+  SIGNOFF PASS maesteg_frm_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The record check passed in both (the figures equal those that the
 ``--record`` runs of ``make signoff`` had just written). The base run took
-22 minutes; @ECO_TIME@
+22 minutes, the saturating revision's 15 minutes.
 
 Delivered for each revision, from route-7's ``make views`` (``build/views/base``
 and ``build/views/eco``, not committed): GDS, LEF, Liberty at slow and fast
