@@ -15,7 +15,7 @@ more on each configuration with the release bars::
   SIGNOFF PASS maesteg_frm: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS maesteg_frm_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The record check passed in both (the figures equal those that the
+The record check passed in both (the figures lie within its bounds of those that the
 ``--record`` runs of ``make signoff`` had just written). The base run took
 22 minutes, the saturating revision's 15 minutes.
 
