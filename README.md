@@ -75,7 +75,7 @@ route-4m's.
 | SRAM macros | 14 | 14 | 14 | yes |
 | Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | unchanged | yes |
 | Cells added or moved by the ECO | at most 400 | | 306 added, 0 moved (2 resized) | yes |
-| Frozen design | macros, pins, pin order, outline, clock tree but the flag, grid layers | | 0 changes but the flag's four sinks | yes |
+| Frozen design | macros, pins, pin order, outline, clock tree but the flag, grid layers | | 0 changes in the kept items (ports, pins, pin order, outline, clock tree but the flag's four sinks, TopVia1 to TopMetal2); the check's figures count 0 start cells moved or removed, macros among them, though placement is not a kept item | yes |
 | Equivalence, RTL match, crossings, structure | | pass | pass, against the resynthesised patched RTL | yes |
 | Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | yes |
 | Bench runs | all pass | 12 of 12 | 12 of 12 on the patched RTL | yes |
