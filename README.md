@@ -75,13 +75,13 @@ route-4m's.
 | SRAM macros | 14 | 14 | 14 | yes |
 | Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | unchanged | yes |
 | Cells added or moved by the ECO | at most 400 | | 306 added, 0 moved (2 resized) | yes |
-| Frozen design | macros, pins, pin order, outline, clock tree but the flag, grid layers | | 0 changes in the kept items (ports, pins, pin order, outline, clock tree but the flag's four sinks, TopVia1 to TopMetal2); the check's figures count 0 start cells moved or removed, macros among them, though placement is not a kept item | yes |
+| Frozen design | macros, pins, pin order, outline, clock tree but the flag, grid layers | | 0 changes in the kept items (ports, pins, pin order, outline, clock tree but the flag's four sinks, TopVia1 to TopMetal2); placement is not a kept item; the check's figures count 0 of the start database's cells moved or removed | yes |
 | Equivalence, RTL match, crossings, structure | | pass | pass, against the resynthesised patched RTL | yes |
 | Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | yes |
 | Bench runs | all pass | 12 of 12 | 12 of 12 on the patched RTL | yes |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | yes |
 | Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | 99.02% lines, 98.00% branches | yes |
-| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,718 of 7,718 flops on chains) | pass (7,722 of 7,722; no floorplan change) | yes |
+| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,718 of 7,718 flops on chains) | pass (7,722 of 7,722 flops on chains); the floorplan check runs on the base only | yes |
 
 Nothing of either revision is open. Known weaknesses that pass their checks
 are listed in `runs/route7.rst` (the base's worst path, an a21o_1 driving
