@@ -9,6 +9,13 @@ cells = 66000
 [limits]
 ir_drop_pct = 3.0
 
+# Power is judged on the whole workload run, firmware's loading over the
+# ring included, at typical in the functional mode
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
@@ -99,3 +106,9 @@ figure = "core_aspect"
 value = "core_width_um / core_height_um"
 min = 1.59
 max = 1.61
+
+# Power recovery of release 1.1: at most 29.0 mW on the workload, 25% below
+# the 38.65 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 29.0
