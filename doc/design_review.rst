@@ -86,8 +86,8 @@ findings of the same kind are added at the end of the table.
        lanes and 48 tones would take 20,480 cycles.
      - minor
      - The lane count is chosen among 6, 7 and 8 only.
-     - first synthesis at 6, 7 and 8 lanes (runs/synth_lanes.rst): every
-       count is above 33,000, so 6 lanes
+     - first synthesis at 6, 7 and 8 lanes (runs/synth_lanes.rst): 6 lanes,
+       the fewest whose four passes meet 16,600 cycles
    * - DR-10
      - With every leaf at 8 sinks and the tree frozen, the late change's flop
        would make a leaf of 9.

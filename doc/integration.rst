@@ -57,9 +57,92 @@ every clock gate open and drives the block's flops from the reset ports, so
 ``scan_en`` and ``test_mode`` are tied low in functional use. Every chain
 starts and ends on a flop of the ungated clock tree, so the registers behind
 ``scan_in`` and ``scan_out`` keep the port register skew of the streams
-(route-4: 0.245 ns at slow over 146 core port registers). The SRAMs'
-BIST ports are tied inactive in the block, and memory BIST is left to the
-chip.
+(route-4: 0.245 ns at slow over 146 core port registers).
+
+Memory test
+~~~~~~~~~~~
+
+The block holds 14 SRAM macros. Their BIST ports are tied inactive inside
+the SRAM wrappers and none of them reaches a pin, and the pins are frozen in
+both revisions, so the chip's memory BIST can't reach them. What the chip
+can test goes through the register ring, one 32-bit word per transaction,
+using the windows in *Maesteg-FRM interface*, section *Memory windows*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 22 32
+
+   * - Memory
+     - Macros
+     - Window
+     - Ring access
+     - Test from the chip
+   * - Stimulus
+     - 4 of 256x32
+     - 0x1000-0x13FF
+     - Read and write, BUSY while a capture runs
+     - Any march pattern on all 32 bits of every word
+   * - Tone table
+     - 1 of 64x64
+     - 0x2000-0x207F
+     - Read and write, BUSY while analysing
+     - Any march pattern on all 64 bits of every entry, written low word
+       first
+   * - Result store
+     - 1 of 256x32
+     - 0x3000-0x30FF
+     - Read only, BUSY while analysing
+     - Read back what an analysis wrote
+   * - Accumulator
+     - 8 of 256x48, sets A and B
+     - None
+     - None
+     - Only through a capture and its analysis
+
+The stimulus and the tone table can be tested like bare memories, at the
+ring's pace. Sample n of the stimulus is word n/4 of macro n mod 4, so walking
+the window from 0x1000 to 0x13FF steps through the four macros in turn. A
+tone-table entry is 64 bits. A ring write of a low word only fills one
+staging register, and a write of a high word stores the entry with
+whatever low word was staged last, so a test writes each entry low word
+first. The reserved bits 63:50 are stored and read back, so every bit of
+the macro can be tested. Note that these are single accesses several core
+cycles apart, so they check contents and addressing but not back-to-back
+access at 142 MHz. SRAM
+contents are kept through both resets and nothing clears them, so a test
+writes every word before it reads any.
+
+The result store is written only by the analysis, and a ring write to it
+returns BAD_ADDRESS. An analysis of T tones writes words 0 to 4T - 1, so
+one with 64 tones writes the whole macro. Reading those words back tests the
+macro with the data of that measurement and nothing else. A bit that holds
+the same value in every result of the chosen measurement is not tested.
+
+The accumulator banks are never read by the ring. Every capture writes
+every word of its set (the first period overwrites, each later one adds),
+and the analysis reads every word into the Goertzel lanes. Captures take set
+A first after a core reset and then alternate, so two measurements cover
+both sets. A capture with a known stimulus and a known receive stream, such
+as the front end in loopback with ``CAPTURE_DELAY`` set to its latency,
+gives results that the block's bit-exact model predicts. A match shows
+that the stimulus reads, the accumulator set's reads and writes, the tone
+table and the result store all worked on that data. A mismatch shows a
+fault but not which memory or word holds it. An error in one averaged
+sample changes the result of every tone, because each tone's recurrence
+runs over the whole period, unless the input shift below drops it. The
+stimulus is also read at speed during the
+capture and appears on ``tx_data``, where the front end can see it.
+
+How much of each 48-bit word a capture exercises depends on the data. A
+one-period capture writes each 16-bit sample sign-extended to 24 bits, so
+the upper bits of each sum only see its sign. With 256 periods of a
+full-scale square wave (+32,767 and -32,768) the sums end at +8,388,352 and
+-8,388,608, and a second capture with the wave inverted gives every word
+the other sign. The tone fields derived
+in the plan (section *Tone-table fields*) give every tone an ``in_shift`` of
+4 or more, so the low bits of each sum never reach the recurrence and a
+fault there doesn't show. The field takes any value from 0 to 15 and the
+model follows it, so a test table can set ``in_shift`` to 0 to reach them.
 
 Revisions
 ---------

@@ -273,12 +273,23 @@ The mutant draw put none of its mutants in the new logic, and its two
 survivors are the ring node's request guard and the bank's ``real_enable``,
 the same as the base revision's draw and traced in the table above. So that
 the new logic is tested too, we ran the revision's bench on copies of the
-patched RTL, each with one change in the clamp, the flag, its clear or the ID
-(``build/h_eco_fn2/mut``). Every one of them fails the bench. These copies
-were made of the patched RTL before commit 1c9e3cb, when the flag was one
-register; 1c9e3cb holds it as one register for each sum, read as their OR,
-and the copies were not made again on that RTL. The revision's bench, mutant
-draw and coverage did run on it (``make eco-function``: 5 of 5 checks pass).
+patched RTL, each with one change in the clamp, the flag, its clear or the
+ID. The copies were made of the RTL that ships, ``eco/rtl.patch`` applied
+to ``frm_accumulator.sv``, which holds the flag as four flops
+(``overflow_even_i``, ``overflow_even_q``, ``overflow_odd_i`` and
+``overflow_odd_q``) read as their OR. ``make eco-src`` prepared the patched
+tree, and for each change one edited file replaced its patched copy in
+``build/eco/src/rtl`` for a run of::
+
+  signoff run signoff/maesteg_frm_eco.toml --only bench --out build/mut/CHANGE/so_bench -j 4
+
+with the patched file put back afterwards. The unchanged patched RTL passed
+the same command first (16 of 16 items, ``build/so_bench_eco``). A change to
+the flag's update was made in all four flops unless the table names one.
+All 29 changes fail the bench, and none survives. The table replaces an
+earlier one whose copies were made of a version of the change with a single
+flag flop. The revision's bench, mutant draw and coverage ran on the
+four-flop RTL too (``make eco-function``: 5 of 5 checks pass).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +297,7 @@ draw and coverage did run on it (``make eco-function``: 5 of 5 checks pass).
 
    * - Change
      - Failing runs
-   * - One rail left out of the flag's OR (each of the four in turn)
+   * - One flop left out of the flag's OR (each of the four in turn)
      - ``saturation`` for each, ``overflow`` too for even I and odd Q
    * - Flag set without ``add_valid``
      - ``saturation``, ``limits`` and ``overflow``
@@ -294,33 +305,43 @@ draw and coverage did run on it (``make eco-function``: 5 of 5 checks pass).
      - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
    * - Clear taking priority over a saturation in its cycle
      - ``overflow`` (two aimed offsets agree)
-   * - Flag without its core reset
-     - ``overflow``
-   * - Wrong clamp value on odd Q, no clamp on even I, wrong sign bit in odd
-       I's overflow test
+   * - Flag flops without their core reset
+     - ``overflow`` (the flag survives a core reset)
+   * - Wrong clamp value on odd Q (the limit of the other sign)
      - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
-   * - Clear on any write data, at every odd address, or on an undecoded write
-     - ``overflow``
+   * - No clamp on even I
+     - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
+   * - Bit 22 in place of the sign bit in odd I's overflow test
+     - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
+   * - Clear on any write data, at every odd address, or on a write that
+       skips the decode (three changes)
+     - ``overflow`` for each
    * - Clear on bit 1
      - ``saturation``, ``limits`` and ``overflow``
    * - Clear at any register address
      - ``saturation`` and ``overflow``
    * - Flag read at bit 1
      - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
-   * - Flag flop on set A's gated clock
-     - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow`` (a clear with both sets idle is lost)
-   * - Flag flop on set B's gated clock
+   * - Flag flops on set A's gated clock
+     - ``overlap``, ``per_step``, ``saturation``, ``limits`` and ``overflow``
+       (a clear with both sets idle is lost)
+   * - Flag flops on set B's gated clock
      - ``saturation``, ``limits`` (``square_257`` in set A is missed) and
        ``overflow``
-   * - Flag taken from even Q's sum before the first period's select, with the
-       clamp left as it is
+   * - Even Q's flop set from its sum before the first period's select, with
+       the clamp left as it is
      - ``limits`` (``reused_set``) and ``overflow``
    * - The same sum used for even Q's clamp too
      - ``saturation``, ``limits`` and ``overflow``
    * - Flag also set by a sum that lands exactly on a limit
-     - ``saturation`` (``limit_inside``) and ``limits`` (``square_256``)
+     - ``saturation`` (``limit_inside``) and ``limits`` (``square_256`` and
+       ``level_8191``)
    * - Flag set only when a capture ends
-     - ``overlap`` and ``overflow``
+     - ``overlap``, ``per_step``, ``saturation`` and ``overflow``
+   * - One flop without its clear (each of the four in turn)
+     - ``saturation``, ``limits`` and ``overflow`` for each
+   * - Even Q's flop set by odd Q's saturation
+     - ``saturation`` (``limit_past_even_q``)
    * - ID version left at 0x01
      - all twelve runs
 

@@ -1106,10 +1106,12 @@ proc violating_endpoints {margin} {
 }
 
 # Cells that a reference does not hold (fill cells came out before the first)
+# Antenna diodes from the reroutes are left out, as in the frozen check and
+# the netlist, so that the count is the one held against the limit of 400.
 proc count_new {reference} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $reference [$inst getName]]} {
+    if {![dict exists $reference [$inst getName]] && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
       incr count
     }
   }

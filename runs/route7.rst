@@ -60,7 +60,8 @@ route-6's base (``runs/eco_trials_route6.rst``). The tool's lines::
 Timing before and after: the base reads setup +0.038 ns and hold +0.101 ns
 at sign-off; the saturating revision +0.037 ns and +0.075 ns. The frozen
 check counts 306 cells added, none moved, 2 resized; the script's own count
-by name is 308 (2 more; the difference was not traced).
+by name is 308, because it also counted the two antenna diodes of the
+second reroute (*ECO cell count on route-7*).
 
 ``signoff run signoff/maesteg_frm_eco.toml --record`` in ``make
 signoff-eco``: SIGNOFF PASS, 30 checks passed; rebuilt, levels, faults and
