@@ -263,7 +263,11 @@ Clocks and modes
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 (both at 1, and both reset ports held inactive). Clock gates sit on each
 lane, on each accumulator set, on the stimulus player and on the bank's
-control, and ``test_mode`` holds them open. The only crossing is the ring
+control. Release 1.1 adds gates on the register file's access path, the
+capture, the tone table, the result store's read register and the
+sequencer's set selects. Each is open in every cycle in which its registers
+take a value that is used later, so the ports see no change of timing.
+``test_mode`` holds every gate open. The only crossing is the ring
 node's request and acknowledge, each through a two-stage synchroniser, with
 payloads held stable while they cross, and each reset's state seen from the
 other domain. These paths are bounded at one core period by

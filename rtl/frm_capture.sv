@@ -6,6 +6,7 @@
 module frm_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [63:0] rx_data,
   input  logic        rx_valid,
@@ -23,6 +24,27 @@ module frm_capture (
   output logic        word_last
 );
 
+  // Capture state
+  logic       active;
+  logic       armed;
+  logic       delay_done;
+  logic       take;
+
+  // Capture clock gate
+  // The settings and counters load only at capture_begin, while active or
+  // while the delay counts, and the data path is used only while active.
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = capture_begin | active | (armed & ~delay_done);
+
+  frm_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_enable),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
   // Receive port
   logic [63:0] rx_data_port;
   logic        rx_valid_port;
@@ -35,7 +57,9 @@ module frm_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A word is taken in cycle c only if active was high in cycle c - 1, so
+  // the port data is not needed while the capture clock is stopped.
+  always_ff @(posedge capture_clk) begin
     rx_data_port <= rx_data;
   end
 
@@ -44,7 +68,7 @@ module frm_capture (
   logic [15:0] delay_setting;
   logic        delay_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (capture_begin) begin
       last_period   <= periods_minus1;
       delay_setting <= capture_delay;
@@ -56,12 +80,9 @@ module frm_capture (
   // rx_data_port holds port cycle c - 1 in cycle c, and the counter is loaded
   // with D at the end of port cycle 0, so it reaches 0 exactly when the word
   // of port cycle D is in the register.
-  logic        active;
-  logic        armed;
   logic [15:0] delay_count;
-  logic        delay_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed       <= 1'b0;
       delay_count <= 16'd0;
@@ -80,7 +101,6 @@ module frm_capture (
   end
 
   // Word count
-  logic       take;
   logic       take_last;
   logic [8:0] word_count;
   logic [9:0] period;
@@ -90,12 +110,18 @@ module frm_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      play_stop <= 1'b0;
+    end else begin
+      play_stop <= take & take_last;
+    end
+  end
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       active     <= 1'b0;
       word_count <= 9'd0;
       period     <= 10'd0;
-      play_stop  <= 1'b0;
     end else begin
-      play_stop <= take & take_last;
       if (capture_begin) begin
         active     <= 1'b1;
         word_count <= 9'd0;
@@ -121,7 +147,9 @@ module frm_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The accumulator uses these only with word_valid, and take needs active,
+  // so every word that is used was loaded.
+  always_ff @(posedge capture_clk) begin
     word_data  <= rx_data_port;
     word_index <= word_count;
     word_first <= period == 10'd0;

@@ -9,6 +9,7 @@ module frm_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        ring_request,
   input  logic        ring_write,
@@ -75,15 +76,29 @@ module frm_regs #(
 
   state_t state;
 
+  // Access clock gate
+  // The access path loads only while a request is taken, decoded or waits for
+  // memory read data, so it is clocked only then.
+  logic take_request;
+  logic access_enable;
+  logic access_clk;
+
+  assign take_request  = (state == IDLE) & request_seen & ring_ready;
+  assign access_enable = take_request | (state == DECODE) | (state == WAIT);
+
+  frm_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_enable),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
   // Request copy, loaded only while the ring holds the payload steady
   logic        access_write;
   logic [15:0] access_address;
   logic [31:0] access_wdata;
-  logic        take_request;
 
-  assign take_request = (state == IDLE) & request_seen & ring_ready;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (take_request) begin
       access_write   <= ring_write;
       access_address <= ring_address;
@@ -204,21 +219,23 @@ module frm_regs #(
 
   // Read stage
   // The three read registers sit in their own units across the block, so
-  // their data is taken into a register of its own every cycle before the
-  // select mux. The wait above gives the extra cycle, and the held word is
-  // the one that the memory's read register gave in the cycle before.
+  // their data is taken into a register of its own before the select mux.
+  // The wait above gives the extra cycle, and the held word is the one that
+  // the memory's read register gave in the cycle before. A held word is used
+  // only in the last WAIT cycle, whose previous cycle is also WAIT, so the
+  // access clock loads every word that is used.
   logic [31:0] stimulus_held;
   logic [31:0] tone_held;
   logic [31:0] result_held;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     stimulus_held <= stimulus_rdata;
     tone_held     <= tone_rdata;
     result_held   <= result_rdata;
   end
 
   // Response payload, steady while the acknowledge is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == DECODE) begin
       response_status <= decision;
       response_rdata  <= (decode_ok & ~access_write & register_hit) ? register_rdata : 32'd0;
@@ -241,7 +258,6 @@ module frm_regs #(
     if (!rst_n) begin
       periods_minus1 <= 10'd0;
       tones_minus1   <= 6'd0;
-      capture_delay  <= 16'd0;
       release_write  <= 1'b0;
       clear_dropped  <= 1'b0;
     end else begin
@@ -251,9 +267,16 @@ module frm_regs #(
         periods_minus1 <= access_wdata[9:0];
         tones_minus1   <= access_wdata[21:16];
       end
-      if (register_write & (access_address[2:0] == 3'd2)) begin
-        capture_delay <= access_wdata[15:0];
-      end
+    end
+  end
+
+  // Capture delay on the access clock. The pair above stays on clk because
+  // eco/rtl.patch matches the opening lines of that block.
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_delay <= 16'd0;
+    end else if (register_write & (access_address[2:0] == 3'd2)) begin
+      capture_delay <= access_wdata[15:0];
     end
   end
 
@@ -272,7 +295,7 @@ module frm_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == DECODE) begin
       memory_address <= access_address[9:0];
       memory_wdata   <= access_wdata;

@@ -2,6 +2,7 @@
 module frm_result_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        write,
   input  logic [7:0]  addr,
@@ -29,7 +30,29 @@ module frm_result_store (
     .rdata (sram_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  // Read clock gate
+  // DOUT changes only at the edge that ends an access, so clocking the read
+  // register in the cycle after each access keeps it one cycle behind DOUT,
+  // as it was when it loaded every cycle.
+  logic sram_accessed;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_accessed <= 1'b0;
+    end else begin
+      sram_accessed <= sram_enable;
+    end
+  end
+
+  frm_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (sram_accessed),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     ring_rdata <= sram_rdata;
   end
 

@@ -6,6 +6,7 @@
 module frm_sequencer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
 
   input  logic       seq_start,
   output logic       seq_done,
@@ -71,18 +72,14 @@ module frm_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capturing        <= 1'b0;
-      start_pending    <= 1'b0;
-      capture_begin    <= 1'b0;
-      capture_set      <= 1'b0;
-      next_capture_set <= 1'b0;
+      capturing     <= 1'b0;
+      start_pending <= 1'b0;
+      capture_begin <= 1'b0;
     end else begin
       capture_begin <= begin_capture;
       if (begin_capture) begin
-        capturing        <= 1'b1;
-        start_pending    <= 1'b0;
-        capture_set      <= next_capture_set;
-        next_capture_set <= ~next_capture_set;
+        capturing     <= 1'b1;
+        start_pending <= 1'b0;
       end else begin
         if (capture_done) begin
           capturing <= 1'b0;
@@ -103,19 +100,15 @@ module frm_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      captured          <= 2'd0;
-      analysing         <= 1'b0;
-      analysis_start    <= 1'b0;
-      analysis_set      <= 1'b0;
-      next_analysis_set <= 1'b0;
-      results_free      <= 1'b1;
+      captured       <= 2'd0;
+      analysing      <= 1'b0;
+      analysis_start <= 1'b0;
+      results_free   <= 1'b1;
     end else begin
       captured       <= captured + {1'b0, capture_done} - {1'b0, begin_analysis};
       analysis_start <= begin_analysis;
       if (begin_analysis) begin
-        analysing         <= 1'b1;
-        analysis_set      <= next_analysis_set;
-        next_analysis_set <= ~next_analysis_set;
+        analysing <= 1'b1;
       end else if (analysis_done) begin
         analysing <= 1'b0;
       end
@@ -128,7 +121,38 @@ module frm_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Set selects and tone count
+  logic select_enable;
+  logic select_clk;
+
+  assign select_enable = begin_capture | begin_analysis;
+
+  frm_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (select_enable),
+    .test_mode (test_mode),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_set       <= 1'b0;
+      next_capture_set  <= 1'b0;
+      analysis_set      <= 1'b0;
+      next_analysis_set <= 1'b0;
+    end else begin
+      if (begin_capture) begin
+        capture_set      <= next_capture_set;
+        next_capture_set <= ~next_capture_set;
+      end
+      if (begin_analysis) begin
+        analysis_set      <= next_analysis_set;
+        next_analysis_set <= ~next_analysis_set;
+      end
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
     if (begin_analysis) begin
       tones_minus1 <= control_tones_minus1;
     end

@@ -2,6 +2,7 @@
 module frm_tone_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        read,
   input  logic [5:0]  index,
@@ -13,15 +14,6 @@ module frm_tone_table (
   input  logic [31:0] ring_wdata,
   output logic [31:0] ring_rdata
 );
-
-  // Low-word staging
-  logic [31:0] staged_low;
-
-  always_ff @(posedge clk) begin
-    if (ring_enable && ring_write && !ring_addr[0]) begin
-      staged_low <= ring_wdata;
-    end
-  end
 
   // Memory
   // A lane read takes the port whenever it meets a ring access. A ring write
@@ -36,6 +28,40 @@ module frm_tone_table (
   assign sram_write  = ~read & ring_enable & ring_write & ring_addr[0];
   assign sram_addr   = read ? index : ring_addr[6:1];
 
+  // Table clock gate
+  // DOUT changes only at the edge that ends an access, so clocking the read
+  // register in the cycle after each access keeps it one cycle behind DOUT,
+  // as it was when it loaded every cycle.
+  logic sram_accessed;
+  logic table_enable;
+  logic table_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_accessed <= 1'b0;
+    end else begin
+      sram_accessed <= sram_enable;
+    end
+  end
+
+  assign table_enable = sram_enable | sram_accessed;
+
+  frm_clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (table_enable),
+    .test_mode (test_mode),
+    .gated_clk (table_clk)
+  );
+
+  // Low-word staging
+  logic [31:0] staged_low;
+
+  always_ff @(posedge table_clk) begin
+    if (ring_enable && ring_write && !ring_addr[0]) begin
+      staged_low <= ring_wdata;
+    end
+  end
+
   frm_sram_64x64 u_sram (
     .clk   (clk),
     .enable(sram_enable),
@@ -45,7 +71,7 @@ module frm_tone_table (
     .rdata (sram_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     data <= sram_rdata;
   end
 

@@ -105,6 +105,7 @@ module maesteg_frm #(
   ) u_regs (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .test_mode        (test_mode),
     .ring_request     (request),
     .ring_write       (request_write),
     .ring_address     (request_address),
@@ -147,6 +148,7 @@ module maesteg_frm #(
   frm_sequencer u_sequencer (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
     .seq_start            (seq_start),
     .seq_done             (seq_done),
     .release_write        (release_write),
@@ -195,6 +197,7 @@ module maesteg_frm #(
   frm_capture u_capture (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .rx_data        (rx_data),
     .rx_valid       (rx_valid),
     .capture_begin  (capture_begin),
@@ -262,6 +265,7 @@ module maesteg_frm #(
   frm_tone_table u_tone_table (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
     .read        (tone_read),
     .index       (tone_index),
     .data        (tone_data),
@@ -275,6 +279,7 @@ module maesteg_frm #(
   frm_result_store u_result_store (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
     .write       (result_write),
     .addr        (result_addr),
     .data        (result_data),
