@@ -6,7 +6,7 @@
 # their own, in groups of at most 8 by position, which also puts them at the
 # depth of their neighbours.
 set fanout_limit 8
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_2]
 set block [ord::get_db_block]
 
 # Clock gates are latches too, and count as branches

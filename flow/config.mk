@@ -77,9 +77,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 
 # Clock tree
-# The fanout limit of 8 binds clock nets too, so no leaf drives more than 8 sinks
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# The fanout limit of 8 binds clock nets too, so no leaf drives more than 8
+# sinks. The tree is built from buf_2 to buf_8 with buf_2 leaves, since a
+# leaf of eight registers is about 30 fF, and buffers whose edge at the slow
+# corner is over 0.18 ns are then sized up (clock_sizing.tcl). With the
+# tree builder's own choice every cell was a buf_16.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers 200 -sink_clustering_size 8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_2
+export CLOCK_SLEW_TARGET = 0.18
 # The SRAMs are left out of the tree and then clocked 0.35 ns ahead of their
 # read registers from a net of the built tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
@@ -90,6 +97,9 @@ export PROJECT_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 
 # Repair
+# Edges are repaired to 1.5 ns at the slow corner from the tree on, well
+# inside Liberty's limits, so that no weak cell is left on a long wire
+export DATA_SLEW_LIMIT = 1.5
 # Hold is repaired 100 ps past zero at both corners, and setup on every
 # failing endpoint rather than the worst few
 export HOLD_SLACK_MARGIN = 0.1

@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 read_corner_spef $::env(RESULTS_DIR)/$round_in.spef
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

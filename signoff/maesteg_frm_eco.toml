@@ -76,7 +76,7 @@ reason = "synthesis merges registers with equal inputs and keeps one name for ea
 # placement is not kept: moved cells are counted by the goal below.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/maesteg_frm/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_accumulator.overflow*"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the late change adds the sticky overflow flag, one flop for each sum (u_accumulator.overflow_even_i, _even_q, _odd_i and _odd_q), as sinks on existing clock leaves of their bands"
