@@ -205,3 +205,142 @@ and the plan alone. The seven failing cases and their cover follow.
      - The interface states that after a lost clear response firmware reads
        the flag before writing it again.
      - none (a firmware rule, stated in ``doc/interface.rst``)
+
+The power recovery of release 1.1 (``doc/plan.rst``, *Power recovery*) was
+reviewed the same way, from the specification and the plan only. Its
+findings follow as PR-1 to PR-25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The tree is sized to a 0.18 ns edge at the slow corner, which lets a clock pin sit between 0.15 and 0.18 ns at slow.
+     - minor
+     - The limit is sign-off's clock-pin slew at typical (150 ps), and the SDC sets no clock-path slew. 0.18 ns at slow is about 0.12 ns at typical.
+     - sign-off check ``clocks`` (clock-pin slew at typical) of route-8, both revisions
+   * - PR-2
+     - The late change's flag flops go on existing free-running leaves, which are now buf_2 cells sized to their loads, and a ninth sink or 40 um of wire may push a leaf past its limits.
+     - moderate
+     - ``flow/band_leaves.tcl`` keeps free-running leaves under 8 sinks in each band, and the ECO's frozen check allows only the four flag sinks on the tree.
+     - route-8's ``FLW-0955`` lines, and the saturating revision's sign-off checks ``clocks``, ``electrical`` and ``frozen``
+   * - PR-3
+     - A flag flop's leaf is chosen late for setup, which costs hold, and the ECO repair adds no delay cells.
+     - moderate
+     - None in the plan. The ECO is judged at every corner.
+     - the saturating revision's sign-off ``slack`` (hold at slow, typical and fast) and ``make check-scan`` on its database
+   * - PR-4
+     - The late change's figures come from release 1.0's base, and the new tree and gates change its rows, leaves and timing.
+     - moderate
+     - The ECO runs again on route-8's base under its own configuration, with the placement of every base cell frozen.
+     - ``make signoff`` of route-8 (``eco-signoff``), goal ``eco_cells_added_or_moved``
+   * - PR-5
+     - The plan does not say whether the flags reset, or which wins when a clear meets a saturation.
+     - minor
+     - Stated in the interface since release 1.0 (the flags reset with core reset, and a saturation in the clearing cycle sets the flag).
+     - ``make eco-xprop`` and the ECO bench runs of release 1.0 (DR-13 to DR-20), run again on route-8
+   * - PR-6
+     - If the access state machine, the acknowledge or a one-cycle strobe sat behind the access gate, it would freeze when the gate closes after WAIT.
+     - serious if so
+     - They stay on the free-running clock. Only the request payload, the decode results and the held read words are gated.
+     - bench runs (every ring test, back to back from reset) and ``make check-ports`` (``runs/gate_enable_checks.rst``)
+   * - PR-7
+     - Capture words still in the stages toward the accumulator when ``active`` falls would freeze.
+     - serious if so
+     - The skid register and the accumulator's stages are on the free-running clock. The capture's word stage loads at the edge that ends the last taken cycle, while ``active`` is still high.
+     - bench runs ``gaps`` and ``passes`` and ``make check-ports``
+   * - PR-8
+     - A start that arrives while the capture gate is closed might not load the capture-delay counter.
+     - moderate if so
+     - The counter loads when ``active`` and the first transmit word meet, and ``active`` holds the gate open from the cycle after ``capture_begin``, which itself opens it.
+     - bench runs ``edge_*`` and ``back_to_back`` and ``make check-ports``
+   * - PR-9
+     - A gated register with no reset or a synchronous one keeps its power-up value through reset.
+     - serious if so
+     - Every gated control register (sequencer selects, capture counters and flags, access state) has the asynchronous core reset. Only data registers are gated without a reset, and they load before use.
+     - ``make check-xprop`` and ``make eco-xprop`` (four-state, no control output unknown after reset)
+   * - PR-10
+     - The sequencer's select gate saves about 0.05 mW and puts a gate on the selects of every bank.
+     - minor
+     - Kept, because the selects reset asynchronously. The saving is small.
+     - route-8's power breakdown (``scripts/power_breakdown.tcl``)
+   * - PR-11
+     - A reset synchroniser in a scan chain could assert an internal reset in mid-shift.
+     - moderate
+     - Unchanged since release 1.0. The shift mode holds both reset ports inactive, and the synchronisers' outputs are bypassed in test mode.
+     - ``make check-scan`` on both revisions' databases, all chains
+   * - PR-12
+     - Chains that mix core_clk and ring_clk in shift need hold between the domains.
+     - moderate
+     - Unchanged since release 1.0. The links between the domains are timed in shift mode.
+     - sign-off ``slack`` in shift mode at slow and fast, and ``make check-scan``
+   * - PR-13
+     - ``test_mode`` holds the gates open, so scan capture never exercises the new enables, and no sign-off mutant fell on them.
+     - minor
+     - Hand mutations of each enable are run against the bench and the port comparison.
+     - ``runs/gate_enable_checks.rst``
+   * - PR-14
+     - The gated branches are deep, so paths between gated and free-running registers carry more OCV, and hold at fast changes with the new tree.
+     - moderate
+     - Setup and hold are repaired at both corners from the tree on, with a hold margin of 0.1 ns.
+     - sign-off ``slack`` of route-8 (setup at slow, hold at slow, typical and fast)
+   * - PR-15
+     - Sizing after the tree builder's balancing, and the SRAMs' early clock on smaller buffers, change the SRAM leads.
+     - moderate
+     - The SRAM read and write paths are timed like any other, and the lead is reported at the tree stage.
+     - route-8's ``4_cts_clock.rpt`` and sign-off ``slack``
+   * - PR-16
+     - Each gate's clock pin is earlier than its registers, which shortens the time for its enable.
+     - minor
+     - None needed beyond timing.
+     - sign-off ``slack`` (gating checks) of route-8
+   * - PR-17
+     - The receive registers are now behind the capture gate, on a subtree of their own, and the plan does not say which tree serves each port register.
+     - minor
+     - Port registers are held to sign-off's port skew bound like every other register on a port path.
+     - sign-off ``clocks`` (port skew at every corner) of route-8
+   * - PR-18
+     - No check shows that the ports see the same values in the same cycles as before the gates.
+     - moderate
+     - A port-trace comparison of release 1.0's RTL against the current RTL on every bench run.
+     - ``make check-ports`` (``runs/gate_enable_checks.rst``)
+   * - PR-19
+     - Reset length and the recovery of a reset release at gated registers.
+     - minor
+     - The minimum reset length is unchanged. Recovery and removal are timed.
+     - sign-off ``slack`` (recovery, removal) and the bench's reset runs
+   * - PR-20
+     - A reset that changes an enable while the clock is high or low.
+     - no failure
+     - The gate's latch makes its output glitch-free.
+     - none needed
+   * - PR-21
+     - The first ring access after reset, and read data held while the acknowledge crosses.
+     - no failure
+     - The request synchroniser is free-running and opens the access gate.
+     - bench runs of the first access after each reset
+   * - PR-22
+     - The read registers of the tone table and result store while the analysis writes results.
+     - no failure
+     - Each read gate opens on the edge after any access.
+     - bench runs ``back_to_back`` and ``workload``
+   * - PR-23
+     - A capture and an analysis that begin in the same cycle.
+     - no failure
+     - The select gate opens for either.
+     - bench run ``back_to_back``
+   * - PR-24
+     - The flags' OR runs from the accumulator bands to the register file, a long path that the ECO repair can only resize.
+     - moderate
+     - As in release 1.0, the ECO buffers along the band and the base leaves room on those paths.
+     - the saturating revision's sign-off ``slack`` and ``electrical``
+   * - PR-25
+     - The 29.0 mW goal is measured at typical on the whole workload, and the tree saving is an estimate before routing.
+     - minor
+     - The goal is the specification's and is judged by sign-off on the routed design.
+     - sign-off ``goals`` (``power_mw``) of route-8, both revisions

@@ -296,6 +296,117 @@ The port budgets count from the mean clock arrival at the registers: 2.8 ns
 each way for the streams, 3.5 ns for the sequencer and 18 ns for the ring.
 Every port has a register next to its pin.
 
+Power recovery
+--------------
+
+Release 1.0 drew 38.65 mW on the workload (run route-7, typical corner,
+whole workload run), and the specification's goal for release 1.1 is at most
+29.0 mW. Half of that was the clock tree. The tree builder chose sg13g2_buf_16
+for every one of its 2,906 cells, and the 471 of them on the free-running
+core_clk tree took 15.1 mW, two thirds of it internal power. The 1,216
+registers on the free-running clock took another 8.2 mW, although for about
+71% of the run the core waits while firmware loads the stimulus and the
+tones over the ring (``runs/power_release_1_0.rst``). Release 1.1 attacks
+both, and keeps the rest of the design as it is.
+
+The tree is built from the small buffers and then sized to its loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Level
+     - Cell
+     - Load
+   * - root
+     - buf_8
+     - the trunk toward the register tree and the gates
+   * - trunk, branches, balancing
+     - buf_2 to buf_8, the tree builder's choice
+     - 2 to 4 buffer inputs and up to 200 um of wire
+   * - leaf
+     - buf_2
+     - at most 8 registers, about 23 fF of clock pins and 5 to 10 fF of wire
+   * - any level
+     - one size up, to buf_16
+     - while its slowest sink edge is over 0.18 ns at the slow corner
+
+An edge of 0.18 ns at the slow corner is about 0.12 ns at typical, inside the
+150 ps clock-pin limit with room for the routed wires. A buf_2 leaf loads its
+parent with 2.6 fF against 17 fF for a buf_16, and draws about a third of its
+internal power.
+
+The SRAMs' early clock is kept as it is. Each SRAM goes on the net of the
+free-running tree whose arrival comes nearest 0.35 ns before its read
+registers, and the sizing then treats the SRAM's clock pin as one more sink
+of that net. The gated branches are still balanced by the tree builder. A
+gate's subtree is a binary tree of six or seven levels below the gate, and
+the gates hang from a trunk of their own, so the register tree is given
+delay buffers at its root to match them. Without those buffers
+(``-no_insertion_delay``) a trial on route-7's placement read a hold miss of
+4.15 ns before repair, so they stay, now as buf_8 cells. Fewer levels would
+need gates cloned down to the leaves, which adds a gate's internal power at
+every cloned leaf, and is not part of this release.
+
+Gates are added where the registers clock every cycle for nothing. Each
+enable is the union of its registers' own load conditions, or a condition
+under which every value that is used later is still loaded, so the ports see
+the same values in the same cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 45 15
+
+   * - Unit
+     - Gate
+     - Enable
+     - Registers
+   * - ``u_regs``
+     - ``u_access_gate``
+     - a request taken, or the access in DECODE or WAIT
+     - 239
+   * - ``u_capture``
+     - ``u_capture_gate``
+     - ``capture_begin``, ``active``, or the capture delay counting
+     - 204
+   * - ``u_tone_table``
+     - ``u_table_gate``
+     - an SRAM access in this cycle or the last
+     - 96
+   * - ``u_result_store``
+     - ``u_read_gate``
+     - an SRAM access in the last cycle
+     - 32
+   * - ``u_sequencer``
+     - ``u_select_gate``
+     - a capture or an analysis beginning
+     - 10
+
+The accumulator keeps its free-running registers, because the late change's
+ECO works on its netlist, and so do the ring node and the synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Expected saving
+     - Basis
+   * - Tree from small buffers, sized to its loads
+     - 10.4 mW
+     - estimate at the tree stage of route-7's placement, with route-7's
+       activity (37.6 mW for the buf_16 tree, 27.2 mW sized)
+   * - Gates on the idle units
+     - 3.2 mW
+     - release 1.0's power per register and the open fraction of each gate
+       on the workload
+   * - Both
+     - about 13.5 mW, to about 25 mW
+     - the sum, before the sign-off run
+
+The figures of the release itself are those of its sign-off run
+(``runs/route8.rst``).
+
 Late change
 -----------
 
