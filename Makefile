@@ -80,6 +80,8 @@ picture:
 cts: place-timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_resize.tcl RUN_LOG_NAME_STEM=4_2_clock_sizing
+	grep -q "^write_db.*4_cts.odb" $(FLOW_LOGS)/4_2_clock_sizing.log
 
 grt: cts
 	$(ORFS) do-5_1_grt

@@ -5,6 +5,7 @@
 # loads are estimated again, until no edge is over. The target at the slow
 # corner keeps every clock pin well inside the 150 ps limit at typical. A
 # buf_16 that is still over drives a long wire, and is only reported.
+source [file join [file dirname [info script]] clock_nets.tcl]
 set slew_target $::env(CLOCK_SLEW_TARGET)
 set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 

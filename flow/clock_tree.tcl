@@ -20,9 +20,6 @@ source [file join [file dirname [info script]] band_leaves.tcl]
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-# Clock buffers sized to their loads
-source [file join [file dirname [info script]] clock_sizing.tcl]
-
 # Tree before repair
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 report_clock_latency -clock core_clk
