@@ -137,7 +137,7 @@ SIGNOFF_CONFIG = signoff/maesteg_frm.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function place-detail ci-early
+ci: ci-function check-ports place-detail ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function
@@ -213,6 +213,8 @@ signoff-eco:
 #   make check-scan     scan shift through every chain of a database
 #                       (SCAN_DB, default the latest stage from placement on)
 #   make check-xprop    four-state reset simulation of the RTL
+#   make check-ports    every bench run on the RTL of release 1.0 and on rtl/,
+#                       with the output ports compared in every clock cycle
 #   make check-tm2      TopMetal2 space of wide lines (TM2.bR) on a GDS
 #                       (GDS, default the final GDS)
 #   make check-tm2-bad  the same check on a copy with two lines 3 um apart,
@@ -223,12 +225,15 @@ signoff-eco:
 SCAN_DB ?= $(lastword $(sort $(wildcard $(FLOW_RESULTS)/[3-6]_*.odb)))
 CHECK_WORK ?= $(CURDIR)/build/checks
 
-.PHONY: check-scan check-xprop check-tm2 check-tm2-bad
+.PHONY: check-scan check-xprop check-ports check-tm2 check-tm2-bad
 check-scan:
 	scripts/check_scan.sh "$(SCAN_DB)" $(CHECK_WORK)/scan
 
 check-xprop:
 	scripts/check_xprop.sh $(CHECK_WORK)/xprop
+
+check-ports:
+	scripts/check_ports.sh $(CHECK_WORK)/ports
 
 GDS ?= $(FLOW_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3

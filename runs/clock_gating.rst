@@ -92,9 +92,12 @@ Checks run on the gated RTL
    * - ``git apply --check eco/rtl.patch``, ``make eco-synth``
      - the patch applies unchanged; 51,027 cells, 7,724 flops
 
-The bench's per-cycle output digests of every run were the same on the
-release 1.0 RTL and on the gated RTL. No mutant of this draw fell on a new
-gate enable, so the bench has not been seen to fail on a broken enable.
+No mutant of the sign-off draw fell on a new gate enable. Fifteen hand
+mutations of the enables, and a comparison of every output port in every
+cycle of the 12 bench runs against release 1.0's RTL (``make check-ports``),
+are in ``runs/gate_enable_checks.rst``: the ports match, and the bench
+killed 14 of the 15 mutations. The one left drops a term of the capture
+enable that ``active`` already covers, so it changes nothing.
 An earlier version had a gate of its own for the capture settings, enabled
 by exactly ``capture_begin``. It left the ``if (capture_begin)`` branch
 without an else case and lowered branch coverage to 97.68%, so the settings

@@ -59,3 +59,11 @@ eco-6-t10b,d2e4fa4+,eco session after the first repair on route-6 (working eco.t
 eco-6-t11,393a5ed,eco final report on route-6,0.037,0.0,0.075,0,,
 route-7,393a5ed,6_final (make signoff from a clean clone),0.038,0.0,0.101,0,0,1944244
 eco-route7,393a5ed,eco 6_final on route-7 (make signoff),0.037,0.0,0.075,0,0,
+cts-tC,844bcd5+,4_1_cts on route-7's placement (buf_16 tree as release 1.0),0.053,,0.209,,,
+cts-tB,844bcd5+,4_1_cts on route-7's placement (buf_4 to buf_16),0.015,,0.176,,,
+cts-tA,844bcd5+,4_1_cts on route-7's placement (buf_2 to buf_8; buf_4 leaves),0.068,,0.199,,,
+cts-tD,844bcd5+,4_1_cts on route-7's placement (as tA; 400 um spacing),-0.391,,0.163,,,
+cts-tF,844bcd5+,4_1_cts on route-7's placement (buf_2 and buf_4),0.030,,0.079,,,
+cts-tE,844bcd5+,4_1_cts on route-7's placement (buf_2 to buf_8; buf_2 leaves),0.024,,0.183,,,
+cts-tL,9eca5b7,4_cts on route-7's placement (tE sized; data edges 1.5 ns),0.016,,0.125,,,
+route-8,9eca5b7,4_cts (make signoff from a clean clone; stopped for the sizing session),-0.340,,0.069,,,

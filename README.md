@@ -92,7 +92,8 @@ are listed in `runs/route7.rst` (the base's worst path, an a21o_1 driving
 
 The test command is `make ci`, which is what `.ci/run` runs on every landing.
 It runs the sign-off command on the sources (lock, design, the 12 bench runs,
-mutants and coverage), the flow through detailed placement with its placement
+mutants and coverage), the port comparison against release 1.0's RTL
+(`make check-ports`), the flow through detailed placement with its placement
 gate and floorplan check, and the early sign-off of the placed database. It
 takes about 20 minutes on 8 cores.
 
@@ -108,6 +109,7 @@ takes about 20 minutes on 8 cores.
 | `make eco-synth`, `make eco` | Synthesis of the patched RTL, and the ECO on the base's routed database (`FLOW_VARIANT=eco`) |
 | `make check-scan` | Scan shift simulation through all eight chains of a database, with the count of flops on chains |
 | `make check-xprop` | Four-state reset simulation of the RTL in Icarus |
+| `make check-ports` | Every bench run on the RTL of release 1.0 and on `rtl/` in Verilator, with each output port compared in every core and ring cycle (about a minute on 3 threads) |
 | `make check-tm2`, `make check-tm2-bad` | TopMetal2 spacing (TM2.bR) on a GDS, and the same check seen to fail on a copy with two close lines |
 | `make views` | Hand-off views of a revision (`FLOW_VARIANT=base` or `eco`): GDS, LEF, Liberty at slow and fast, netlist, SPEF per corner, SDC of each mode |
 | `make power-sources` | Feed points of the static drop, from the floorplan's TopMetal1 straps |
