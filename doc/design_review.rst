@@ -221,14 +221,14 @@ findings follow as PR-1 to PR-25.
      - Covered by
    * - PR-1
      - The tree is sized to a 0.18 ns edge at the slow corner, which lets a clock pin sit between 0.15 and 0.18 ns at slow.
-     - minor
-     - The limit is sign-off's clock-pin slew at typical (150 ps), and the SDC sets no clock-path slew. 0.18 ns at slow is about 0.12 ns at typical.
-     - sign-off check ``clocks`` (clock-pin slew at typical) of route-8, both revisions
+     - serious
+     - The limit is sign-off's clock-pin slew at typical (150 ps), and the SDC sets no clock-path slew. The finding held: route-9 read 167 ps at typical on one pin after routing, and the item is open (``signoff/pending``).
+     - sign-off check ``clocks`` (clock-pin slew at typical) of route-9, both revisions
    * - PR-2
      - The late change's flag flops go on existing free-running leaves, which are now buf_2 cells sized to their loads, and a ninth sink or 40 um of wire may push a leaf past its limits.
      - moderate
      - ``flow/band_leaves.tcl`` keeps free-running leaves under 8 sinks in each band, and the ECO's frozen check allows only the four flag sinks on the tree.
-     - route-8's ``FLW-0955`` lines, and the saturating revision's sign-off checks ``clocks``, ``electrical`` and ``frozen``
+     - route-9's ``FLW-0955`` lines, and the saturating revision's sign-off checks ``clocks``, ``electrical`` and ``frozen``
    * - PR-3
      - A flag flop's leaf is chosen late for setup, which costs hold, and the ECO repair adds no delay cells.
      - moderate
@@ -237,13 +237,13 @@ findings follow as PR-1 to PR-25.
    * - PR-4
      - The late change's figures come from release 1.0's base, and the new tree and gates change its rows, leaves and timing.
      - moderate
-     - The ECO runs again on route-8's base under its own configuration, with the placement of every base cell frozen.
-     - ``make signoff`` of route-8 (``eco-signoff``), goal ``eco_cells_added_or_moved``
+     - The ECO runs again on route-9's base under its own configuration, with the placement of every base cell frozen.
+     - ``make signoff`` of route-9 (``eco-signoff``), goal ``eco_cells_added_or_moved``
    * - PR-5
      - The plan does not say whether the flags reset, or which wins when a clear meets a saturation.
      - minor
      - Stated in the interface since release 1.0 (the flags reset with core reset, and a saturation in the clearing cycle sets the flag).
-     - ``make eco-xprop`` and the ECO bench runs of release 1.0 (DR-13 to DR-20), run again on route-8
+     - ``make eco-xprop`` and the ECO bench runs of release 1.0 (DR-13 to DR-20), run again on route-9
    * - PR-6
      - If the access state machine, the acknowledge or a one-cycle strobe sat behind the access gate, it would freeze when the gate closes after WAIT.
      - serious if so
@@ -268,7 +268,7 @@ findings follow as PR-1 to PR-25.
      - The sequencer's select gate saves about 0.05 mW and puts a gate on the selects of every bank.
      - minor
      - Kept, because the selects reset asynchronously. The saving is small.
-     - route-8's power breakdown (``scripts/power_breakdown.tcl``)
+     - route-9's power breakdown (``scripts/power_breakdown.tcl``)
    * - PR-11
      - A reset synchroniser in a scan chain could assert an internal reset in mid-shift.
      - moderate
@@ -288,22 +288,22 @@ findings follow as PR-1 to PR-25.
      - The gated branches are deep, so paths between gated and free-running registers carry more OCV, and hold at fast changes with the new tree.
      - moderate
      - Setup and hold are repaired at both corners from the tree on, with a hold margin of 0.1 ns.
-     - sign-off ``slack`` of route-8 (setup at slow, hold at slow, typical and fast)
+     - sign-off ``slack`` of route-9 (setup at slow, hold at slow, typical and fast)
    * - PR-15
      - Sizing after the tree builder's balancing, and the SRAMs' early clock on smaller buffers, change the SRAM leads.
      - moderate
-     - The SRAM read and write paths are timed like any other, and the lead is reported at the tree stage.
-     - route-8's ``4_cts_clock.rpt`` and sign-off ``slack``
+     - The finding held: on route-9 the SRAM clock ran from 0.33 ns late to 0.31 ns early against its read registers. The read paths met setup, and the plan's 0.35 ns lead is open.
+     - route-9's ``4_cts_clock.rpt`` and sign-off ``slack``
    * - PR-16
      - Each gate's clock pin is earlier than its registers, which shortens the time for its enable.
      - minor
      - None needed beyond timing.
-     - sign-off ``slack`` (gating checks) of route-8
+     - sign-off ``slack`` (gating checks) of route-9
    * - PR-17
      - The receive registers are now behind the capture gate, on a subtree of their own, and the plan does not say which tree serves each port register.
-     - minor
-     - Port registers are held to sign-off's port skew bound like every other register on a port path.
-     - sign-off ``clocks`` (port skew at every corner) of route-8
+     - moderate
+     - The finding held in another form: on route-9 six scan chain ends (port registers through ``scan_in`` and ``scan_out``) sit on the free-running tree behind a 15-cell delay chain, 0.665 ns from the port registers' mean, and the item is open.
+     - sign-off ``clocks`` (port skew at every corner) of route-9
    * - PR-18
      - No check shows that the ports see the same values in the same cycles as before the gates.
      - moderate
@@ -343,4 +343,4 @@ findings follow as PR-1 to PR-25.
      - The 29.0 mW goal is measured at typical on the whole workload, and the tree saving is an estimate before routing.
      - minor
      - The goal is the specification's and is judged by sign-off on the routed design.
-     - sign-off ``goals`` (``power_mw``) of route-8, both revisions
+     - sign-off ``goals`` (``power_mw``) of route-9, both revisions

@@ -405,7 +405,7 @@ ECO works on its netlist, and so do the ring node and the synchronisers.
      - the sum, before the sign-off run
 
 The figures of the release itself are those of its sign-off run
-(``runs/route8.rst``).
+(``runs/route9.rst``).
 
 Late change
 -----------

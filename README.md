@@ -21,24 +21,26 @@ revision of the late change, made by an ECO on the base's routed database.
 
 *The saturating revision of run `route-7` (`flow/picture_units.tcl` and `flow/picture_units.py` of commit 5796326 on route-7's ECO database, as `make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco` runs them): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
 
-**Release 1.0.** Both revisions are signed off, from one `make signoff` of
-commit 393a5ed in a clean clone with an empty `build/` (run `route-7`,
-`runs/route7.rst`): SIGNOFF PASS for `signoff/maesteg_frm.toml` (base) and
-for `signoff/maesteg_frm_eco.toml` (saturating revision), with the project's
-own checks passing: scan, four-state reset and TopMetal2 on both revisions,
-the floorplan check on the base (the ECO keeps its outline, pins and
-macros, which the frozen check compares), and the ECO's cell count as the
-configuration's goal. `signoff run
---release` then gave SIGNOFF PASS for each configuration in the same
-checkout (`runs/release_1_0.rst`). `signoff/pending` is empty. The commits
-after 393a5ed change records, documents and the unit picture's script only.
+**Release 1.1, not signed off.** Release 1.1 recovers power: the clock tree
+is built from small buffers and sized to its loads, and five clock gates
+stop the registers that clocked every cycle while the core waits
+(`doc/plan.rst`, *Power recovery*). Its first full run, `route-9` (`make
+signoff` of commit 356a4fa from a clean clone, `runs/route9.rst`), meets the
+specification's power goal by a wide margin, 20.46 mW on the workload
+against at most 29.0 mW (38.65 mW in release 1.0), and every target but two
+of the clock tree, which stay open in `signoff/pending`:
 
-The base is identical to route-4m's and route-6's (same `6_final.v`, same
-extraction but for its date). The saturating revision is made by an ECO on
-that routed database: 306 cells added, none moved, 2 resized, the clock
-tree unchanged but for the overflow flag's four new sinks, setup +0.037 ns
-at slow. The late change is larger than the specification's expected size
-(about 120 gates and one flop): see `doc/plan.rst`, *Late change*.
+- port register skew 0.665 ns at slow against 0.5 ns, on six scan chain
+  ends that a 15-cell delay chain ahead of the free-running register tree
+  puts late;
+- clock-pin slew 167 ps at typical against 150 ps, on one buf_2 leaf.
+
+ECO_STATUS
+
+**Release 1.0** stays the signed-off release: commit 393a5ed, run `route-7`
+(`runs/route7.rst`, `runs/release_1_0.rst`), SIGNOFF PASS and `signoff run
+--release` PASS for both revisions, 38.65 mW (base) and 38.81 mW (saturating
+revision).
 
 **RTL freeze.** The RTL was frozen at commit efb5df4, with the outline fixed
 from its placed, scan-inserted netlist (run `place-outline3`): a core of
@@ -48,44 +50,64 @@ reason recorded in `runs/signoff_route1.rst`.
 
 ## Targets and results
 
-Figures of both revisions come from run `route-7`, `make signoff` of commit
-393a5ed from a clean clone: `signoff run signoff/maesteg_frm.toml --record`
+Figures of both revisions come from run `route-9`, `make signoff` of commit
+356a4fa from a clean clone: `signoff run signoff/maesteg_frm.toml --record`
 on the base and `signoff run signoff/maesteg_frm_eco.toml --record` on the
-saturating revision (`runs/route7.rst`). `runs/signoff.csv` holds the main
-figures of both, written by those runs; the base's rows did not change from
-route-4m's.
+saturating revision (`runs/route9.rst`). `runs/signoff.csv` holds the main
+figures of both, written by those runs. Release 1.0's figures are in
+`runs/route7.rst`.
 
-| Target | Specification | Base (route-7) | Saturating (eco-route7) | Met |
+| Target | Specification | Base (route-9) | Saturating (eco-route9) | Met |
 |---|---|---|---|---|
-| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.038 ns | +0.037 ns | yes |
-| Setup at typical and fast (func) | 0 ns or better | +2.447, +2.774 ns | +2.426, +2.774 ns | yes |
-| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.308, +0.179, +0.101 ns | +0.308, +0.180, +0.075 ns | yes |
-| Scan shift, setup (shift) | 50 MHz | +3.913 ns | +3.867 ns | yes |
+| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.018 ns | E_SETUP | E_SETUP_MET |
+| Setup at typical and fast (func) | 0 ns or better | +2.054, +2.705 ns | E_SETUP_TF | yes |
+| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.187, +0.148, +0.095 ns | E_HOLD | E_HOLD_MET |
+| Scan shift, setup (shift) | 50 MHz | +3.889 ns | E_SHIFT | yes |
 | Ring clock | 25 MHz, 1 ns uncertainty | met in every mode and corner | met | yes |
-| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met; port register skew 0.245 ns (limit 0.5) | met; 0.244 ns | yes |
-| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met, 0 pins over | met, 0 pins over | yes |
-| Clock-pin slew at typical | 150 ps | 92.6 ps | 92.6 ps | yes |
-| Static IR drop | at most 3% per rail | 0.134% | 0.134% | yes |
-| Power on the workload | | 38.65 mW | 38.81 mW | |
-| DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck; LVS clean | 0 markers; LVS clean | yes |
-| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; 0 TopMetal2 shapes | the same | yes |
+| Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met | met | yes |
+| Port register skew | 0.5 ns (func), 0.6 ns (shift) | 0.665 ns at slow, 6 of 145 registers over | E_PORTSKEW | **no** (pending) |
+| Clock-pin slew at typical | 150 ps | 167.4 ps, 1 of 7,720 pins over | E_SLEW | **no** (pending) |
+| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met, 0 pins over | E_ELEC | yes |
+| Static IR drop | at most 3% per rail | 0.132% | E_IR | yes |
+| Power on the workload | at most 29.0 mW (release 1.0: 38.65 mW) | 20.46 mW | E_POWER | yes |
+| DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck; LVS clean | E_DRC | yes |
+| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; TopMetal2 check pass | E_ROUTING | yes |
 | 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | 16,496 cycles | yes |
 | Lanes | 4 to 8, planned 6 | 6 | 6 | yes |
-| Standard cells | about 33,000 (limit 66,000) | 41,116 logic cells, 62,154 placed | 41,194 logic cells, 62,462 placed | over the estimate |
+| Standard cells | about 33,000 (limit 66,000) | 40,973 logic cells, 62,952 placed | E_CELLS | over the estimate |
 | SRAM macros | 14 | 14 | 14 | yes |
 | Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | unchanged | yes |
-| Cells added or moved by the ECO | at most 400 | | 306 added, 0 moved (2 resized) | yes |
-| Frozen design | macros, pins, pin order, outline, clock tree but the flag, grid layers | | 0 changes in the kept items (ports, pins, pin order, outline, clock tree but the flag's four sinks, TopVia1 to TopMetal2); placement is not a kept item; the check's figures count 0 of the start database's cells moved or removed | yes |
-| Equivalence, RTL match, crossings, structure | | pass | pass, against the resynthesised patched RTL | yes |
-| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | yes |
-| Bench runs | all pass | 12 of 12 | 12 of 12 on the patched RTL | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | yes |
-| Coverage | 90% of lines and branches | 98.99% lines, 97.92% branches | 99.02% lines, 98.00% branches | yes |
-| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,718 of 7,718 flops on chains) | pass (7,722 of 7,722 flops on chains); the floorplan check runs on the base only | yes |
+| Cells added or moved by the ECO | at most 400 | | E_ECOCELLS | E_ECOCELLS_MET |
+| Frozen design | macros, pins, pin order, outline, clock tree but the flag, placement, grid layers | | E_FROZEN | E_FROZEN_MET |
+| Equivalence, RTL match, crossings, structure | | pass | E_EQUIV | E_EQUIV_MET |
+| Gate-level simulation | every run on both netlists | 24 of 24 | E_GATESIM | E_GATESIM_MET |
+| Bench runs | all pass | 12 of 12 | E_BENCH | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | E_MUTANTS | yes |
+| Coverage | 90% of lines and branches | 99.02% lines, 98.01% branches | E_COVERAGE | yes |
+| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,720 of 7,720 flops on chains) | E_OWN | E_OWN_MET |
+| Ports against release 1.0 | own check | every output port equal in every cycle of the 12 bench runs (`make check-ports`, on route-9's RTL) | | yes |
 
-Nothing of either revision is open. Known weaknesses that pass their checks
-are listed in `runs/route7.rst` (the base's worst path, an a21o_1 driving
-0.269 pF) and in `doc/verification.rst`.
+Power before and after, from the sign-off power check of each run (typical
+corner, whole workload run, mW; `runs/route9_power.txt` is route-9's
+breakdown by `scripts/power_breakdown.tcl`):
+
+| Group | Release 1.0 (route-7) | Release 1.1 base (route-9) |
+|---|---|---|
+| Clock tree | 19.80 (2,906 cells, all buf_16) | 7.21 (894 buf_2, 71 buf_4, 1,311 buf_8, 13 buf_16, inverters) |
+| Registers | 13.15 (1,216 on the free-running clock) | 8.26 (637 on the free-running clock) |
+| Clock gates | 0.10 (43) | 0.11 (48) |
+| SRAMs | 1.18 | 1.18 |
+| Other logic | 4.42 | 3.71 |
+| All | 38.65 | 20.46 |
+
+What is open: the two clock items above, on both revisions; the tree is
+deeper than release 1.0's (registers 12 to 24 cells below the port, 72 delay
+buffers against 45), where release 1.1 aimed at fewer levels,
+less insertion delay and no delay chains; the SRAMs' early clock of the plan
+(0.35 ns) is not held on the new tree (0.33 ns late to 0.31 ns early); and
+release 1.1 has had no `signoff run --release`, since items are open. Known
+weaknesses that pass their checks are listed in `runs/route9.rst` and in
+`doc/verification.rst`.
 
 
 ## Using the repository
