@@ -55,18 +55,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/eco/src/tests/cases",
-      "+test=back_to_back +then=overlap +cases=build/eco/src/tests/cases",
-      "+test=gaps +then=per_step +cases=build/eco/src/tests/cases",
-      "+test=edge_bins +then=saturation +cases=build/eco/src/tests/cases",
-      "+test=passes +then=limits +cases=build/eco/src/tests/cases",
-      "+test=loopback +cases=build/eco/src/tests/cases",
-      "+test=reset_core +cases=build/eco/src/tests/cases",
-      "+test=reset_ring +cases=build/eco/src/tests/cases",
-      "+test=reset_crossing +cases=build/eco/src/tests/cases",
-      "+test=reset_random +seed=7 +cases=build/eco/src/tests/cases",
-      "+test=ring +cases=build/eco/src/tests/cases",
-      "+test=collisions +then=overflow +cases=build/eco/src/tests/cases"
+      "+test=workload",
+      "+test=back_to_back +then=overlap",
+      "+test=gaps +then=per_step",
+      "+test=edge_bins +then=saturation",
+      "+test=passes +then=limits",
+      "+test=loopback",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_crossing",
+      "+test=reset_random +seed=7",
+      "+test=ring",
+      "+test=collisions +then=overflow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,7 +31,7 @@
    endfunction
  
    function automatic logic [31:0] case_result(int slot, int index);
-@@ -203,15 +215,19 @@
+@@ -203,15 +215,21 @@
    endfunction
  
    task automatic load_case(int slot, string name);
@@ -43,8 +43,10 @@
      if (case_word(slot, 4) != CASE_MAGIC) fail({"case file not read: ", path});
    endtask
  
-+  // The saturating revision's cases are generated into its own copy of the tree
-+  string case_dir = "tests/cases";
++  // The saturating revision's cases are generated into its own copy of the
++  // tree, read from the project root. The runs keep the base's names, which
++  // the power measurement names.
++  string case_dir = "build/eco/src/tests/cases";
 +
    initial begin
 -    $readmemh("tests/cases/stimulus.hex", stimulus_file);
@@ -53,7 +55,7 @@
      if (stimulus_file[0] != CASE_MAGIC) fail("stimulus file not read");
      foreach (stimulus_known[n]) stimulus_known[n] = 1'b0;
    end
-@@ -532,7 +548,7 @@
+@@ -532,7 +550,7 @@
    task automatic check_id();
      logic [31:0] data;
      read_word(ADDR_ID, OK, data);
@@ -62,7 +64,7 @@
        fail($sformatf("ID reads %h", data));
      else lanes = int'(data[7:0]);
    endtask
-@@ -607,6 +623,10 @@
+@@ -607,6 +625,10 @@
    bit     rx_junk = 1'b1;
    int     loopback_latency = 0;
  
@@ -73,7 +75,7 @@
    // Model of the sequencer's bookkeeping, from the ports
    int     outstanding = 0;
    int     captures_waiting = 0;
-@@ -817,6 +837,8 @@
+@@ -817,6 +839,8 @@
            end
          end else if (relative < rx_plan.delay) begin
            rx_valid = rx_junk && junk[7];
@@ -82,7 +84,7 @@
          end else if (rx_gap > 0) begin
            rx_gap--;
          end else begin
-@@ -1238,7 +1260,7 @@
+@@ -1238,7 +1262,7 @@
      reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
      ring_request(OPCODE_READ, ADDR_ID, 32'd0);
      if (!reply_seen) fail("no reply to a read right after core reset");
@@ -91,7 +93,7 @@
      else if (reply_status != OK && reply_status != NOT_READY)
        fail($sformatf("status %0d right after core reset", reply_status));
      $display("read in the first ring cycle after core reset: status %0d", reply_status);
-@@ -1384,7 +1406,7 @@
+@@ -1384,7 +1408,7 @@
  
        // Read data with status OK is right even when a reset cut the transfer
        if (reply_seen && reply_status == OK) begin
@@ -100,7 +102,7 @@
            fail($sformatf("ID reads %h under traffic", reply_data));
          if (address >= ADDR_STIMULUS && reply_data != stimulus_shadow[address - ADDR_STIMULUS])
            fail($sformatf("stimulus read %h under traffic", reply_data));
-@@ -1440,6 +1462,349 @@
+@@ -1440,6 +1464,349 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -450,7 +452,7 @@
    // Ring protocol: map, forwarding, errors and malformed packets
  
    task automatic expect_forward(logic [63:0] beats, int length, logic [63:0] expected, string what);
-@@ -1790,6 +2155,11 @@
+@@ -1790,6 +2157,11 @@
                              "reset_random", "ring", "collisions"};
    event  test_end;
  
@@ -462,7 +464,7 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1803,10 +2173,23 @@
+@@ -1803,10 +2175,23 @@
        fail({"unknown test ", test_name});
        finish_bench();
      end
@@ -486,7 +488,7 @@
      wait_core(50);
      if (outstanding != 0) fail($sformatf("%0d measurements still outstanding at the end", outstanding));
      $display("%s: %0d starts accepted, %0d dropped, %0d ignored, %0d seq_done", test_name,
-@@ -1826,5 +2209,10 @@
+@@ -1826,5 +2211,10 @@
    initial begin wait (test_go); if (test_name == "reset_random") begin test_reset_random(); -> test_end; end end
    initial begin wait (test_go); if (test_name == "ring") begin test_ring(); -> test_end; end end
    initial begin wait (test_go); if (test_name == "collisions") begin test_collisions(); -> test_end; end end

@@ -67,3 +67,5 @@ cts-tF,844bcd5+,4_1_cts on route-7's placement (buf_2 and buf_4),0.030,,0.079,,,
 cts-tE,844bcd5+,4_1_cts on route-7's placement (buf_2 to buf_8; buf_2 leaves),0.024,,0.183,,,
 cts-tL,9eca5b7,4_cts on route-7's placement (tE sized; data edges 1.5 ns),0.016,,0.125,,,
 route-8,9eca5b7,4_cts (make signoff from a clean clone; stopped for the sizing session),-0.340,,0.069,,,
+route-9,356a4fa,6_final (make signoff from a clean clone),0.018,0.0,0.095,0,0,1896030
+eco-route9,356a4fa,eco 6_final on route-9 (make signoff),-0.013,-0.024,0.091,0,0,

@@ -2,35 +2,34 @@ name,figure,value
 maesteg_frm,bench_analysis_cycles,16496
 maesteg_frm,bench_workload_end_ns,783462
 maesteg_frm,bench_workload_start_ns,557902
-maesteg_frm,cell_area_um2,1.07951e+06
+maesteg_frm,cell_area_um2,1.0313e+06
 maesteg_frm,core_area_um2,3.40794e+06
 maesteg_frm,core_aspect,1.60079
 maesteg_frm,die_area_um2,3.49079e+06
 maesteg_frm,excepted_endpoints,356
 maesteg_frm,exceptions,12
-maesteg_frm,hold_slack_ns,0.100754
+maesteg_frm,hold_slack_ns,0.094766
 maesteg_frm,max_delays_ns,7.042
 maesteg_frm,period_ns,7.042
-maesteg_frm,power_mw,38.6457
-maesteg_frm,setup_slack_ns,0.038008
-maesteg_frm,synth_cells,50921
-maesteg_frm,timed_endpoints,33051
-maesteg_frm,wire_length_um,3.51199e+06
+maesteg_frm,power_mw,20.4593
+maesteg_frm,setup_slack_ns,0.017709
+maesteg_frm,synth_cells,50899
+maesteg_frm,timed_endpoints,33071
+maesteg_frm,wire_length_um,3.47998e+06
 maesteg_frm_eco,bench_analysis_cycles,16496
 maesteg_frm_eco,bench_workload_end_ns,783462
 maesteg_frm_eco,bench_workload_start_ns,557902
-maesteg_frm_eco,cell_area_um2,1.08322e+06
+maesteg_frm_eco,cell_area_um2,1.03512e+06
 maesteg_frm_eco,core_area_um2,3.40794e+06
 maesteg_frm_eco,core_aspect,1.60079
 maesteg_frm_eco,die_area_um2,3.49079e+06
-maesteg_frm_eco,eco_cells_added_or_moved,306
+maesteg_frm_eco,eco_cells_added_or_moved,308
 maesteg_frm_eco,excepted_endpoints,356
 maesteg_frm_eco,exceptions,12
-maesteg_frm_eco,hold_slack_ns,0.075026
+maesteg_frm_eco,hold_slack_ns,0.090665
 maesteg_frm_eco,max_delays_ns,7.042
 maesteg_frm_eco,period_ns,7.042
-maesteg_frm_eco,power_mw,38.8067
-maesteg_frm_eco,setup_slack_ns,0.0367
-maesteg_frm_eco,synth_cells,50958
-maesteg_frm_eco,timed_endpoints,33071
-maesteg_frm_eco,wire_length_um,3.53853e+06
+maesteg_frm_eco,setup_slack_ns,-0.013329
+maesteg_frm_eco,synth_cells,51013
+maesteg_frm_eco,timed_endpoints,33091
+maesteg_frm_eco,wire_length_um,3.51309e+06

@@ -8,18 +8,18 @@ periods, and runs a bank of Goertzel recurrences over the averaged period.
 Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
 The block is one flat level, `maesteg_frm`, in IHP SG13G2 at 142 MHz, with
-six Goertzel lanes, about 41,000 logic cells (62,154 placed cells with ties,
+six Goertzel lanes, about 41,000 logic cells (62,952 placed cells with ties,
 buffers, the clock tree and hold cells) and 14 SRAM macros. Two revisions are
 delivered: the base revision, whose accumulator sums wrap, and the saturating
 revision of the late change, made by an ECO on the base's routed database.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run `route-4m` (`make picture-units PICTURE_STAGE=6_final`), whose database route-6 and route-7 rebuilt exactly: SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of run `route-9`'s base (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
 ![Saturating revision](doc/layout_eco.png)
 
-*The saturating revision of run `route-7` (`flow/picture_units.tcl` and `flow/picture_units.py` of commit 5796326 on route-7's ECO database, as `make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco` runs them): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
+*The saturating revision of run `route-9` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
 
 **Release 1.1, not signed off.** Release 1.1 recovers power: the clock tree
 is built from small buffers and sized to its loads, and five clock gates
@@ -28,14 +28,26 @@ stop the registers that clocked every cycle while the core waits
 signoff` of commit 356a4fa from a clean clone, `runs/route9.rst`), meets the
 specification's power goal by a wide margin, 20.46 mW on the workload
 against at most 29.0 mW (38.65 mW in release 1.0), and every target but two
-of the clock tree, which stay open in `signoff/pending`:
+of the clock tree, which stay open in `signoff/pending`. The base's sign-off
+verdict was SIGNOFF FAIL on those two items and on the power goal's pending
+row, which nothing failed under and which is removed since:
 
 - port register skew 0.665 ns at slow against 0.5 ns, on six scan chain
   ends that a 15-cell delay chain ahead of the free-running register tree
   puts late;
 - clock-pin slew 167 ps at typical against 150 ps, on one buf_2 leaf.
 
-ECO_STATUS
+The saturating revision, made by the ECO on route-9's base (308 cells
+added, none moved, 23 resized, the frozen check now keeping placement),
+misses setup at slow by 0.013 ns on two clamp endpoints, also pending, and
+has the same two clock items. Its full sign-off run measured no power,
+because the locked power measurement names the run `test=workload` and the
+revision's bench runs carried their case folder in their names; with the
+case folder made the default of the revision's bench, a follow-up `signoff
+run signoff/maesteg_frm_eco.toml --only bench,power,ir` on the same
+database read 20.51 mW and 0.133% of IR drop. The late change is larger
+than the specification's expected size (about 120 gates and one flop): see
+`doc/plan.rst`, *Late change*.
 
 **Release 1.0** stays the signed-off release: commit 393a5ed, run `route-7`
 (`runs/route7.rst`, `runs/release_1_0.rst`), SIGNOFF PASS and `signoff run
@@ -59,32 +71,32 @@ figures of both, written by those runs. Release 1.0's figures are in
 
 | Target | Specification | Base (route-9) | Saturating (eco-route9) | Met |
 |---|---|---|---|---|
-| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.018 ns | E_SETUP | E_SETUP_MET |
-| Setup at typical and fast (func) | 0 ns or better | +2.054, +2.705 ns | E_SETUP_TF | yes |
-| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.187, +0.148, +0.095 ns | E_HOLD | E_HOLD_MET |
-| Scan shift, setup (shift) | 50 MHz | +3.889 ns | E_SHIFT | yes |
+| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.018 ns | -0.013 ns on 2 endpoints | **no** (pending) |
+| Setup at typical and fast (func) | 0 ns or better | +2.054, +2.705 ns | +2.052, +2.703 ns | yes |
+| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.187, +0.148, +0.095 ns | +0.187, +0.152, +0.091 ns | yes |
+| Scan shift, setup (shift) | 50 MHz | +3.889 ns | +3.885 ns | yes |
 | Ring clock | 25 MHz, 1 ns uncertainty | met in every mode and corner | met | yes |
 | Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met | met | yes |
-| Port register skew | 0.5 ns (func), 0.6 ns (shift) | 0.665 ns at slow, 6 of 145 registers over | E_PORTSKEW | **no** (pending) |
-| Clock-pin slew at typical | 150 ps | 167.4 ps, 1 of 7,720 pins over | E_SLEW | **no** (pending) |
-| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met, 0 pins over | E_ELEC | yes |
-| Static IR drop | at most 3% per rail | 0.132% | E_IR | yes |
-| Power on the workload | at most 29.0 mW (release 1.0: 38.65 mW) | 20.46 mW | E_POWER | yes |
-| DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck; LVS clean | E_DRC | yes |
-| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; TopMetal2 check pass | E_ROUTING | yes |
+| Port register skew | 0.5 ns (func), 0.6 ns (shift) | 0.665 ns at slow, 6 of 145 registers over | 0.674 ns at slow, 6 of 145 registers over | **no** (pending) |
+| Clock-pin slew at typical | 150 ps | 167.4 ps, 1 of 7,720 pins over | 167.4 ps, 1 of 7,724 pins over | **no** (pending) |
+| Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met, 0 pins over | met, 0 pins over | yes |
+| Static IR drop | at most 3% per rail | 0.132% | 0.133% (follow-up run) | yes |
+| Power on the workload | at most 29.0 mW (release 1.0: 38.65 mW) | 20.46 mW | 20.51 mW (follow-up run) | yes |
+| DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck; LVS clean | 0 markers; LVS clean | yes |
+| Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; TopMetal2 check pass | the same | yes |
 | 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | 16,496 cycles | yes |
 | Lanes | 4 to 8, planned 6 | 6 | 6 | yes |
-| Standard cells | about 33,000 (limit 66,000) | 40,973 logic cells, 62,952 placed | E_CELLS | over the estimate |
+| Standard cells | about 33,000 (limit 66,000) | 40,973 logic cells, 62,952 placed | 41,122 logic cells, 63,262 placed | over the estimate |
 | SRAM macros | 14 | 14 | 14 | yes |
 | Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | unchanged | yes |
-| Cells added or moved by the ECO | at most 400 | | E_ECOCELLS | E_ECOCELLS_MET |
-| Frozen design | macros, pins, pin order, outline, clock tree but the flag, placement, grid layers | | E_FROZEN | E_FROZEN_MET |
-| Equivalence, RTL match, crossings, structure | | pass | E_EQUIV | E_EQUIV_MET |
-| Gate-level simulation | every run on both netlists | 24 of 24 | E_GATESIM | E_GATESIM_MET |
-| Bench runs | all pass | 12 of 12 | E_BENCH | yes |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | E_MUTANTS | yes |
-| Coverage | 90% of lines and branches | 99.02% lines, 98.01% branches | E_COVERAGE | yes |
-| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,720 of 7,720 flops on chains) | E_OWN | E_OWN_MET |
+| Cells added or moved by the ECO | at most 400 | | 308 added, 0 moved (23 resized) | yes |
+| Frozen design | macros, pins, pin order, outline, clock tree but the flag, placement, grid layers | | 11 of 11 items passed with placement kept (0 base cells moved or removed) | yes |
+| Equivalence, RTL match, crossings, structure | | pass | pass, against the resynthesised patched RTL | yes |
+| Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | yes |
+| Bench runs | all pass | 12 of 12 | 12 of 12 on the patched RTL | yes |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | yes |
+| Coverage | 90% of lines and branches | 99.02% lines, 98.01% branches | 99.04% lines, 98.08% branches | yes |
+| Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,720 of 7,720 flops on chains) | pass (7,724 of 7,724 flops on chains); the floorplan check runs on the base only | yes |
 | Ports against release 1.0 | own check | every output port equal in every cycle of the 12 bench runs (`make check-ports`, on route-9's RTL) | | yes |
 
 Power before and after, from the sign-off power check of each run (typical
@@ -109,6 +121,17 @@ release 1.1 has had no `signoff run --release`, since items are open. Known
 weaknesses that pass their checks are listed in `runs/route9.rst` and in
 `doc/verification.rst`.
 
+
+## Known limitations
+
+The BIST ports of the 14 SRAM macros are tied inactive inside the block and
+no pin reaches them, so the chip's memory BIST cannot test these memories,
+and with the pins frozen this will not change in either revision. The chip
+can read and write the stimulus SRAMs and the tone table over the register
+ring and read the result store. The accumulator banks can only be checked
+indirectly, through a capture and analysis with a known stimulus whose
+results are compared with the bit-exact model (`doc/integration.rst`,
+*Memory test*).
 
 ## Using the repository
 
