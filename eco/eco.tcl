@@ -935,7 +935,7 @@ report_worst_slack -min -digits 3
 # Held objects and exceptions, set for each repair and taken off after it
 proc hold_change {} {
   set held_here {}
-  foreach object $::held {
+  foreach object [concat $::held $::no_room] {
     if {![$object isDoNotTouch]} {
       $object setDoNotTouch 1
       lappend held_here $object
@@ -1014,10 +1014,37 @@ proc keep_in_place {reference} {
     }
     if {!$fits} {
       $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $reference [$inst getName]] 0]]
+      lappend ::no_room $inst
       incr reverted
     }
   }
   return [list [llength $resized_cells] $reverted]
+}
+
+# Repair, with the resizes that found no room undone and held, until none is
+# undone
+# On eco-route9 the second repair read +0.051 ns, then 13 of its resizes
+# were undone for lack of room, and sign-off read -0.013 ns on the routed
+# change. Each later round repairs with those cells held as they are, so that
+# the repair looks for other cells. Returns the base cells resized against
+# the reference and the resizes undone in all.
+set ::no_room {}
+proc repair_in_place {margin reference} {
+  set undone 0
+  for {set round 1} {$round <= 4} {incr round} {
+    repair_change $margin
+    lassign [keep_in_place $reference] resized reverted
+    incr undone $reverted
+    utl::info FLW 996 "repair round $round: [expr {$resized - $reverted}] base cells resized, $reverted undone for lack of room"
+    report_worst_slack -max -digits 3
+    if {!$reverted} {
+      break
+    }
+  }
+  if {$reverted} {
+    utl::warn FLW 997 "resizes still undone for lack of room after four repair rounds"
+  }
+  return [list [expr {$resized - $reverted}] $undone]
 }
 
 # Placement of the new cells and the repair's, every base cell locked
@@ -1079,9 +1106,8 @@ proc route_touched {reference reference_terms} {
 }
 
 # First repair, on placement estimates for the changed nets
-repair_change 0
+lassign [repair_in_place 0 $before] resized reverted
 report_checks -path_delay max -through [get_pins eco_*_bit_*_cell/*] -fields {fanout cap slew} -digits 3
-lassign [keep_in_place $before] resized reverted
 place_new
 # Register inputs whose setup slack is below a margin
 proc violating_endpoints {margin} {
@@ -1118,7 +1144,7 @@ proc count_new {reference} {
   return $count
 }
 set added_by_repair [expr {[count_new $before] - $new_count}]
-utl::info FLW 979 "$added_by_repair cells added by repair, [expr {$resized - $reverted}] base cells resized, $reverted resizes undone for lack of room"
+utl::info FLW 979 "$added_by_repair cells added by repair, $resized base cells resized, $reverted resizes undone for lack of room"
 set rerouted [route_touched $before $terms]
 utl::info FLW 980 "$rerouted nets routed again"
 
@@ -1144,11 +1170,10 @@ utl::info FLW 993 "second repair: [llength $extra] endpoints within 0.05 ns of z
 hold_to [concat $endpoints $extra]
 # A margin of 0.05 ns keeps the repair at work on the paths just met, since
 # the reroute after it moves their wires by a few picoseconds
-repair_change 0.05
-lassign [keep_in_place $routed] resized reverted
+lassign [repair_in_place 0.05 $routed] resized reverted
 place_new
 set count [count_new $routed]
-utl::info FLW 990 "second repair: $count cells added, [expr {$resized - $reverted}] base cells resized, $reverted resizes undone for lack of room"
+utl::info FLW 990 "second repair: $count cells added, $resized base cells resized, $reverted resizes undone for lack of room"
 set rerouted [route_touched $routed $routed_terms]
 utl::info FLW 991 "second repair: $rerouted nets routed again"
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3

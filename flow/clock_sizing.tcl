@@ -27,8 +27,11 @@ proc worst_sink_slew {net} {
   return $worst
 }
 
+# On the routed database (route_repair.tcl) the extracted wires stay
 for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
+  if {![info exists ::clock_sizing_extracted]} {
+    estimate_parasitics -placement
+  }
   set resized 0
   set worst 0.0
   foreach net [clock_nets] {

@@ -152,6 +152,12 @@ proc mend_setup_paths {} {
 }
 
 if {$round == 1} {
+  # Clock buffers sized again on the extracted wires
+  # The tree stage sizes them on placement estimates, and route-9's routed
+  # wire took one buf_2 leaf of the stimulus SRAM 1 address registers to
+  # 167 ps at typical, over the clock-pin slew limit of 150 ps.
+  set ::clock_sizing_extracted 1
+  source [file join [file dirname [info script]] clock_sizing.tcl]
   repair_design_helper
   repair_timing_helper -setup
   if {[remove_rebuffer_chains]} {
