@@ -348,6 +348,17 @@ delay buffers at its root to match them. Without those buffers
 need gates cloned down to the leaves, which adds a gate's internal power at
 every cloned leaf, and is not part of this release.
 
+The tree builder places those delay buffers on the delays of the unsized
+tree, so the sizing leaves them balancing branches that it has since sped
+up by different amounts (route-9: 72 delay buffers, registers 2.24 to
+3.59 ns at sign-off, the free-running register tree the latest). The sizing
+session therefore balances again after sizing (``flow/clock_balance.tcl``):
+a delay buffer is taken out when every register below it stays at or after
+the earliest register that no delay buffer delays, and the SRAMs are then
+hung on the balanced tree again and the new loads sized. The clock-pin slew
+is checked once more on the first routed extraction, where the clock buffers
+are sized again before the data repairs (``flow/route_repair.tcl``).
+
 Gates are added where the registers clock every cycle for nothing. Each
 enable is the union of its registers' own load conditions, or a condition
 under which every value that is used later is still loaded, so the ports see

@@ -106,3 +106,68 @@ gave the same sizing lines as tL's configuration and was not judged further.
 The flow takes tL's configuration (``flow/config.mk``, Clock tree). The
 estimates above are on release 1.0's RTL. The release's own figures are
 those of its sign-off run.
+
+Balance after sizing (trial t10, on route-9's tree stage)
+---------------------------------------------------------
+
+Route-9 failed the port register skew (0.665 ns at slow against 0.5 ns) and
+kept 72 delay buffers in its tree. Read with a per-gate report of route-9's
+``4_cts.odb`` (placement estimates, slow corner), every gated branch and the
+free-running register tree carried 0 to 13 delay buffers, and the register
+arrivals ran from 2.48 to 3.38 ns: the tree builder balanced its branches on
+the delays of the buf_2 to buf_8 tree that it built, and the sizing session
+after it sped the branches up by different amounts, so the delay buffers it
+had put in no longer balanced anything. The six scan chain ends that failed
+sit on the free-running register tree, behind 13 of them.
+
+``flow/clock_balance.tcl`` runs in the sizing session, after the sizing. The
+floor is the earliest arrival of a core_clk register with no delay buffer
+above it; each round times the tree again and takes out, from the root down,
+every delay buffer whose registers all stay at or after the floor without it
+and whose driver keeps to the fanout limit of 8. The SRAMs are then hung on
+the balanced tree again by ``flow/sram_clock.tcl`` and the sizing runs once
+more for the new loads. Trial t10 ran that session on route-9's
+``4_1_cts.odb`` (commit d123ba8's scripts, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At the tree stage (placement estimates, slow)
+     - Route-9
+     - t10
+   * - delay buffers
+     - 72
+     - 43 (29 taken out in 10 rounds)
+   * - core_clk register arrivals
+     - 2.56 to 3.50 ns after sizing
+     - 2.52 to 3.16 ns, mean 2.78 ns
+   * - free-running register tree
+     - 2.99 to 3.38 ns, 23 cells below the port
+     - 2.56 to 2.97 ns, 18 cells below the port
+   * - worst setup / hold before repair
+     - -0.602 / -0.054 ns
+     - -0.439 / -0.091 ns
+   * - clock power estimate (``flow/clock_power.tcl``, route-9's activity)
+     - 6.97 mW of 20.08 mW
+     - 6.62 mW of 19.73 mW
+
+The first version counted the ring_clk registers into the floor (0.77 ns),
+took out all 72 delay buffers, and left the registers from 0.77 to 3.48 ns
+with SRAM clock nets of up to 1,233 um; the floor is now taken over the
+core_clk tree only.
+
+t10 then ran global routing with its repair and the hold session (4
+threads). Worst setup -0.598 ns and hold -0.065 ns after them (route-9:
+-0.601 and -0.298 ns), with the change's room on the write-data registers;
+2,783 clock tree cells and 2,603 hold cells. On the global routes, the 147
+port registers (the registers with a path from or to a port in route-9's
+sign-off timing table, ``timing/func/slow_1p08V_125C/sta.tsv``) came at most
+0.471 ns from the mean register arrival (``u_accumulator.bank_enable[6]``),
+where the same estimate on route-9's global-routed database gives 0.734 ns
+and route-9's sign-off read 0.665 ns. The SRAMs' clock came 0.08 to 0.62 ns
+ahead of their read registers at slow (``flow/clock_report.tcl`` on the
+global-routed database), none late, where route-9's final database ran
+from 0.33 ns late to 0.31 ns early; the accumulator banks 0 to 4 are hung on
+level-3 and level-4 nets 440 to 800 um away, whose wire the selection's 7 ps per
+100 um underestimates, and keep only 0.08 to 0.11 ns of the 0.35 ns lead.
