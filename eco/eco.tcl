@@ -1032,6 +1032,13 @@ set ::no_room {}
 proc repair_in_place {margin reference} {
   set undone 0
   for {set round 1} {$round <= 4} {incr round} {
+    # An undone resize changes pins under the repair's global routes, and on
+    # route-10 the next round stopped on such a net (RSZ-0074); the touched
+    # nets are routed globally again before each later round
+    if {$round > 1} {
+      global_route -end_incremental
+      global_route -start_incremental
+    }
     repair_change $margin
     lassign [keep_in_place $reference] resized reverted
     incr undone $reverted
