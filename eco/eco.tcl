@@ -956,12 +956,17 @@ proc release_change {held_here} {
 # more than 30 buf_1 in series that cost 2 ns once routed.
 proc repair_change {margin} {
   set held_here [hold_change]
-  repair_design_helper
-  repair_timing_helper -setup -skip_buffer_removal -sequence "sizeup,swap" -setup_margin $margin
-  repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
+  set failed [catch {
+    repair_design_helper
+    repair_timing_helper -setup -skip_buffer_removal -sequence "sizeup,swap" -setup_margin $margin
+    repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
+  } message]
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   release_change $held_here
+  if {$failed} {
+    error $message
+  }
 }
 
 # Cells as they stand: master and location by name, and pins by net
@@ -1032,16 +1037,23 @@ set ::no_room {}
 proc repair_in_place {margin reference} {
   set undone 0
   for {set round 1} {$round <= 4} {incr round} {
-    # An undone resize changes pins under the repair's global routes, and on
-    # route-10 the next round stopped on such a net (RSZ-0074); the touched
-    # nets are routed globally again before each later round
+    # After an undone resize the resizer can find a changed net's global
+    # route short of its pins: on route-10 the second repair's second round
+    # stopped at its first command on such a net (RSZ-0074), also with the
+    # touched nets routed globally again before it. A later round that stops
+    # so is reported, and the repair ends there.
     if {$round > 1} {
-      global_route -end_incremental
-      global_route -start_incremental
+      if {[catch {repair_change $margin} message]} {
+        utl::warn FLW 998 "repair round $round stopped ($message); the repair ends with round [expr {$round - 1}]"
+        set reverted 0
+        break
+      }
+    } else {
+      repair_change $margin
     }
-    repair_change $margin
     lassign [keep_in_place $reference] resized reverted
     incr undone $reverted
+    set kept [expr {$resized - $reverted}]
     utl::info FLW 996 "repair round $round: [expr {$resized - $reverted}] base cells resized, $reverted undone for lack of room"
     report_worst_slack -max -digits 3
     if {!$reverted} {
@@ -1051,7 +1063,7 @@ proc repair_in_place {margin reference} {
   if {$reverted} {
     utl::warn FLW 997 "resizes still undone for lack of room after four repair rounds"
   }
-  return [list [expr {$resized - $reverted}] $undone]
+  return [list $kept $undone]
 }
 
 # Placement of the new cells and the repair's, every base cell locked
