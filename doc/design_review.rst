@@ -222,8 +222,8 @@ findings follow as PR-1 to PR-25.
    * - PR-1
      - The tree is sized to a 0.18 ns edge at the slow corner, which lets a clock pin sit between 0.15 and 0.18 ns at slow.
      - serious
-     - The limit is sign-off's clock-pin slew at typical (150 ps), and the SDC sets no clock-path slew. The finding held: route-9 read 167 ps at typical on one pin after routing, and the item is open (``signoff/pending``).
-     - sign-off check ``clocks`` (clock-pin slew at typical) of route-9, both revisions
+     - The limit is sign-off's clock-pin slew at typical (150 ps), and the SDC sets no clock-path slew. The finding held: route-9 read 167 ps at typical on one pin after routing. The clock buffers are now sized again on the first routed extraction (``flow/route_repair.tcl``, 18 buffers on route-10), and route-10 reads 111.8 ps at typical, no pin over.
+     - sign-off check ``clocks`` (clock-pin slew at typical) of route-9 and route-10, both revisions
    * - PR-2
      - The late change's flag flops go on existing free-running leaves, which are now buf_2 cells sized to their loads, and a ninth sink or 40 um of wire may push a leaf past its limits.
      - moderate
@@ -292,8 +292,8 @@ findings follow as PR-1 to PR-25.
    * - PR-15
      - Sizing after the tree builder's balancing, and the SRAMs' early clock on smaller buffers, change the SRAM leads.
      - moderate
-     - The finding held: on route-9 the SRAM clock ran from 0.33 ns late to 0.31 ns early against its read registers. The read paths met setup, and the plan's 0.35 ns lead is open.
-     - route-9's ``4_cts_clock.rpt`` and sign-off ``slack``
+     - The finding held: on route-9 the SRAM clock ran from 0.33 ns late to 0.31 ns early against its read registers. The SRAMs are now hung again after the sizing and the balance. On route-10 the stimulus SRAMs, the result store and the tone table come 0.30 to 0.45 ns ahead at slow; the accumulator banks, hung on nets 440 to 800 um away, come 0.005 to 0.20 ns ahead on the flow's final report, and sign-off's timing puts bank 5 0.226 ns late, which is the worst setup path (+0.018 ns). The plan's 0.35 ns lead is not held for the accumulator banks; the read paths meet setup.
+     - route-9's and route-10's ``6_final_clock.rpt`` (``flow/clock_report.tcl``) and sign-off ``slack``
    * - PR-16
      - Each gate's clock pin is earlier than its registers, which shortens the time for its enable.
      - minor
@@ -302,8 +302,8 @@ findings follow as PR-1 to PR-25.
    * - PR-17
      - The receive registers are now behind the capture gate, on a subtree of their own, and the plan does not say which tree serves each port register.
      - moderate
-     - The finding held in another form: on route-9 six scan chain ends (port registers through ``scan_in`` and ``scan_out``) sit on the free-running tree behind a 15-cell delay chain, 0.665 ns from the port registers' mean, and the item is open.
-     - sign-off ``clocks`` (port skew at every corner) of route-9
+     - The finding held in another form: on route-9 six scan chain ends (port registers through ``scan_in`` and ``scan_out``) sit on the free-running tree behind a 15-cell delay chain, 0.665 ns from the port registers' mean. The cause was delay buffers that the sizing left balancing nothing; the balance after sizing (``flow/clock_balance.tcl``) takes out those that no register needs, and route-10 reads 0.443 ns at slow, no port register over.
+     - sign-off ``clocks`` (port skew at every corner) of route-9 and route-10
    * - PR-18
      - No check shows that the ports see the same values in the same cycles as before the gates.
      - moderate

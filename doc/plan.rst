@@ -416,7 +416,7 @@ ECO works on its netlist, and so do the ring node and the synchronisers.
      - the sum, before the sign-off run
 
 The figures of the release itself are those of its sign-off run
-(``runs/route9.rst``).
+(``runs/route10.rst``).
 
 Late change
 -----------

@@ -2,20 +2,20 @@ name,figure,value
 maesteg_frm,bench_analysis_cycles,16496
 maesteg_frm,bench_workload_end_ns,783462
 maesteg_frm,bench_workload_start_ns,557902
-maesteg_frm,cell_area_um2,1.0313e+06
+maesteg_frm,cell_area_um2,1.03513e+06
 maesteg_frm,core_area_um2,3.40794e+06
 maesteg_frm,core_aspect,1.60079
 maesteg_frm,die_area_um2,3.49079e+06
 maesteg_frm,excepted_endpoints,356
 maesteg_frm,exceptions,12
-maesteg_frm,hold_slack_ns,0.094766
+maesteg_frm,hold_slack_ns,0.097956
 maesteg_frm,max_delays_ns,7.042
 maesteg_frm,period_ns,7.042
-maesteg_frm,power_mw,20.4593
-maesteg_frm,setup_slack_ns,0.017709
+maesteg_frm,power_mw,20.0444
+maesteg_frm,setup_slack_ns,0.018442
 maesteg_frm,synth_cells,50899
 maesteg_frm,timed_endpoints,33071
-maesteg_frm,wire_length_um,3.47998e+06
+maesteg_frm,wire_length_um,3.48025e+06
 maesteg_frm_eco,bench_analysis_cycles,16496
 maesteg_frm_eco,bench_workload_end_ns,783462
 maesteg_frm_eco,bench_workload_start_ns,557902
