@@ -158,3 +158,54 @@ activity of route-10's own gate-level workload run) adds up to 20.04 mW:
 The clock tree has 891 buf_2, 72 buf_4, 1,269 buf_8 and 28 buf_16 cells,
 524 inverters and 48 gates; 637 registers stay on the free-running clock
 (3.10 mW) and 7,083 are gated (5.17 mW).
+
+The saturating revision (eco-route10)
+-------------------------------------
+
+``make eco-signoff`` of 62ac0b8 on the copy of route-10's base (ECO 8
+threads, sign-off ``-j 7``). eco.tcl's structure checks found the base's
+sign registers as before; the first repair resized nothing, 304 cells for
+the change and 2 from the repair. The second repair, on the routed change's
+own extraction, read +0.073 ns, and one resize found no room and was undone
+(+0.038 ns after it). Its second round stopped at its first command with
+``RSZ-0074`` on ``eco_odd_i_set_9`` (a net whose global route the resizer
+found short of its pins) and was reported (``FLW-0998``), so the repair
+ended with its first round: 306 cells added, 0 base cells moved or resized.
+The commit before (b4ed46f) routed the touched nets globally again before
+the second round; that did not mend the net, and the first ECO of route-10
+(``make signoff`` of 6bac973, whose eco.tcl had no guard) stopped there.
+
+``signoff run signoff/maesteg_frm_eco.toml --release`` on that database
+(started while the ``--record`` run was at work, so that its record check
+read the earlier ECO rows of ``runs/signoff.csv``)::
+
+  FAIL  slack   setup/func/slow_1p08V_125C: -0.073025 ns (at least 0),
+        u_accumulator.add_index[0]$_DFF_P_/Q to
+        u_accumulator.even_write_data[38]$_DFFE_PP_/D;
+        13 of 16256 endpoints miss, by 0.3379 ns in all
+  FAIL  record  power_mw not in runs/signoff.csv (route-9's ECO rows had
+        no power figure)
+  SIGNOFF FAIL maesteg_frm_eco (not signed off): 29 passed
+
+Every other check passed: frozen 11 of 11 with placement kept (0 changes),
+goals (306 cells added or moved, at most 400; power 20.10 mW, at most
+29.0), clocks (port register skew 0.445 ns, clock-pin slew 111.8 ps),
+electrical, DRC, LVS, IR drop (0.121%), equivalence and the RTL match
+against the resynthesised patched RTL, gate-level simulation 24 of 24,
+bench, mutants 28 of 30 and 20 of 20, coverage 99.04% and 98.08%. Setup
++2.206 and +2.752 ns at typical and fast, hold +0.254, +0.160 and +0.098 ns,
+shift +3.765 ns; 41,122 logic cells, 63,523 placed.
+
+The miss is the clamp's path of release 1.0's and route-9's ECOs. Its
+second repair judges sizes and swaps on the routed change's extraction and
+global-route estimates for the nets it touches, and sign-off's read of the
+rerouted change is 0.111 ns worse than that estimate here (0.064 ns on
+eco-route9). The repair rounds that were to recover undone resizes could not
+run. The item is in ``signoff/pending``.
+
+The project's checks of the saturating revision, run by hand on
+eco-route10's ``6_final.odb`` and GDS beside the ``--record`` run: ``make
+check-scan`` (7,724 of 7,724 flops on chains, SCAN CHECK PASS), ``make
+eco-xprop`` (XPROP CHECK PASS) and ``make check-tm2`` (TM2 CHECK PASS). The
+``--record`` run of the saturating revision had not finished when this
+record landed; ``runs/signoff.csv`` keeps route-9's rows for it.

@@ -71,3 +71,4 @@ route-9,356a4fa,6_final (make signoff from a clean clone),0.018,0.0,0.095,0,0,18
 eco-route9,356a4fa,eco 6_final on route-9 (make signoff),-0.013,-0.024,0.091,0,0,
 cts-t10,d123ba8,5_1_grt on route-9's tree stage (balance after sizing; SRAMs hung again),-0.598,,-0.065,,,
 route-10,6bac973,6_final (make signoff from a clean clone; base signed off, ECO stopped),0.018,0.0,0.098,0,0,1899861
+eco-route10,62ac0b8,eco 6_final on route-10 (make eco-signoff; --release run),-0.073,-0.338,0.098,0,0,

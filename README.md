@@ -8,51 +8,41 @@ periods, and runs a bank of Goertzel recurrences over the averaged period.
 Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
 The block is one flat level, `maesteg_frm`, in IHP SG13G2 at 142 MHz, with
-six Goertzel lanes, about 41,000 logic cells (62,952 placed cells with ties,
+six Goertzel lanes, about 41,000 logic cells (63,212 placed cells with ties,
 buffers, the clock tree and hold cells) and 14 SRAM macros. Two revisions are
 delivered: the base revision, whose accumulator sums wrap, and the saturating
 revision of the late change, made by an ECO on the base's routed database.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run `route-9`'s base (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of run `route-10`'s base (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
 ![Saturating revision](doc/layout_eco.png)
 
-*The saturating revision of run `route-9` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
+*The saturating revision of run `route-10` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
 
-**Release 1.1, not signed off.** Release 1.1 recovers power: the clock tree
-is built from small buffers and sized to its loads, and five clock gates
-stop the registers that clocked every cycle while the core waits
-(`doc/plan.rst`, *Power recovery*). Its first full run, `route-9` (`make
-signoff` of commit 356a4fa from a clean clone, `runs/route9.rst`), meets the
-specification's power goal by a wide margin, 20.46 mW on the workload
-against at most 29.0 mW (38.65 mW in release 1.0), and every target but two
-of the clock tree, which stay open in `signoff/pending`. The base's sign-off
-verdict was SIGNOFF FAIL on those two items and on the power goal's pending
-row, which nothing failed under and which is removed since:
+**Release 1.1, not signed off.** Release 1.1 recovers power: the clock
+tree is built from small buffers, sized to its loads and balanced again
+after sizing, and five clock gates stop the registers that clocked every
+cycle while the core waits (`doc/plan.rst`, *Power recovery*). Its run
+`route-10` (`runs/route10.rst`) signs off the base: `make signoff` of commit
+6bac973 in a clean clone gave SIGNOFF PASS for `maesteg_frm` with
+`--record`, and `signoff run signoff/maesteg_frm.toml --release` on the
+same database gave SIGNOFF PASS (30 passed), with 20.04 mW on the workload
+against the specification's goal of at most 29.0 mW (38.65 mW in release
+1.0). The saturating revision is not signed off: the ECO inside that `make
+signoff` stopped in its second repair, and `make eco-signoff` of commit
+62ac0b8 on a copy of route-10's base gave a database that misses setup at
+slow by 0.073 ns on 13 clamp endpoints (listed in `signoff/pending`); every
+other check of it passed, among them power (20.10 mW), the frozen check
+with placement kept and 306 cells added or moved. The late change is
+larger than the specification's expected size (about 120 gates and one
+flop): see `doc/plan.rst`, *Late change*.
 
-- port register skew 0.665 ns at slow against 0.5 ns, on six scan chain
-  ends that a 15-cell delay chain ahead of the free-running register tree
-  puts late;
-- clock-pin slew 167 ps at typical against 150 ps, on one buf_2 leaf.
-
-The saturating revision, made by the ECO on route-9's base (308 cells
-added, none moved, 23 resized, the frozen check now keeping placement),
-misses setup at slow by 0.013 ns on two clamp endpoints, also pending, and
-has the same two clock items. Its full sign-off run measured no power,
-because the locked power measurement names the run `test=workload` and the
-revision's bench runs carried their case folder in their names; with the
-case folder made the default of the revision's bench, a follow-up `signoff
-run signoff/maesteg_frm_eco.toml --only bench,power,ir` on the same
-database read 20.51 mW and 0.133% of IR drop. The late change is larger
-than the specification's expected size (about 120 gates and one flop): see
-`doc/plan.rst`, *Late change*.
-
-**Release 1.0** stays the signed-off release: commit 393a5ed, run `route-7`
-(`runs/route7.rst`, `runs/release_1_0.rst`), SIGNOFF PASS and `signoff run
---release` PASS for both revisions, 38.65 mW (base) and 38.81 mW (saturating
-revision).
+**Release 1.0** stays the signed-off release of both revisions: commit
+393a5ed, run `route-7` (`runs/route7.rst`, `runs/release_1_0.rst`), SIGNOFF
+PASS and `signoff run --release` PASS for both revisions, 38.65 mW (base)
+and 38.81 mW (saturating revision).
 
 **RTL freeze.** The RTL was frozen at commit efb5df4, with the outline fixed
 from its placed, scan-inserted netlist (run `place-outline3`): a core of
@@ -62,64 +52,80 @@ reason recorded in `runs/signoff_route1.rst`.
 
 ## Targets and results
 
-Figures of both revisions come from run `route-9`, `make signoff` of commit
-356a4fa from a clean clone: `signoff run signoff/maesteg_frm.toml --record`
-on the base and `signoff run signoff/maesteg_frm_eco.toml --record` on the
-saturating revision (`runs/route9.rst`). `runs/signoff.csv` holds the main
-figures of both, written by those runs. Release 1.0's figures are in
-`runs/route7.rst`.
+Figures of both revisions come from run `route-10` (`runs/route10.rst`):
+the base's from `signoff run signoff/maesteg_frm.toml --record` inside
+`make signoff` of 6bac973 (its `--release` run read the same figures), the
+saturating revision's from `signoff run signoff/maesteg_frm_eco.toml
+--release` on eco-route10's database (`make eco-signoff` of 62ac0b8). The
+saturating revision's `--record` run on the same database had not finished
+when these records landed, so `runs/signoff.csv` holds route-10's base rows
+and still route-9's rows for the saturating revision. The project's own
+checks of the saturating revision (scan, four-state reset, TopMetal2) were
+run by hand on eco-route10's database with `make check-scan`, `make
+eco-xprop` and `make check-tm2`. Release 1.0's figures are in
+`runs/route7.rst`, route-9's in `runs/route9.rst`.
 
-| Target | Specification | Base (route-9) | Saturating (eco-route9) | Met |
+| Target | Specification | Base (route-10) | Saturating (eco-route10) | Met |
 |---|---|---|---|---|
-| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.018 ns | -0.013 ns on 2 endpoints | **no** (pending) |
-| Setup at typical and fast (func) | 0 ns or better | +2.054, +2.705 ns | +2.052, +2.703 ns | yes |
-| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.187, +0.148, +0.095 ns | +0.187, +0.152, +0.091 ns | yes |
-| Scan shift, setup (shift) | 50 MHz | +3.889 ns | +3.885 ns | yes |
+| Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.018 ns | -0.073 ns | **no** (ECO, pending) |
+| Setup at typical and fast (func) | 0 ns or better | +2.212, +2.753 ns | +2.206, +2.752 ns | yes |
+| Hold at slow, typical and fast | 0 ns or better, 0.05 ns uncertainty | +0.252, +0.160, +0.098 ns | +0.254, +0.160, +0.098 ns | yes |
+| Scan shift, setup at slow (shift) | 50 MHz | +3.775 ns | +3.765 ns | yes |
 | Ring clock | 25 MHz, 1 ns uncertainty | met in every mode and corner | met | yes |
 | Port budgets | 2.8 ns streams, 3.5 ns sequencer, 18 ns ring | met | met | yes |
-| Port register skew | 0.5 ns (func), 0.6 ns (shift) | 0.665 ns at slow, 6 of 145 registers over | 0.674 ns at slow, 6 of 145 registers over | **no** (pending) |
-| Clock-pin slew at typical | 150 ps | 167.4 ps, 1 of 7,720 pins over | 167.4 ps, 1 of 7,724 pins over | **no** (pending) |
+| Port register skew at slow | 0.5 ns (func), 0.6 ns (shift) | 0.443 ns, 0 of 145 port registers over | 0.445 ns, 0 of 145 port registers over | yes |
+| Clock-pin slew at typical | 150 ps | 111.8 ps, 0 of 7720 pins over | 111.8 ps, 0 of 7724 pins over | yes |
 | Slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met, 0 pins over | met, 0 pins over | yes |
-| Static IR drop | at most 3% per rail | 0.132% | 0.133% (follow-up run) | yes |
-| Power on the workload | at most 29.0 mW (release 1.0: 38.65 mW) | 20.46 mW | 20.51 mW (follow-up run) | yes |
+| Static IR drop | at most 3% per rail | 0.120% | 0.121% | yes |
+| Power on the workload | at most 29.0 mW (release 1.0: 38.65 mW) | 20.04 mW | 20.10 mW | yes |
 | DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck; LVS clean | 0 markers; LVS clean | yes |
 | Routing | Metal1 to Metal5, nothing on TopMetal2 | 0 router violations, 0 antenna violations; TopMetal2 check pass | the same | yes |
-| 48-tone analysis after averaging | at most 16,600 cycles | 16,496 cycles | 16,496 cycles | yes |
+| 48-tone analysis after averaging | at most 16,600 cycles | 16496 cycles | 16496 cycles | yes |
 | Lanes | 4 to 8, planned 6 | 6 | 6 | yes |
-| Standard cells | about 33,000 (limit 66,000) | 40,973 logic cells, 62,952 placed | 41,122 logic cells, 63,262 placed | over the estimate |
+| Standard cells | about 33,000 (limit 66,000) | 40,973 logic cells, 63,212 placed | 41,122 logic cells, 63,523 placed | over the estimate |
 | SRAM macros | 14 | 14 | 14 | yes |
 | Outline | die area and core aspect of the freeze | 3,490,789 um2, 1.601:1 | unchanged | yes |
-| Cells added or moved by the ECO | at most 400 | | 308 added, 0 moved (23 resized) | yes |
-| Frozen design | macros, pins, pin order, outline, clock tree but the flag, placement, grid layers | | 11 of 11 items passed with placement kept (0 base cells moved or removed) | yes |
+| Cells added or moved by the ECO | at most 400 | | 306 added, 0 moved, 0 resized | yes |
+| Frozen design | macros, pins, pin order, outline, clock tree but the flag, placement, grid layers | | 11 of 11 items passed with placement kept (0 changes) | yes |
 | Equivalence, RTL match, crossings, structure | | pass | pass, against the resynthesised patched RTL | yes |
 | Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | yes |
 | Bench runs | all pass | 12 of 12 | 12 of 12 on the patched RTL | yes |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | yes |
 | Coverage | 90% of lines and branches | 99.02% lines, 98.01% branches | 99.04% lines, 98.08% branches | yes |
 | Scan, four-state reset, floorplan, TopMetal2 | own checks | pass (7,720 of 7,720 flops on chains) | pass (7,724 of 7,724 flops on chains); the floorplan check runs on the base only | yes |
-| Ports against release 1.0 | own check | every output port equal in every cycle of the 12 bench runs (`make check-ports`, on route-9's RTL) | | yes |
+| Ports against release 1.0 | own check | every output port equal in every cycle of the 12 bench runs (`make check-ports`, on the release's RTL) | | yes |
 
 Power before and after, from the sign-off power check of each run (typical
-corner, whole workload run, mW; `runs/route9_power.txt` is route-9's
+corner, whole workload run, mW; `runs/route10_power.txt` is route-10's
 breakdown by `scripts/power_breakdown.tcl`):
 
-| Group | Release 1.0 (route-7) | Release 1.1 base (route-9) |
+| Group | Release 1.0 (route-7) | Release 1.1 base (route-10) |
 |---|---|---|
-| Clock tree | 19.80 (2,906 cells, all buf_16) | 7.21 (894 buf_2, 71 buf_4, 1,311 buf_8, 13 buf_16, inverters) |
-| Registers | 13.15 (1,216 on the free-running clock) | 8.26 (637 on the free-running clock) |
+| Clock tree | 19.80 (2,906 cells, all buf_16) | 6.81 (891 buf_2, 72 buf_4, 1,269 buf_8, 28 buf_16, 524 inverters; 43 delay buffers) |
+| Registers | 13.15 (1,216 on the free-running clock) | 8.27 (637 on the free-running clock at 3.10 mW, 7,083 gated at 5.17 mW) |
 | Clock gates | 0.10 (43) | 0.11 (48) |
 | SRAMs | 1.18 | 1.18 |
-| Other logic | 4.42 | 3.71 |
-| All | 38.65 | 20.46 |
+| Other logic | 4.42 | 3.68 |
+| All | 38.65 | 20.04 |
 
-What is open: the two clock items above, on both revisions; the tree is
-deeper than release 1.0's (registers 12 to 24 cells below the port, 72 delay
-buffers against 45), where release 1.1 aimed at fewer levels,
-less insertion delay and no delay chains; the SRAMs' early clock of the plan
-(0.35 ns) is not held on the new tree (0.33 ns late to 0.31 ns early); and
-release 1.1 has had no `signoff run --release`, since items are open. Known
-weaknesses that pass their checks are listed in `runs/route9.rst` and in
-`doc/verification.rst`.
+The tree: registers sit 11 to 19 cells below `core_clk` (median 13; release
+1.0 14 to 18), the mean register clock arrival at slow is 2.32 ns (release
+1.0 2.31 ns), and 43 delay buffers remain (45 in release 1.0, 72 on
+route-9), eight of them ahead of the free-running register tree.
+
+What is open: the saturating revision's setup at slow (-0.073 ns on 13
+endpoints, the clamp after the wrapped sign; its ECO's second repair reads
+0.11 ns better than sign-off, and the repair rounds meant to recover undone
+resizes stopped in the resizer), so neither the revision nor release 1.1
+has a `--release` PASS of both; the SRAMs' early clock of the plan (0.35
+ns) holds for the stimulus SRAMs, the result store and the tone table but
+not for the accumulator banks, one of which sign-off times 0.226 ns late,
+giving the base's worst setup path (+0.018 ns); the tree has about the
+insertion delay and the delay buffers of release 1.0, not less, and its
+free-running register tree is one level deeper (19 against 18), where
+release 1.1 aimed at fewer levels, less insertion delay and no delay
+chains. Known weaknesses that pass their checks are listed in
+`runs/route10.rst`, `runs/route9.rst` and `doc/verification.rst`.
 
 
 ## Known limitations
