@@ -76,3 +76,5 @@ eco-t1,fc4440a,eco on route-10's base (trial; stopped in the repair on its secon
 eco-t2,21fd9da,eco 6_final on route-10's base (trial; flow's final report),-0.009,-0.014,0.100,,,
 route-11,fc4440a,6_final (make signoff from a clean clone; base signed off and released; ECO stopped by hand),0.018,0.0,0.098,0,0,1899861
 eco-route11,c63bc26,eco 6_final on route-11 (make eco-signoff; --record and --release),0.004,0.0,0.098,0,0,1903511
+route-12,d62dc9f,6_final (make signoff from a clean clone; both revisions; --record and --release),0.018,0.0,0.098,0,0,1899861
+eco-route12,d62dc9f,eco 6_final on route-12 (inside the same make signoff; --record and --release),0.004,0.0,0.098,0,0,1903511

@@ -15,35 +15,29 @@ revision of the late change, made by an ECO on the base's routed database.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run `route-11`'s base, whose DEF is route-10's (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of run `route-12`'s base (`make picture-units PICTURE_STAGE=6_final`; byte for byte the picture of route-10 and route-11, whose DEF it has): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
 ![Saturating revision](doc/layout_eco.png)
 
-*The saturating revision of run `route-11` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
+*The saturating revision of run `route-12` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
 
 **Release 1.1, signed off.** Release 1.1 recovers power: the clock tree is
 built from small buffers, sized to its loads and balanced again after
 sizing, and five clock gates stop the registers that clocked every cycle
-while the core waits (`doc/plan.rst`, *Power recovery*). Its sources are
-commit c63bc26, and its run is `route-11` (`runs/route11.rst`). The base:
-`make signoff` of commit fc4440a in a clean clone gave SIGNOFF PASS for
-`maesteg_frm` with `--record` (29 passed), and `signoff run
-signoff/maesteg_frm.toml --release` on the same database SIGNOFF PASS (30
-passed). The saturating revision: `make eco-signoff` of commit c63bc26 in a
-second clean clone, on a copy of that base, gave SIGNOFF PASS for
-`maesteg_frm_eco` with `--record` (30 passed), and `signoff
-run signoff/maesteg_frm_eco.toml --release` on the same database SIGNOFF
-PASS (31 passed). The commits between fc4440a and c63bc26 change only
-the ECO script (`eco/eco.tcl`), the plan and the pending list, none of which
-the base's build reads (the base flow repeated route-10's netlist and DEF
-byte for byte); a `make signoff` of c63bc26 was not run, and the two
-revisions did not come from one `make signoff` command (the ECO inside
-route-11's `make signoff` ran fc4440a's script, which a trial had seen stop
-in the resizer, and was stopped). Power on the workload is 20.04 mW
-(base) and 20.10 mW (saturating revision) against the specification's
-goal of at most 29.0 mW (38.65 and 38.81 mW in release 1.0). The late
-change is larger than the specification's expected size (about 120 gates
-and one flop): see `doc/plan.rst`, *Late change*.
+while the core waits (`doc/plan.rst`, *Power recovery*). Its commit is
+d62dc9f and its run is `route-12` (`runs/route12.rst`): one `make signoff`
+of d62dc9f in a clean clone with an empty build folder built both revisions
+and gave SIGNOFF PASS for `maesteg_frm` (29 passed) and `maesteg_frm_eco`
+(30 passed), both with `--record`, with the project's own checks passing,
+and then `signoff run signoff/maesteg_frm.toml --release` gave SIGNOFF PASS
+(30 passed) and `signoff run signoff/maesteg_frm_eco.toml --release` SIGNOFF
+PASS (31 passed) on the same databases. Route-12 repeats route-11
+(`runs/route11.rst`) byte for byte in both revisions' netlists and DEF and
+in every sign-off figure but the RTL simulation's run time. Power on the
+workload is 20.04 mW (base) and 20.10 mW (saturating revision) against the
+specification's goal of at most 29.0 mW (38.65 and 38.81 mW in release
+1.0). The late change is larger than the specification's expected size
+(about 120 gates and one flop): see `doc/plan.rst`, *Late change*.
 
 **Release 1.0** (commit 393a5ed, run `route-7`, `runs/route7.rst`,
 `runs/release_1_0.rst`) stays reproducible from its commit: SIGNOFF PASS
@@ -58,17 +52,15 @@ reason recorded in `runs/signoff_route1.rst`.
 
 ## Targets and results
 
-Figures of both revisions come from run `route-11` (`runs/route11.rst`):
-the base's from `signoff run signoff/maesteg_frm.toml --record` inside
-`make signoff` of fc4440a, the saturating revision's from `signoff run
-signoff/maesteg_frm_eco.toml --record` inside `make eco-signoff` of
-c63bc26; each `--release` run read the same figures, and
-`runs/signoff.csv` holds the rows that the two `--record` runs wrote. The
-project's own checks ran in the same targets. Route-11's base has route-10's
-netlist, DEF and sign-off figures (`runs/route10.rst`). Release 1.0's
-figures are in `runs/route7.rst`.
+Figures of both revisions come from run `route-12` (`runs/route12.rst`),
+from the two `signoff run ... --record` runs inside its `make signoff`;
+each `--release` run read the same figures, and `runs/signoff.csv` holds
+the rows that the two `--record` runs wrote. The project's own checks ran
+in the same targets. Route-12 has route-11's and route-10's base netlist,
+DEF and sign-off figures (`runs/route10.rst`, `runs/route11.rst`).
+Release 1.0's figures are in `runs/route7.rst`.
 
-| Target | Specification | Base (route-11) | Saturating (eco-route11) | Met |
+| Target | Specification | Base (route-12) | Saturating (eco-route12) | Met |
 |---|---|---|---|---|
 | Core clock, setup at slow (func) | 142 MHz, 0.21 ns uncertainty, 5% OCV | +0.018 ns | +0.004 ns | yes |
 | Setup at typical and fast (func) | 0 ns or better | +2.212, +2.753 ns | +2.206, +2.752 ns | yes |
@@ -100,10 +92,10 @@ figures are in `runs/route7.rst`.
 
 Power before and after, from the sign-off power check of each run (typical
 corner, whole workload run, mW; `runs/route10_power.txt` is the breakdown
-by `scripts/power_breakdown.tcl` of route-10's base, which route-11's base
-repeats; the saturating revision reads 20.10 mW in all):
+by `scripts/power_breakdown.tcl` of route-10's base, which route-11's and
+route-12's bases repeat; the saturating revision reads 20.10 mW in all):
 
-| Group | Release 1.0 (route-7) | Release 1.1 base (route-10, route-11) |
+| Group | Release 1.0 (route-7) | Release 1.1 base (route-10 to route-12) |
 |---|---|---|
 | Clock tree | 19.80 (2,906 cells, all buf_16) | 6.81 (891 buf_2, 72 buf_4, 1,269 buf_8, 28 buf_16, 524 inverters; 43 delay buffers) |
 | Registers | 13.15 (1,216 on the free-running clock) | 8.27 (637 on the free-running clock at 3.10 mW, 7,083 gated at 5.17 mW) |
@@ -117,18 +109,15 @@ The tree: registers sit 11 to 19 cells below `core_clk` (median 13; release
 1.0 2.31 ns), and 43 delay buffers remain (45 in release 1.0, 72 on
 route-9), eight of them ahead of the free-running register tree.
 
-What is open: the two revisions were signed off from two commands
-(`make signoff` of fc4440a for the base, `make eco-signoff` of c63bc26 on a
-copy of its base for the saturating revision), not from one `make signoff`
-of one commit as release 1.1 asks; the tree has about the insertion delay
-and the delay buffers of release 1.0, not less, and its free-running
-register tree is one level deeper (19 against 18), where release 1.1 aimed
-at fewer levels, less insertion delay and no delay chains; the SRAMs' early
-clock of the plan (0.35 ns) holds for the stimulus SRAMs, the result store
-and the tone table but not for the accumulator banks, one of which sign-off
-times 0.226 ns late, giving the base's worst setup path (+0.018 ns). The
-saturating revision meets setup at slow by 4 ps (the clamp after the
-wrapped sign). Known weaknesses that pass their checks are listed in
+What is open: the tree has about the insertion delay and the delay
+buffers of release 1.0, not less, and its free-running register tree is
+one level deeper (19 against 18), where release 1.1 aimed at fewer levels,
+less insertion delay and no delay chains; the SRAMs' early clock of the
+plan (0.35 ns) holds for the stimulus SRAMs, the result store and the tone
+table but not for the accumulator banks, one of which sign-off times 0.226
+ns late, giving the base's worst setup path (+0.018 ns). The saturating
+revision meets setup at slow by 4 ps (the clamp after the wrapped sign).
+Known weaknesses that pass their checks are listed in `runs/route12.rst`,
 `runs/route11.rst`, `runs/route10.rst`, `runs/route9.rst` and
 `doc/verification.rst`.
 
