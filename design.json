@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.042,
-      "target_ns": 7.042
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "ring_clk",

@@ -19,9 +19,12 @@ if {$mode eq "shift"} {
   set core_period 20.0
   set ring_period 20.0
 } else {
-  set core_period 7.042
+  set core_period 6.25
   set ring_period 40.0
 }
+# The ring/core handshake and the asynchronous resets are bounded by one
+# functional core period in every mode
+set crossing_bound 6.25
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
@@ -108,12 +111,13 @@ if {$mode eq "shift"} {
 }
 
 # Scan ports outside shift
-# The functional clocks give the chains the 40% budget of the shift period.
+# The core_clk chains get the stream budget of 2.8 ns, as the front end holds
+# them like the streams; the ring_clk chain gets 40% of the ring period.
 if {$mode ne "shift"} {
   set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
-  set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_inputs
+  set_input_delay {*}$core_edge -max 2.8 $core_scan_inputs
   set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
-  set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_outputs
+  set_output_delay {*}$core_edge -max 2.8 $core_scan_outputs
   set_input_delay {*}$ring_edge -min 0.0 $ring_scan_inputs
   set_input_delay {*}$ring_edge -max [expr {0.4 * $ring_period}] $ring_scan_inputs
   set_output_delay {*}$ring_edge -min 0.0 $ring_scan_outputs
@@ -124,7 +128,7 @@ if {$mode ne "shift"} {
 # Left free so that repair sees the shift paths and the fan-out of scan_en
 if {$mode eq "flow"} {
   set_input_delay {*}$core_edge -min 0.0 $scan_controls
-  set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $scan_controls
+  set_input_delay {*}$core_edge -max 2.8 $scan_controls
   # Both controls are held still while either clock runs, so their setup to
   # the ring_clk flops is left out here. Otherwise the core_clk input delay and
   # tree latency fill the crossing's one-period bound and repair stalls on it.
@@ -150,8 +154,8 @@ if {$mode eq "flow"} {
 # The ring node's request and acknowledge pass through two-stage synchronisers
 # with qualified payloads. One core period bounds each way, and hold is not
 # checked because the clocks are asynchronous.
-set_max_delay 7.042 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 7.042 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
@@ -159,6 +163,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 if {$mode ne "shift"} {
   # Both reset ports assert without a clock and release through a synchroniser
   # on their own clock, so they get one core period and no hold check
-  set_max_delay 7.042 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
   set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 }

@@ -20,7 +20,7 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist R
 read_db $::env(CLOCK_POWER_DB)
 
 # Clocks and wires at typical
-create_clock -name core_clk -period 7.042 [get_ports core_clk]
+create_clock -name core_clk -period 6.25 [get_ports core_clk]
 create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 foreach {layer resistance capacitance} {

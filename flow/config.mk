@@ -40,7 +40,7 @@ export SYNTH_HDL_FRONTEND = slang
 # The speed script gives slow logic on this kit, the area script maps for delay
 export ABC_AREA = 1
 # The SDC sets its period through a variable, which the platform cannot parse
-export ABC_CLOCK_PERIOD_IN_PS = 7042
+export ABC_CLOCK_PERIOD_IN_PS = 6250
 # Drop the buffers that ABC leaves and let repair size the nets instead
 export REMOVE_ABC_BUFFERS = 1
 # The accumulator is mapped as a module of its own (reason in synth.tcl)

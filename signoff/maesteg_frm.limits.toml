@@ -22,13 +22,14 @@ top_supply_layer = "TopMetal1"
 
 [timing]
 # Ring/core handshake and asynchronous resets are bounded by one core period
-max_delay_ns = 7.042
+max_delay_ns = 6.25
 
-# Functional clocks
+# Functional clocks. Release 1.2 is the 160 MHz speed grade of the block
+# (142 MHz up to release 1.1)
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 7.042
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.21]
 
 [[timing.clock]]

@@ -3,7 +3,7 @@
 
 module xprop_tb;
 
-  localparam real CORE_PERIOD_NS = 7.042;
+  localparam real CORE_PERIOD_NS = 6.25;
   localparam real RING_PERIOD_NS = 40.0;
   localparam int RESET_RING_CYCLES = 8;
 
