@@ -117,6 +117,12 @@ finish: route
 	$(ORFS) do-gds
 	$(MAKE) --no-print-directory final-timing
 
+.PHONY: tree-report
+TREE_STAGE ?= 6_final
+tree-report:
+	$(ORFS) run TREE_STAGE=$(TREE_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/tree_report.tcl RUN_LOG_NAME_STEM=tree_$(TREE_STAGE)
+	grep -q "^hold cells" $(FLOW_LOGS)/tree_$(TREE_STAGE).log
+
 .PHONY: final-timing
 final-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=final_timing

@@ -1027,44 +1027,21 @@ proc keep_in_place {reference} {
   return [list [llength $resized_cells] $reverted]
 }
 
-# Repair, with the resizes that found no room undone and held, until none is
-# undone
-# On eco-route9 the second repair read +0.051 ns, then 13 of its resizes
-# were undone for lack of room, and sign-off read -0.013 ns on the routed
-# change. Each later round repairs with those cells held as they are, so that
-# the repair looks for other cells. Returns the base cells resized against
-# the reference and the resizes undone in all.
+# Repair, with the resizes that found no room undone
+# An undone resize stays held in every later repair (::no_room), so that
+# the repair on the next extraction looks for other cells. A second round on
+# the same estimates was tried from route-10 to route-12 and stopped at its
+# first command every time (RSZ-0074: after swapMaster undid a resize, the
+# resizer found the global route of a changed net reaching one of its two
+# pins), so there is one round. Returns the base cells resized against the
+# reference and the resizes undone.
 set ::no_room {}
 proc repair_in_place {margin reference} {
-  set undone 0
-  for {set round 1} {$round <= 4} {incr round} {
-    # After an undone resize the resizer can find a changed net's global
-    # route short of its pins: on route-10 the second repair's second round
-    # stopped at its first command on such a net (RSZ-0074), also with the
-    # touched nets routed globally again before it. A later round that stops
-    # so is reported, and the repair ends there.
-    if {$round > 1} {
-      if {[catch {repair_change $margin} message]} {
-        utl::warn FLW 998 "repair round $round stopped ($message); the repair ends with round [expr {$round - 1}]"
-        set reverted 0
-        break
-      }
-    } else {
-      repair_change $margin
-    }
-    lassign [keep_in_place $reference] resized reverted
-    incr undone $reverted
-    set kept [expr {$resized - $reverted}]
-    utl::info FLW 996 "repair round $round: [expr {$resized - $reverted}] base cells resized, $reverted undone for lack of room"
-    report_worst_slack -max -digits 3
-    if {!$reverted} {
-      break
-    }
-  }
-  if {$reverted} {
-    utl::warn FLW 997 "resizes still undone for lack of room after four repair rounds"
-  }
-  return [list $kept $undone]
+  repair_change $margin
+  lassign [keep_in_place $reference] resized reverted
+  utl::info FLW 996 "repair: [expr {$resized - $reverted}] base cells resized, $reverted undone for lack of room"
+  report_worst_slack -max -digits 3
+  return [list [expr {$resized - $reverted}] $reverted]
 }
 
 # Placement of the new cells and the repair's, every base cell locked

@@ -47,10 +47,10 @@ foreach net [clock_nets] {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_register [$inst getMaster]]} {
-      lappend registers $iterm
-    } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
       incr macros
+    } elseif {[is_register [$inst getMaster]]} {
+      lappend registers $iterm
     } elseif {[drives_loads $inst]} {
       lappend branches $iterm
     } else {

@@ -8,7 +8,7 @@ proc is_register {master} {
 # A buffer whose output is open is one of the tree builder's dummy loads
 proc drives_loads {inst} {
   set master [$inst getMaster]
-  if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+  if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]] && ![string match *lgcp* [$master getName]]} {
     return 0
   }
   foreach out [$inst getITerms] {

@@ -7,7 +7,7 @@
 # buf_16 that is still over drives a long wire, and is only reported.
 source [file join [file dirname [info script]] clock_nets.tcl]
 set slew_target $::env(CLOCK_SLEW_TARGET)
-set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc worst_sink_slew {net} {
   set worst 0.0

@@ -5,9 +5,6 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# SRAMs back on the tree, early
-source [file join [file dirname [info script]] sram_clock.tcl]
-
 # Registers off the branch nets, and leaves within the fanout limit
 source [file join [file dirname [info script]] clock_fanout.tcl]
 

@@ -77,20 +77,20 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 
 # Clock tree
-# The fanout limit of 8 binds clock nets too, so no leaf drives more than 8
-# sinks. The tree is built from buf_2 to buf_8 with buf_2 leaves, since a
-# leaf of eight registers is about 30 fF, and buffers whose edge at the slow
-# corner is over 0.18 ns are then sized up (clock_sizing.tcl). With the
-# tree builder's own choice every cell was a buf_16.
+# core_clk's tree is built by clock_build.tcl before the tree builder runs:
+# every clock gate cloned into groups of at most 8 registers within 100 um,
+# leaf buffers for the free-running registers, four equal levels of buffers
+# above them, and the SRAM clock pins on the last level, one leaf stage early.
+# The tree builder then builds only the ring_clk tree, from buf_2 to buf_8
+# with buf_2 leaves of at most 8 sinks (Liberty's fanout limit of 8 binds
+# clock nets too). Buffers whose edge at the slow corner is over 0.18 ns are
+# then sized up (clock_sizing.tcl).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers 200 -sink_clustering_size 8 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_buffer sg13g2_buf_2
+  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 export CLOCK_SLEW_TARGET = 0.18
-# The SRAMs are left out of the tree and then clocked 0.35 ns ahead of their
-# read registers from a net of the built tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
-export SRAM_CLOCK_ADVANCE = 0.35
 # Timing is repaired in the hook, after the SDC has been read again against the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC = $(SDC_FILE)
@@ -100,9 +100,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 # Edges are repaired to 1.5 ns at the slow corner from the tree on, well
 # inside Liberty's limits, so that no weak cell is left on a long wire
 export DATA_SLEW_LIMIT = 1.5
-# Hold is repaired 100 ps past zero at both corners, and setup on every
+# Hold is repaired 50 ps past zero at both corners, and setup on every
 # failing endpoint rather than the worst few
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 # Slew and capacitance are repaired 30% inside their limits, because the
 # detailed routes of long nets come out longer than their global routes

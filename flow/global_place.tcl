@@ -1,5 +1,8 @@
 # After global placement
 
+# SRAM read registers
+source [file join [file dirname [info script]] sram_registers.tcl]
+
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
