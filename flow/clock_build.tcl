@@ -258,10 +258,11 @@ foreach group [leaf_groups $free_sinks $fanout_limit $leaf_diameter] {
 utl::info FLW 935 "$index leaf buffers for [llength $free_sinks] free-running registers"
 
 # SRAM clocks
-# Each SRAM clock pin joins the leaf drivers, so that it hangs on the last
-# buffer level and is clocked one leaf stage, about 0.35 ns at slow, ahead
-# of the registers that take its read data. Those sit beside its pins
-# (sram_registers.tcl), so the read path keeps the lead.
+# Each SRAM clock pin joins the leaf drivers, so that it hangs on a
+# last-level net and is clocked one leaf stage ahead of the registers that
+# take its read data, which sit beside its pins (sram_registers.tcl) on
+# gated leaves of their own. The SRAM's clock-to-output is 5.61 ns at slow,
+# and the read path needs about 0.25 ns of that lead.
 foreach entry $::sram_clock_pins {
   set pin [[$block findInst [lindex $entry 0]] findITerm A_CLK]
   lassign [$pin getAvgXY] found x y

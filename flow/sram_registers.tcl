@@ -9,7 +9,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {int(3.78 * $dbu)}]
-set clearance [expr {int(([lindex $::env(MACRO_PLACE_HALO) 1] + 1.0) * $dbu)}]
+# 1 um outside the macros' 10 um keep-out (MACRO_PLACE_HALO)
+set clearance [expr {int(11.0 * $dbu)}]
 
 set moved 0
 set distance_before 0.0
