@@ -46,11 +46,30 @@ module frm_accumulator (
 
   assign skid_load = word_valid & (skid_valid | (word_index[0] != phase));
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
     end else begin
       skid_valid <= skid_load;
+    end
+  end
+
+  // Skid copies for the issue side
+  // The data mux keeps skid_valid, and the index muxes and the bank selects
+  // take a copy of their own, because one register drove all 75 muxes. The
+  // skid's issue is decoded on the load, since the phase turns with it.
+  logic skid_select;
+  logic skid_issue;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_select <= 1'b0;
+      skid_issue  <= 1'b0;
+    end else begin
+      skid_select <= skid_load;
+      skid_issue  <= skid_load & (word_index[0] != phase);
     end
   end
 
@@ -71,10 +90,10 @@ module frm_accumulator (
   logic        issue_last;
 
   assign issue_data  = skid_valid ? skid_data : word_data;
-  assign issue_index = skid_valid ? skid_index : word_index;
-  assign issue_first = skid_valid ? skid_first : word_first;
-  assign issue_last  = skid_valid ? skid_last : word_last;
-  assign issue       = (skid_valid | word_valid) & (issue_index[0] == phase);
+  assign issue_index = skid_select ? skid_index : word_index;
+  assign issue_first = skid_select ? skid_first : word_first;
+  assign issue_last  = skid_select ? skid_last : word_last;
+  assign issue       = skid_issue | (~skid_select & word_valid & (word_index[0] == phase));
 
   // Read, fetch and add stages
   logic        read_valid;
@@ -107,6 +126,7 @@ module frm_accumulator (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     read_data   <= issue_data;
     read_index  <= issue_index;
@@ -127,7 +147,8 @@ module frm_accumulator (
   logic       sample_valid_fetch;
   logic [2:0] sample_select_read;
   logic [2:0] sample_select_fetch;
-  logic [2:0] sample_select_out;
+  logic [7:0] sample_select_low;
+  logic [7:0] sample_select_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,10 +163,24 @@ module frm_accumulator (
   always_ff @(posedge clk) begin
     sample_select_read  <= {analysis_set, sample_index[1:0]};
     sample_select_fetch <= sample_select_read;
-    sample_select_out   <= sample_select_fetch;
+  end
+
+  // Output select, one-hot
+  // It is decoded a stage early and kept in one copy for each half of the
+  // word, so that no select bit drives more than 24 AND gates.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sample_select_low <= 8'b1 << sample_select_fetch;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sample_select_high <= 8'b1 << sample_select_fetch;
   end
 
   // Bank selects, bank k = 4 * set + 2 * pair + lane
+  // A read issues only when its index parity equals the phase, so the read
+  // select takes the phase and leaves the index mux off its path.
   logic [7:0]  read_hit;
   logic [7:0]  write_hit;
   logic [7:0]  sample_hit;
@@ -158,7 +193,7 @@ module frm_accumulator (
     localparam logic       PAIR = 1'((k / 2) % 2);
     localparam logic [1:0] BANK = 2'(k % 4);
 
-    assign read_hit[k]   = issue & (capture_set == SET) & (issue_index[0] == PAIR);
+    assign read_hit[k]   = issue & (capture_set == SET) & (phase == PAIR);
     assign write_hit[k]  = add_valid & (capture_set == SET) & (add_index[0] == PAIR);
     assign sample_hit[k] = sample_read & (analysis_set == SET) & (sample_index[1:0] == BANK);
   end
@@ -191,8 +226,22 @@ module frm_accumulator (
   logic [47:0] even_write_data;
   logic [47:0] odd_write_data;
 
-  assign even_dout = bank_dout[{capture_set, add_index[0], 1'b0}];
-  assign odd_dout  = bank_dout[{capture_set, add_index[0], 1'b1}];
+  // Pair select copies, one for each lane's DOUT mux
+  logic add_pair_even;
+  logic add_pair_odd;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    add_pair_even <= fetch_index[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    add_pair_odd <= fetch_index[0];
+  end
+
+  assign even_dout = bank_dout[{capture_set, add_pair_even, 1'b0}];
+  assign odd_dout  = bank_dout[{capture_set, add_pair_odd, 1'b1}];
 
   // The first period overwrites, so a set never needs clearing
   assign even_i_base = add_first ? 24'd0 : even_dout[23:0];
@@ -269,6 +318,12 @@ module frm_accumulator (
     );
   end
 
-  assign sample_data = bank_dout[sample_select_out];
+  always_comb begin
+    sample_data = '0;
+    for (int k = 0; k < 8; k++) begin
+      sample_data[23:0]  = sample_data[23:0] | (bank_dout[k][23:0] & {24{sample_select_low[k]}});
+      sample_data[47:24] = sample_data[47:24] | (bank_dout[k][47:24] & {24{sample_select_high[k]}});
+    end
+  end
 
 endmodule
