@@ -142,8 +142,11 @@ module frm_goertzel_lane (
   logic signed [29:0] state_s1;
   logic signed [29:0] state_s2;
   logic signed [29:0] operand_s1;
+  logic signed [29:0] operand_upper;
   logic signed [29:0] operand_s2;
-  logic signed [17:0] operand_mult;
+  logic        [8:0]  digit_one;
+  logic        [8:0]  digit_two;
+  logic        [8:0]  digit_high;
   logic        [47:LOW_BITS] product_sum;
   logic        [47:LOW_BITS] product_carry;
   logic        [LOW_BITS-1:16] product_low;
@@ -154,11 +157,50 @@ module frm_goertzel_lane (
   logic signed [29:0] shifted_s1;
   logic signed [30:0] input_term;
 
-  // Operand select
+  // Operand select and Booth radix-4 digits
+  // The digits are decoded before the operand register, so that the product
+  // stage starts from its row selects.
+  logic signed [17:0] mult_select;
+  logic        [8:0]  next_one;
+  logic        [8:0]  next_two;
+  logic        [8:0]  next_high;
+
+  assign mult_select = mult_sine ? sine[mult_tone] : coef[mult_tone];
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      logic high;
+      logic middle;
+      logic low;
+
+      high         = mult_select[2*i+1];
+      middle       = mult_select[2*i];
+      low          = (i == 0) ? 1'b0 : mult_select[2*i-1];
+      next_one[i]  = middle ^ low;
+      next_two[i]  = (high & ~middle & ~low) | (~high & middle & low);
+      next_high[i] = high;
+    end
+  end
+
   always_ff @(posedge run_clk) begin
-    operand_s1   <= state_s1;
-    operand_s2   <= state_s2;
-    operand_mult <= mult_sine ? sine[mult_tone] : coef[mult_tone];
+    operand_s2 <= state_s2;
+    digit_one  <= next_one;
+    digit_two  <= next_two;
+    digit_high <= next_high;
+  end
+
+  // Multiplicand copies
+  // Rows 0 to 3 and the product stage's state take operand_s1, rows 4 to 8
+  // operand_upper, because one register drove 19 loads a bit. Each copy has
+  // a block of its own with keep, so that synthesis does not merge them.
+  (* keep *)
+  always_ff @(posedge run_clk) begin
+    operand_s1 <= state_s1;
+  end
+
+  (* keep *)
+  always_ff @(posedge run_clk) begin
+    operand_upper <= state_s1;
   end
 
   // Booth radix-4 partial products
@@ -172,31 +214,23 @@ module frm_goertzel_lane (
   always_comb begin
     booth_negate = '0;
     for (int i = 0; i < 9; i++) begin
-      logic        high;
-      logic        middle;
-      logic        low;
-      logic        one;
-      logic        two;
+      logic [29:0] multiplicand;
       logic [31:0] magnitude;
       logic [31:0] row;
 
-      high   = operand_mult[2*i+1];
-      middle = operand_mult[2*i];
-      low    = (i == 0) ? 1'b0 : operand_mult[2*i-1];
-      one    = middle ^ low;
-      two    = (high & ~middle & ~low) | (~high & middle & low);
+      multiplicand = (i < 4) ? operand_s1 : operand_upper;
 
-      if (two) begin
-        magnitude = {operand_s1[29], operand_s1, 1'b0};
-      end else if (one) begin
-        magnitude = {{2{operand_s1[29]}}, operand_s1};
+      if (digit_two[i]) begin
+        magnitude = {multiplicand[29], multiplicand, 1'b0};
+      end else if (digit_one[i]) begin
+        magnitude = {{2{multiplicand[29]}}, multiplicand};
       end else begin
         magnitude = '0;
       end
 
-      row               = magnitude ^ {32{high}};
+      row               = magnitude ^ {32{digit_high[i]}};
       booth_row[i]      = {16'd0, ~row[31], row[30:0]} << (2 * i);
-      booth_negate[2*i] = high;
+      booth_negate[2*i] = digit_high[i];
     end
   end
 
@@ -279,13 +313,28 @@ module frm_goertzel_lane (
     shift_high <= product_shift;
   end
 
-  // Product sum and shift
+  // Product sum, carry-select
+  // The upper half is summed for both carries into it and the lower half's
+  // carry picks one. Keep on the three sums holds the split through
+  // technology mapping, which otherwise rebuilds one ripple chain.
+  localparam int SPLIT = LOW_BITS + 14;
+
+  (* keep *) logic [SPLIT-LOW_BITS:0] sum_lower;
+  (* keep *) logic [47:SPLIT]         sum_upper_zero;
+  (* keep *) logic [47:SPLIT]         sum_upper_one;
+
+  assign sum_lower      = {1'b0, product_sum[SPLIT-1:LOW_BITS]} + {1'b0, product_carry[SPLIT-1:LOW_BITS]}
+                        + (SPLIT - LOW_BITS + 1)'(product_low_carry);
+  assign sum_upper_zero = product_sum[47:SPLIT] + product_carry[47:SPLIT];
+  assign sum_upper_one  = product_sum[47:SPLIT] + product_carry[47:SPLIT] + (48 - SPLIT)'(1);
+
+  // Shift
   logic signed [31:0] product_high;
   logic signed [31:0] shifted_low;
   logic signed [31:0] shifted_high;
 
   always_comb begin
-    product_high = {(product_sum + product_carry + (48 - LOW_BITS)'(product_low_carry)), product_low};
+    product_high = {(sum_lower[SPLIT-LOW_BITS] ? sum_upper_one : sum_upper_zero), sum_lower[SPLIT-LOW_BITS-1:0], product_low};
     shifted_low  = product_high >>> shift_low;
     shifted_high = product_high >>> shift_high;
   end
