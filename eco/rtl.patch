@@ -12,18 +12,22 @@
  );
  
    // Bank schedule phase
-@@ -184,6 +187,10 @@
+@@ -219,6 +222,14 @@
    logic [23:0] even_q_sample;
    logic [23:0] odd_i_sample;
    logic [23:0] odd_q_sample;
-+  logic [23:0] even_i_wrapped;
-+  logic [23:0] even_q_wrapped;
-+  logic [23:0] odd_i_wrapped;
-+  logic [23:0] odd_q_wrapped;
++  logic [16:0] even_i_lower;
++  logic [16:0] even_q_lower;
++  logic [16:0] odd_i_lower;
++  logic [16:0] odd_q_lower;
++  logic [7:0]  even_i_upper;
++  logic [7:0]  even_q_upper;
++  logic [7:0]  odd_i_upper;
++  logic [7:0]  odd_q_upper;
    logic [23:0] even_i_sum;
    logic [23:0] even_q_sum;
    logic [23:0] odd_i_sum;
-@@ -205,10 +212,25 @@
+@@ -254,10 +265,40 @@
    assign odd_i_sample  = {{8{add_data[47]}}, add_data[47:32]};
    assign odd_q_sample  = {{8{add_data[63]}}, add_data[63:48]};
  
@@ -31,29 +35,44 @@
 -  assign even_q_sum = even_q_base + even_q_sample;
 -  assign odd_i_sum  = odd_i_base + odd_i_sample;
 -  assign odd_q_sum  = odd_q_base + odd_q_sample;
-+  assign even_i_wrapped = even_i_base + even_i_sample;
-+  assign even_q_wrapped = even_q_base + even_q_sample;
-+  assign odd_i_wrapped  = odd_i_base + odd_i_sample;
-+  assign odd_q_wrapped  = odd_q_base + odd_q_sample;
++  // Sums in two parts
++  // The lower part ends at the carry out of bit 15, which the overflow test
++  // takes while the upper part is still adding.
++  assign even_i_lower = {1'b0, even_i_base[15:0]} + {1'b0, even_i_sample[15:0]};
++  assign even_q_lower = {1'b0, even_q_base[15:0]} + {1'b0, even_q_sample[15:0]};
++  assign odd_i_lower  = {1'b0, odd_i_base[15:0]} + {1'b0, odd_i_sample[15:0]};
++  assign odd_q_lower  = {1'b0, odd_q_base[15:0]} + {1'b0, odd_q_sample[15:0]};
++
++  assign even_i_upper = even_i_base[23:16] + even_i_sample[23:16] + 8'(even_i_lower[16]);
++  assign even_q_upper = even_q_base[23:16] + even_q_sample[23:16] + 8'(even_q_lower[16]);
++  assign odd_i_upper  = odd_i_base[23:16] + odd_i_sample[23:16] + 8'(odd_i_lower[16]);
++  assign odd_q_upper  = odd_q_base[23:16] + odd_q_sample[23:16] + 8'(odd_q_lower[16]);
 +
 +  // Saturation at the 24-bit limits
-+  // A sum overflows when both operands have one sign and the wrapped sum the
-+  // other, and then takes the limit of the operands' sign.
++  // The sample is sign-extended from 16 bits, so a sum overflows only when the
++  // sample and the base have one sign, bits 22:16 of the base are all ones
++  // (all zeros when negative) and the carry out of bit 15 is 1 (0 when
++  // negative). The test is done eight bits before the sum's sign, and the
++  // limit takes the base's sign.
 +  logic [3:0] saturated;
 +
-+  assign saturated[0] = (even_i_base[23] == even_i_sample[23]) & (even_i_wrapped[23] != even_i_base[23]);
-+  assign saturated[1] = (even_q_base[23] == even_q_sample[23]) & (even_q_wrapped[23] != even_q_base[23]);
-+  assign saturated[2] = (odd_i_base[23] == odd_i_sample[23]) & (odd_i_wrapped[23] != odd_i_base[23]);
-+  assign saturated[3] = (odd_q_base[23] == odd_q_sample[23]) & (odd_q_wrapped[23] != odd_q_base[23]);
++  assign saturated[0] = even_i_base[23] ? (even_i_sample[23] & ~|even_i_base[22:16] & ~even_i_lower[16])
++                                        : (~even_i_sample[23] & &even_i_base[22:16] & even_i_lower[16]);
++  assign saturated[1] = even_q_base[23] ? (even_q_sample[23] & ~|even_q_base[22:16] & ~even_q_lower[16])
++                                        : (~even_q_sample[23] & &even_q_base[22:16] & even_q_lower[16]);
++  assign saturated[2] = odd_i_base[23] ? (odd_i_sample[23] & ~|odd_i_base[22:16] & ~odd_i_lower[16])
++                                       : (~odd_i_sample[23] & &odd_i_base[22:16] & odd_i_lower[16]);
++  assign saturated[3] = odd_q_base[23] ? (odd_q_sample[23] & ~|odd_q_base[22:16] & ~odd_q_lower[16])
++                                       : (~odd_q_sample[23] & &odd_q_base[22:16] & odd_q_lower[16]);
 +
-+  assign even_i_sum = saturated[0] ? {even_i_base[23], {23{~even_i_base[23]}}} : even_i_wrapped;
-+  assign even_q_sum = saturated[1] ? {even_q_base[23], {23{~even_q_base[23]}}} : even_q_wrapped;
-+  assign odd_i_sum  = saturated[2] ? {odd_i_base[23], {23{~odd_i_base[23]}}} : odd_i_wrapped;
-+  assign odd_q_sum  = saturated[3] ? {odd_q_base[23], {23{~odd_q_base[23]}}} : odd_q_wrapped;
++  assign even_i_sum = saturated[0] ? {even_i_base[23], {23{~even_i_base[23]}}} : {even_i_upper, even_i_lower[15:0]};
++  assign even_q_sum = saturated[1] ? {even_q_base[23], {23{~even_q_base[23]}}} : {even_q_upper, even_q_lower[15:0]};
++  assign odd_i_sum  = saturated[2] ? {odd_i_base[23], {23{~odd_i_base[23]}}} : {odd_i_upper, odd_i_lower[15:0]};
++  assign odd_q_sum  = saturated[3] ? {odd_q_base[23], {23{~odd_q_base[23]}}} : {odd_q_upper, odd_q_lower[15:0]};
  
    always_ff @(posedge clk) begin
      if (add_valid) begin
-@@ -217,6 +239,31 @@
+@@ -266,6 +307,31 @@
      end
    end
  
@@ -87,7 +106,7 @@
    logic [1:0] set_clock;
 --- a/rtl/frm_regs.sv
 +++ b/rtl/frm_regs.sv
-@@ -28,6 +28,8 @@
+@@ -29,6 +29,8 @@
    input  logic        start_dropped,
    output logic        release_write,
    output logic        clear_dropped,
@@ -96,7 +115,7 @@
    output logic [9:0]  periods_minus1,
    output logic [5:0]  tones_minus1,
    output logic [15:0] capture_delay,
-@@ -128,11 +130,12 @@
+@@ -143,11 +145,12 @@
  
    always_comb begin
      case (access_address[2:0])
@@ -110,7 +129,7 @@
        default: register_rdata = 32'd0;
      endcase
    end
-@@ -237,6 +240,9 @@
+@@ -254,6 +257,9 @@
  
    assign register_write = decode_ok & register_hit & access_write;
  
@@ -131,7 +150,7 @@
    logic [9:0]  periods_minus1;
    logic [5:0]  control_tones_minus1;
    logic [15:0] capture_delay;
-@@ -122,6 +124,8 @@
+@@ -123,6 +125,8 @@
      .start_dropped    (start_dropped),
      .release_write    (release_write),
      .clear_dropped    (clear_dropped),
@@ -140,7 +159,7 @@
      .periods_minus1   (periods_minus1),
      .tones_minus1     (control_tones_minus1),
      .capture_delay    (capture_delay),
-@@ -227,8 +231,10 @@
+@@ -230,8 +234,10 @@
      .capture_done (capture_done),
      .analysis_set (analysis_set),
      .sample_read  (sample_read),
