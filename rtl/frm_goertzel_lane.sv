@@ -339,31 +339,33 @@ module frm_goertzel_lane (
     shifted_high = product_high >>> shift_high;
   end
 
-  // The offset form is decoded one stage early, because the tone select
-  // would otherwise fan out to the whole adder on its critical path.
-  logic offset_add;
-  logic offset_negate;
+  // The offset form is decoded and its term formed one stage early, because
+  // the tone select and the term's muxes would otherwise fan out across the
+  // loop's add.
+  logic        next_offset;
+  logic        next_negate;
+  logic        offset_negate;
+  logic [29:0] offset_term;
+
+  assign next_offset = form[shift_tone] == 2'd1 || form[shift_tone] == 2'd2;
+  assign next_negate = form[shift_tone] == 2'd2;
 
   always_ff @(posedge run_clk) begin
     shifted_p     <= {shifted_high[30:16], shifted_low[15:0]};
     shifted_s1    <= product_s1;
     input_term    <= 31'(x_q) - 31'(product_s2);
-    offset_add    <= form[shift_tone] == 2'd1 || form[shift_tone] == 2'd2;
-    offset_negate <= form[shift_tone] == 2'd2;
+    offset_negate <= next_negate;
+    if (next_offset) begin
+      offset_term <= {product_s1[28:0], 1'b0} ^ {30{next_negate}};
+    end else begin
+      offset_term <= '0;
+    end
   end
 
   // Recurrence add
-  logic [29:0] offset_term;
   logic [29:0] next_state;
 
-  always_comb begin
-    if (offset_add) begin
-      offset_term = {shifted_s1[28:0], 1'b0} ^ {30{offset_negate}};
-    end else begin
-      offset_term = '0;
-    end
-    next_state = input_term[29:0] + offset_term + {29'd0, offset_negate} + shifted_p[29:0];
-  end
+  assign next_state = input_term[29:0] + offset_term + {29'd0, offset_negate} + shifted_p[29:0];
 
   // The last turn parks s[1023] in state_s1 for the sine product and s[1024]
   // in state_s2 for the cosine term. Each state register has its own copy of
