@@ -12,7 +12,7 @@
  );
  
    // Bank schedule phase
-@@ -219,6 +222,14 @@
+@@ -221,6 +224,14 @@
    logic [23:0] even_q_sample;
    logic [23:0] odd_i_sample;
    logic [23:0] odd_q_sample;
@@ -27,7 +27,7 @@
    logic [23:0] even_i_sum;
    logic [23:0] even_q_sum;
    logic [23:0] odd_i_sum;
-@@ -254,10 +265,40 @@
+@@ -256,10 +267,40 @@
    assign odd_i_sample  = {{8{add_data[47]}}, add_data[47:32]};
    assign odd_q_sample  = {{8{add_data[63]}}, add_data[63:48]};
  
@@ -72,7 +72,7 @@
  
    always_ff @(posedge clk) begin
      if (add_valid) begin
-@@ -266,6 +307,31 @@
+@@ -268,6 +309,31 @@
      end
    end
  

@@ -58,7 +58,8 @@ module frm_accumulator (
   // Skid copies for the issue side
   // The data mux keeps skid_valid, and the index muxes and the bank selects
   // take a copy of their own, because one register drove all 75 muxes. The
-  // skid's issue is decoded on the load, since the phase turns with it.
+  // skid's issue is decoded on the load, since the phase turns with it. Keep
+  // on this block and on skid_valid's stops synthesis from merging the copy.
   logic skid_select;
   logic skid_issue;
 
@@ -126,6 +127,7 @@ module frm_accumulator (
     end
   end
 
+  // Keep holds add_index[0] apart from its pair select copies
   (* keep *)
   always_ff @(posedge clk) begin
     read_data   <= issue_data;
