@@ -1,0 +1,174 @@
+RTL timing changes for 160 MHz
+==============================
+
+Release 1.2 runs core_clk at 6.25 ns with the ports, SRAMs, function and
+cycle behaviour of release 1.1. Route-12's routed base, timed by sign-off at
+6.25 ns at the slow corner (1.08 V, 125 C, 5% OCV, 0.21 ns setup
+uncertainty), misses setup on 472 endpoints. The SRAM DOUT paths (-0.774 ns)
+and the stimulus reads (-0.471 ns) depend on the clock lead of the macros and
+are left to the clock tree. The logic paths below have structural causes in
+the RTL, either one register with a large fanout or two multiplier stages of
+unequal depth. Every change is an internal retiming or restructuring, so the
+block's ports behave exactly as before in every cycle.
+
+Route-12 at 6.25 ns
+-------------------
+
+Worst slack and failing endpoints per class, from the setup report of that
+run:
+
+===================================================================  ========  =========
+Class (start to end)                                                 Slack ns  Endpoints
+===================================================================  ========  =========
+``u_accumulator.skid_valid`` to ``g_bank[].address[]``                 -0.719          8
+``g_lane[].u_lane.operand_s1[]`` to ``product_low[]``                  -0.556          3
+``u_accumulator.sample_select_out[]`` to ``sample_hold[]``             -0.363          8
+``g_lane[].u_lane.product_carry[]`` to ``shifted_p[]``                 -0.223         32
+``g_lane[].u_lane.offset_negate`` to ``state_s2[]``, ``state_s1[]``    -0.211         13
+``u_accumulator.add_valid`` to ``g_bank[].address[]``                  -0.151          1
+``u_accumulator.add_index[]`` to ``even_write_data[]``                 -0.038          1
+===================================================================  ========  =========
+
+Accumulator
+-----------
+
+``skid_valid`` drove the 64 data muxes, the nine index muxes, the issue
+decision and, through the muxed index parity, every bank's read select and
+address enable. A read only issues when its index parity equals ``phase``, so
+the read select now takes ``phase`` directly. The skid's issue is decoded
+when the skid loads (the phase turns in the same edge), and the index muxes
+take a copy of ``skid_valid`` of their own (``skid_select``). The copies sit
+in blocks with keep, and the synthesised netlist holds ``skid_valid``,
+``skid_select`` and ``skid_issue``.
+
+``add_index[0]`` selected both lanes' DOUT muxes (96 bits) besides the write
+selects and the address muxes. Each lane's mux now has its own copy of the
+pair bit (``add_pair_even``, ``add_pair_odd``), which also puts the late
+change's clamp behind a lighter select.
+
+The analysis output was an 8:1 mux of 48 bits on the three bits of
+``sample_select_out``. The select is now decoded to one-hot a stage earlier,
+in one copy for bits 23:0 and one for bits 47:24, so no select bit drives more
+than 24 AND gates.
+
+Goertzel lane
+-------------
+
+The multiplier's first stage decoded the Booth digits from ``operand_mult``
+and then drove 32 row muxes with each decoded select, while every bit of
+``operand_s1`` had 19 loads. The digits are now decoded before the operand
+register (``digit_one``, ``digit_two``, ``digit_high`` replace
+``operand_mult``), and the multiplicand is held in two kept copies, rows 0
+to 3 on ``operand_s1`` and rows 4 to 8 on ``operand_upper``. Both copies,
+like the accumulator's pair and select copies, are still separate registers
+in the synthesised netlist.
+
+The second stage added the 28-bit carry-save pair as one ripple chain and then
+shifted it. Writing a parallel-prefix adder in the RTL did not help, because
+technology mapping rebuilt one chain from it. The sum is now a carry-select
+add split at bit 34, with keep on the three partial sums so that the split
+survives mapping.
+
+The loop's add stage took ``offset_add`` and ``offset_negate`` into 30 muxes
+and XOR gates before a four-term add. The offset term is now formed in the
+stage before and registered (``offset_term``), so the add starts from
+registers. The loop stays four cycles from state to state.
+
+Saturating revision
+-------------------
+
+The late change's clamp tested the wrapped sum's sign, so its select came at
+the end of the 24-bit carry chain. The sample is sign-extended from 16 bits,
+so a sum can only overflow when the base and the sample have one sign,
+bits 22:16 of the base are all ones (all zeros for a negative sum) and the
+carry out of bit 15 agrees. The patch now splits each sum at bit 16 and
+detects overflow from that carry, eight bits before the sum's sign. A Yosys
+SAT proof of the old and the new clamp over every base, sample and
+first-period input gives the same sum and the same flag. The gate-level
+clamp that ``eco/eco.tcl`` builds on the routed database still starts from
+the wrapped sign, so the ECO's routed timing does not change until that
+script follows the patch.
+
+Synthesis-only estimate
+-----------------------
+
+We ran ``make synth`` on cf10f9a and on this change and timed each
+``1_2_yosys.v`` with OpenSTA at the slow corner, with the slow Liberty files
+of ``flow/config.mk`` and ``constraints/maesteg_frm.sdc`` in func, ideal
+clocks and no wires. This is only an estimate. It sees fanout only as pin
+load and says nothing about placement or routing, which is where route-12
+lost most of its slack.
+
+==============================================  ======  ======
+Worst slack in ns, class                        Before  After
+==============================================  ======  ======
+skid registers to ``g_bank[].address[]``        +3.863  +3.989
+``add_valid``, ``add_index`` to addresses       +1.865  +4.071
+any register to ``g_bank[].address[]``          +1.865  +2.115
+pair select to ``*_write_data[]``               +1.850  +1.982
+sample select to ``sample_hold[]``              +4.324  +4.521
+multiplier first stage to ``product_*``         +1.037  +1.396
+``product_*`` to ``shifted_p[]``                +0.521  +0.829
+any register to ``state_s1[]``, ``state_s2[]``  +1.176  +1.435
+clamp to ``*_write_data[]`` (saturating)        +1.410  +1.340
+==============================================  ======  ======
+
+Address paths now start from ``capture_set`` (+2.115 ns), whose fanout from
+the sequencer can't be split without a new port. The mapping also moves paths
+that were not changed, by up to 0.5 ns. With the multiplier changes alone,
+the untouched add stage went from +1.176 to +0.682 ns, and it came back to
++1.435 ns only when its offset term was registered. So differences of a few
+tenths are noise. In the saturating revision (synthesised through
+``eco-synth``'s settings) the clamp path is set by the select fanout before
+the adder, and the estimate does not show the shorter overflow test.
+
+The netlist holds 8,145 flops against 7,720 and 41,657 cells without
+buffers against 40,995 (1.6% more).
+
+Verification
+------------
+
+Every figure below comes from the final RTL. The accumulator commit was
+checked with the same targets on its own first.
+
+==================================  ==========================================
+Check                               Result
+==================================  ==========================================
+``make ci-function``                PASS: 12 of 12 bench runs, mutants 27 of
+                                    30 and 20 of 20 in control, coverage
+                                    99.05% lines and 98.04% branches
+``make check-ports``                PASS, 12 runs equal to release 1.0
+``make check-xprop``                PASS
+``make eco-src``                    applies without fuzz
+``make eco-xprop``                  PASS
+``make eco-function``               FAIL, bench 15 of 16, mutants and
+                                    coverage not run
+==================================  ==========================================
+
+The ``eco-function`` failure is in ``test=collisions,then=overflow``, which
+hangs after its pinned measurement and ends on the watchdog at 30 ms. The
+same run hangs in the same place with cf10f9a's RTL and the old patch, and
+passes with this RTL and the new patch at 7.042 ns. The aimed clears wait for
+a ring edge that falls 0.45 to 0.55 of a core cycle into a core cycle of a
+chosen parity. At 40 ns against 6.25 ns the ring edges take only five core
+phases, 0.2 apart, and none may land in that window, so the bench loops
+forever. That is a testbench matter of the new period and is not changed here.
+Every other saturating run passes, and the failing run checks its earlier
+saturating measurements against the model before it hangs.
+
+The mutants that survive are 17 and 18, as before, and one new one,
+``u_accumulator.skid_select`` without its reset. Its D input is
+``skid_load``, which is 0 while ``word_valid`` is held in reset, so the
+register takes 0 on the first core edge of any reset. A core reset lasts far
+longer than one core cycle, so no run can see the difference.
+
+Not done or not measured
+------------------------
+
+Routed timing of the changes was not measured, and no layout was run past
+synthesis. The high fanout of ``u_sequencer.analysis_start`` and
+``u_goertzel_bank.running`` (to the lane enables, ``tone_index`` and the lane
+controls), ``word_odd_imag`` to ``operand_imag[]``, ``u_regs.state[]`` to
+``capture_delay[]`` and the ``capture_set`` fanout are not changed.
+No equivalence proof was run between the old and the new RTL. The port
+comparison over the 12 runs stands in for it.
