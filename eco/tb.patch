@@ -228,7 +228,7 @@
 +  // In the aimed case word 20 saturates once a period from period 257 on. We
 +  // hold that word, send a request, and release the word d core cycles after
 +  // the core cycle in which the node takes the request's last beat. That beat
-+  // comes mid-cycle and in a core cycle of a chosen parity, so a read and a
++  // comes mid-cycle (0.3 to 0.7) in a core cycle of a chosen parity, so a read and a
 +  // write at one d reach the register stage in the same cycle. The read sees
 +  // the flag when the saturation came first, and the clear leaves it set when
 +  // the saturation came in its own cycle or later. The two outcomes are
@@ -280,7 +280,7 @@
 +      do begin
 +        @(posedge ring_clk);
 +        last_beat_ns = $realtime + RING_PERIOD_NS * beats;
-+      end while (core_phase_at(last_beat_ns) < 0.45 || core_phase_at(last_beat_ns) > 0.55
++      end while (core_phase_at(last_beat_ns) < 0.3 || core_phase_at(last_beat_ns) > 0.7
 +                 || core_cycle_at(last_beat_ns) % 2 != parity);
 +      rx_release_cycle = core_cycle_at(last_beat_ns) + offset;
 +      if (write) begin
