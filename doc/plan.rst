@@ -8,7 +8,7 @@ stimulus periods, and then runs one Goertzel recurrence per tone and per
 quadrature rail over the averaged period. Each tone gives a direct response
 (at bin +k) and an image response (at bin -k), from which firmware solves
 gain, phase and IQ leakage. The block is one flat level, ``maesteg_frm``, in
-IHP SG13G2 at 142 MHz. The ports, registers and ring protocol are in
+IHP SG13G2 at 160 MHz (142 MHz up to release 1.1). The ports, registers and ring protocol are in
 ``doc/interface.rst``.
 
 Data flow
@@ -200,7 +200,10 @@ with 0.909 mm2 of cells, so 52% utilization needs a core of
 1.773 / 0.52 = 3.41 mm2, which at 1.6:1 is 2,335.68 x 1,459.08 um (4,866
 sites by 386 rows). The die adds a margin of 10 um on each side. The first
 estimate of 2,190 x 1,370 um assumed 0.69 mm2 of cells and read 57.3% once
-placed (``runs/place_outline.rst``).
+placed (``runs/place_outline.rst``). Release 1.2's RTL adds 425 flops
+(``runs/rtl_160.rst``) in the same core, and its placed scan design reads
+0.953 mm2 of cells, 53.3%, which ``scripts/check_floorplan.tcl`` holds
+within a point of 53.5%.
 
 The accumulator stands in the north-west as two sandwiches, one per
 read-modify-write lane. The even sandwich has banks 0 of set A and set B in
@@ -245,7 +248,7 @@ Clocks and modes
      - Hold uncertainty
      - Serves
    * - core_clk
-     - 7.042 ns
+     - 6.25 ns (7.042 ns up to release 1.1)
      - 0.21 ns
      - 0.05 ns
      - every SRAM and the datapath
@@ -276,21 +279,19 @@ other domain. These paths are bounded at one core period by
 Timing budgets
 --------------
 
-The SRAM read path binds. At the slow corner DOUT comes 5.26 to 5.55 ns after
-the macro's clock, so DOUT goes straight into a register at the macro edge.
-With balanced clocks that path has about 0.85 ns of slack, and the SRAM
-inputs need about 1.1 ns of hold at the tree's slew. The tree therefore
-clocks each SRAM about 0.35 ns before the registers that take its read data.
-The macros' negative input setup absorbs that, the DOUT path gains the
-same, and the hold that remains is met by about one delay cell per input pin
-(``runs/clock_tree.rst``).
+The SRAM read path binds. At the slow corner DOUT comes 5.26 to 5.61 ns after
+the macro's clock, so DOUT goes straight into a register placed beside the
+pin, and the tree clocks each SRAM one leaf stage before the registers that
+take its read data (*Speed grade of 160 MHz* gives the budget). The
+macros' negative input setup absorbs that lead, and the hold that it costs
+at the SRAM inputs is met by delay cells.
 
 The Goertzel loop has no slack stage, so each multiplier stage and the add
 must fit in one period with scan flops, 5% derates and the uncertainty, and
-the lane splits the multiply into a carry-save stage and a shift stage to
-balance them. Capture data crosses the block from the south-east and each
-averaged sample fans out to every lane, so both go through registered
-stages in the RTL.
+the lane splits the multiply into a Booth partial-product stage and a
+carry-select sum stage to balance them. Capture data crosses the block from
+the south-east and each averaged sample fans out to every lane, so both go
+through registered stages in the RTL.
 
 The port budgets count from the mean clock arrival at the registers: 2.8 ns
 each way for the streams, 3.5 ns for the sequencer and 18 ns for the ring.
@@ -423,67 +424,222 @@ Late change
 
 The saturating revision is built on the base's routed database and changes
 nothing frozen: macros, pins, the power grid and the clock tree except for
-the flag's new sinks. ``eco/rtl.patch`` gives its RTL. Since an overflow
-shows in the operands' signs and the wrapped sum's sign, the four adders
-stay, and the clamp is one gate ahead of each of the 96 write-data D pins. A
-sum can overflow only when both operands have one sign (the positive and
-negative cases, known early and gated by ``add_valid``), so bits 0 to 22
-take ``wrapped & keep | set`` with ``set = positive & sign`` and
-``keep = ~negative | sign``, and the sign bit takes
-``sign & ~positive | negative``. The set and keep terms, one inverting gate
-for each two bits, take the sum's sign two stages ahead of the wrapped sign:
-the base gates it with ``add_valid`` in a weak nand3 ahead of the sign
-register's hold gate, so a nand2 beside that nand3 reads the same two nets,
-and an inverter takes the sign along the band to one inverter for each
-cluster of eight bits, which drives the cluster's terms. The cases already
-hold ``add_valid``, so the terms need no gating of their own. The wrapped
-sign drives an inverter and an a22oi for the sign bit and the flag.
+the new flops' sinks. ``eco/rtl.patch`` gives its RTL. The write-data
+registers keep the wrapped sums of the base, and the clamp sits after them,
+in the write cycle, because at 6.25 ns the add stage has no room for it: at
+142 MHz the clamp came 0.81 ns after the sum's sign, and the saturating
+revision of release 1.1 kept 4 ps of setup slack at slow. The write cycle
+runs from the write-data registers to the SRAMs' A_DIN pins, whose setup is
+negative at slow, and has several nanoseconds to spare.
+
+A sum overflows when both operands have one sign and the wrapped sum the
+other. One new register for each of the four sums (even I, even Q, odd I,
+odd Q) takes that test under ``add_valid``, as the write data does, so it
+costs the add stage two gates after the wrapped sign. When a sum saturated,
+its wrapped sign is the opposite of the limit's sign, so with w the
+registered wrapped sum and s its saturation register the SRAMs are written
+with ``s ? w[23] : w[i]`` for bits 0 to 22 and ``w[23] ^ s`` for bit 23.
+Every bank of a lane takes the same clamped word, so the clamp is one cell
+for each of the 96 bits, between the register's Q and the A_DIN loads, and
+the register's own hold path and scan input stay on Q.
 
 The sticky flag is held as one flop for each sum,
 ``u_accumulator.overflow_even_i``, ``_even_q``, ``_odd_i`` and ``_odd_q``,
 and the register file reads their OR, so the ring sees one flag with the
 behaviour that the interface gives. Each flop lies beside its sum's sign
-register, so that its next value is one a22oi and one nand2 after the
-wrapped sign; a single flop in the odd band took the even band's term over
-628 um and missed setup by 0.587 ns (``runs/eco_route4.rst``). Each is
-clocked from a free ungated ``core_clk`` leaf of its band near that register
-(``flow/band_leaves.tcl`` checks that each band has free leaves), the latest
-within 40 um of the nearest, and is stitched into the scan chain just ahead
-of a flop on the same leaf. The register file reads the flag at 0x0005 and
-clears it on a write of 1, and reads ID version 0x02.
+register and sets from the same overflow test under ``add_valid``. Each of
+the eight new flops is clocked from a free ungated ``core_clk`` leaf of its
+band near that register (``flow/band_leaves.tcl`` checks that each band has
+free leaves), and is stitched into the scan chain just ahead of a flop on
+the same leaf. The register file reads the flag at 0x0005 and clears it on
+a write of 1, and reads ID version 0x02.
 
 This departs from the size that the specification's requirements expect for
-the late change, about 120 gates and one flop: on route-7 the change adds 306
-cells, four of them flops, and moves none (``runs/route7.rst``). Each of the four flops joins
-an existing clock leaf and scan chain as the requirements ask of the new
-flop, and the ring sees one flag. The extra cells are the set and keep terms
-for each two bits, the sign's nand2 and inverters and the copies of the cases that keep
-every net of the clamp at eight inputs or fewer.
+the late change, about 120 gates and one flop: one flop for each sum holds
+its flag and one its saturation, and each of the 96 write-data bits takes a
+clamp cell (``runs/speed_grade.rst`` gives the count of the release). Each
+new flop joins an existing clock leaf and scan chain as the requirements ask
+of the new flop, and the ring sees one flag.
 
-``eco/eco.tcl`` builds that logic from new cells rather than copying the
-fan-in cones of the resynthesised netlist, because a copy would replace the
-adders (several hundred cells) and break the limit of 400 cells added or
-moved. Each band taps its own copies of the selects near the band, so the
-base's adder nets see one small input at most; the two nets of each sum's
-sign take one nand2 input each. The script checks that each sign register
-is mapped as it expects (a nand2 hold gate on a nand3 with ``add_valid``)
-and stops where it is not. The new cells are placed in the
-free rows of the bands with every base cell locked, and a sizing-only repair
-held to the fan-in cones of the changed endpoints runs first on placement
-estimates for the changed nets (the base's extraction for the rest), then
-on the routed change's own extraction, each followed by routing of the nets
-it touched. The routed change is extracted again after each reroute, in a
-session of its own on a copy of the database (an extraction in the ECO's
-session drops the router's patches), and a further repair runs while that
-extraction misses setup at slow, at most four repairs on extractions, since
-the resizer times the nets that its moves touch on its own estimates and
-read 0.15 ns better than the routed result on route-10's ECO. These repairs
-size cells up and down and swap pins; route-11's ECO met setup on its second
-extraction (``runs/route11.rst``). The base flow leaves room for it: its own SDC gives
-the 96 write-data registers 1.2 ns more setup uncertainty than sign-off does
-(``constraints/maesteg_frm.sdc``, *Room for the late change*), since the
-clamp cost 1.2 to 1.6 ns on route-2 and route-3 (``runs/eco_trial.rst``,
-``runs/eco_route3.rst``).
+``eco/eco.tcl`` builds that logic from new cells on the routed base rather
+than copying the fan-in cones of the resynthesised netlist, because a copy
+would replace the adders (several hundred cells) and break the limit of 400
+cells added or moved. It finds each sum's wrapped sign and the operands'
+signs in the base's netlist, and stops where a sign register is not mapped
+as it expects. The new cells are placed in the free rows of the bands with
+every base cell locked, and a sizing-only repair held to the fan-in cones
+of the changed endpoints runs first on placement estimates for the changed
+nets (the base's extraction for the rest), then on the routed change's own
+extraction, each followed by routing of the nets it touched. The routed
+change is extracted again after each reroute, in a session of its own on a
+copy of the database (an extraction in the ECO's session drops the router's
+patches), and a further repair runs while that extraction misses setup at
+slow, at most four repairs on extractions. Each repair is one round of
+sizing up and down and pin swaps: a second round, which held the resizes
+undone for lack of room, stopped at its first command in every run from
+route-10 to route-12 (RSZ-0074, the resizer finding a changed net's global
+route short of a pin after an undone resize), and was taken out. The base
+flow leaves room for the overflow test on the four sign registers
+(``constraints/maesteg_frm.sdc``, *Room for the late change*).
+
+Speed grade of 160 MHz
+----------------------
+
+Release 1.2 runs ``core_clk`` at 6.25 ns with the die, pins, SRAMs, function
+and port budgets of release 1.1. Release 1.1's routed base (run route-12),
+timed by sign-off at 6.25 ns, misses setup at slow on 472 endpoints by up to
+0.774 ns (``runs/speed_grade.rst``). 301 of them are SRAM reads, whose
+macro clocked late or whose register sat up to 750 um from its pin. The rest
+are selects with a large fanout and the multiplier's first stage. Its tree
+also put registers 11 to 19 cells below the port at a mean arrival of
+2.32 ns, which the 5% OCV acts on, and needed 43 delay buffers and 524 dummy
+loads to balance its gated branches against the free-running one.
+
+Budgets at slow
+~~~~~~~~~~~~~~~
+
+A scan flop (``sg13g2_sdfrbpq_1``) takes about 0.41 ns from clock to Q and
+0.34 ns of setup at slow, and the uncertainty is 0.21 ns. That leaves 5.29 ns
+of a period for logic and wire, 5.04 ns once the 5% late derate is taken
+off. With register arrivals within 0.4 ns and about 1.1 ns of common tree
+above any two registers, the OCV on the uncommon part costs at most 0.05 ns
+more, so each class below gets about 5.0 ns of nominal delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Class
+     - Path at slow
+     - Budget and design
+   * - SRAM read
+     - clock-to-output 5.61 ns x 1.05 = 5.89 ns, wire to the register 0.05 ns,
+       setup 0.34 ns
+     - needs 6.28 ns against 6.04 ns, so a lead of at least 0.24 ns. The
+       SRAM clock pin is a leaf driver of the tree, one clock gate stage
+       (about 0.3 ns) ahead of its read registers, which sit beside its pins
+   * - SRAM inputs
+     - register to A_ADDR, A_DIN, A_MEN, A_WEN, setup up to 0.85 ns
+     - 6.25 - 0.21 - 0.3 (lead) - 0.41 - 0.85 = 4.5 ns for one wire, met
+       with room. Hold at fast: SRAM hold up to 0.42 ns plus the lead at
+       fast (about 0.13 ns), met by the wire and delay cells
+   * - Accumulator add stage
+     - bank read register, pair select, 24-bit add, write-data register
+     - 5.0 ns. Each lane's pair select has its own copy of the pair bit.
+       The late change's clamp moves after the write-data registers
+       (*Late change*), so the stage carries only its overflow test
+   * - Bank address
+     - skid and issue selects to the address registers
+     - 5.0 ns. The read select takes ``phase`` instead of the muxed index
+       parity, and the index muxes have their own copy of ``skid_valid``
+   * - Multiplier stage 1
+     - operand registers, Booth rows, carry-save tree
+     - 5.0 ns. The Booth digits are decoded before the operand register and
+       the multiplicand has two copies, one for rows 0 to 3 and one for 4 to 8
+   * - Multiplier stage 2 and the loop add
+     - carry-save sum, shift, four-term add into the state
+     - 5.0 ns. The sum is a carry-select add split at bit 34, and the offset
+       term is registered one stage before the add
+   * - Control fan-out
+     - ``analysis_start`` and ``running`` to every lane's enables
+     - 5.0 ns, buffered by repair. Synthesis merges copies of such a
+       register, and a kept copy per lane was left out (``runs/rtl_160.rst``)
+   * - Ring crossing
+     - synchroniser first stages and qualified payloads
+     - one core period, 6.25 ns, ignoring clock latency. Each path is one
+       wire of about 1 ns
+   * - Ports
+     - streams 2.8 ns, sequencer 3.5 ns, ring 18 ns
+     - unchanged in ns. The registers beside the pins keep the 0.5 ns port
+       register skew
+
+The RTL changes are internal retimings and copies of registers, with the
+ports equal in every cycle to release 1.0's RTL (``make check-ports``). Each
+is recorded with the report line that asked for it in ``runs/rtl_160.rst``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by ``flow/clock_build.tcl`` before the tree builder runs,
+which then builds only the ``ring_clk`` tree. Every clock gate is cloned
+down to the leaves. A gate's registers are split into groups of at most 8
+registers within 100 um of each other, and each group gets its own copy of
+the gate (``sg13g2_slgcp_1``) at its centre, with the gate's enable and test
+enable. The free-running registers get a ``buf_1`` leaf for each such group.
+Every register is therefore exactly one cell below a leaf driver, and the
+gates no longer need a trunk of their own or delay buffers on the other
+branches.
+
+The leaf drivers, and the 14 SRAM clock pins with them, are split top down
+into equal parts by position. Where a macro row parts a set, the cut follows
+the row, because only Metal5 crosses a macro and it runs east to west. Each
+part gets a buffer at its centre, and every leaf driver is the same number
+of buffers below the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Level
+     - Cell
+     - Count
+     - Drives
+   * - trunk
+     - buf_16
+     - 2
+     - from the west-edge pin (0, 537.6 um) to the root, one for each 800 um
+   * - root
+     - buf_16
+     - 1
+     - the four quadrants
+   * - 2
+     - buf_16
+     - 4
+     - up to 8 buffers over a quadrant (1,168 x 730 um)
+   * - 3
+     - buf_16
+     - 32
+     - up to 8 buffers over about 290 x 180 um
+   * - 4
+     - buf_8
+     - about 250
+     - about 6.5 leaf drivers
+   * - leaf
+     - slgcp_1 clones, buf_1
+     - about 1,500 and 140
+     - at most 8 registers within 100 um
+
+Registers sit 7 cells below the port. The clock nets are routed on Metal4
+and Metal5, at a quarter of Metal2's resistance. A buffer whose slowest edge
+at slow is over 0.18 ns is sized up, as in release 1.1. A trial on route-12's
+placement (``runs/speed_grade.rst``, t4) read a mean register arrival of
+1.61 ns at slow on the global routes, arrivals 1.40 to 1.84 ns, against the
+targets of at most 1.6 ns and 0.4 ns.
+
+The SRAM's lead is one leaf stage. Its read registers are moved beside
+its DOUT pins after global placement (``flow/sram_registers.tcl``), before
+the scan chains are stitched, and take the gate clones of their own groups,
+so the SRAM, on a level-4 net, comes about one gate delay ahead of them. At
+fast the lead shrinks with the gate delay to about 0.13 ns, which the
+SRAM inputs' hold pays.
+
+Cloned gates have three hazards. Every clone of a gate must open in the same
+cycles, which holds because each takes the gate's own enable net, and the
+clock gating check times that net to each clone. The enable net now has up
+to 140 loads, buffered by repair, and must still settle within the cycle.
+In shift, ``test_mode`` holds every clone open, so the chains see the same
+edges as with one gate. The four flag flops of the late change need
+free-running leaves with room in the accumulator bands, which
+``flow/band_leaves.tcl`` checks.
+
+Hold is repaired to 0.05 ns past zero at both corners (0.1 ns up to
+release 1.1). Of route-12's hold cells, traced on its final database as
+2,444 chains of 2,840 cells, 1,571 chains end on scan inputs (SCD), 528 on
+D pins, 140 at SRAM inputs and 697 on other logic. A scan path is one wire
+from Q to the next flop's SCD, so it misses hold wherever the next flop's
+branch is later than the first one's by more than the clock-to-Q at fast,
+and with the margin of 0.1 ns nearly every such pair between two branches
+took a cell.
 
 Resets
 ------

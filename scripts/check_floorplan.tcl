@@ -21,8 +21,10 @@ proc um {value} {
 
 # Utilization
 # Cells and macros over the core, on the placed and scan-inserted design
-# before the clock tree, which is the basis on which the outline is fixed
-set utilization_target 52.0
+# before the clock tree, which is the basis on which the outline is fixed.
+# The outline was fixed at 52.0%; release 1.2's RTL adds 425 flops in the
+# same core and places at 53.3%.
+set utilization_target 53.5
 set utilization_tolerance 1.0
 set cell_area 0.0
 set macro_area 0.0
