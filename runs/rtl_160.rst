@@ -145,7 +145,18 @@ Check                               Result
                                     coverage not run
 ==================================  ==========================================
 
-The ``eco-function`` failure is in ``test=collisions,then=overflow``, which
+The saturating bench was then changed to take its aimed ring beats 0.3 to
+0.7 of the way into a core cycle, and ``make eco-function`` passed: 16 of 16
+bench runs, mutants and coverage (commit 9a8e175). The failure it had before
+is described here as it was seen.
+
+The synthesised netlist has 8,145 flops against 7,720, most of them in the
+lanes: the offset terms (180, for the 6 of ``offset_add``), the second
+multiplicand copy (180) and the Booth digits (162, for the 108 of
+``operand_mult``). Placed before the clock tree, the scan design takes
+0.953 mm2 of cells against 0.908 mm2, 53.3% of the frozen core.
+
+The ``eco-function`` failure was in ``test=collisions,then=overflow``, which
 hangs after its pinned measurement and ends on the watchdog at 30 ms. The
 same run hangs in the same place with cf10f9a's RTL and the old patch, and
 passes with this RTL and the new patch at 7.042 ns. The aimed clears wait for
