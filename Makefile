@@ -119,8 +119,9 @@ finish: route
 
 .PHONY: tree-report
 TREE_STAGE ?= 6_final
+TREE_SPEF ?=
 tree-report:
-	$(ORFS) run TREE_STAGE=$(TREE_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/tree_report.tcl RUN_LOG_NAME_STEM=tree_$(TREE_STAGE)
+	$(ORFS) run TREE_STAGE=$(TREE_STAGE) TREE_SPEF=$(TREE_SPEF) RUN_SCRIPT=$(CURDIR)/scripts/tree_report.tcl RUN_LOG_NAME_STEM=tree_$(TREE_STAGE)
 	grep -q "^hold cells" $(FLOW_LOGS)/tree_$(TREE_STAGE).log
 
 .PHONY: final-timing
@@ -200,6 +201,7 @@ signoff-base:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_RESULTS)/6_final.odb CHECK_WORK=$(CHECK_WORK)/base || status=1; \
 	$(MAKE) --no-print-directory check-xprop CHECK_WORK=$(CHECK_WORK)/base || status=1; \
 	$(MAKE) --no-print-directory check-tm2 GDS=$(FLOW_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory tree-report TREE_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
 
 signoff-eco:
@@ -211,6 +213,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_FLOW_RESULTS)/6_final.odb CHECK_WORK=$(CHECK_WORK)/eco || status=1; \
 	$(MAKE) --no-print-directory eco-xprop || status=1; \
 	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_FLOW_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory tree-report FLOW_VARIANT=eco TREE_SPEF=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -16,10 +16,16 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(PROJECT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set spef $::env(RESULTS_DIR)/${stage}_timing_slow.spef
+if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
+  set spef $::env(TREE_SPEF)
+}
 if {[file exists $spef]} {
   read_spef $spef
   set source "extraction $spef"
-} elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
+} elseif {[string match 5_2* $stage] || [string match 5_3* $stage] || [string match 6_* $stage]} {
+  puts "ERROR: no slow extraction $spef for the routed stage $stage"
+  exit 1
+} elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
   set source "global routes"
 } else {
