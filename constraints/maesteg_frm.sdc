@@ -135,18 +135,18 @@ if {$mode eq "flow"} {
   set_false_path -setup -from $scan_controls -to [get_clocks ring_clk]
 
   # Room for the late change
-  # The saturating revision puts a clamp after each accumulator sum, on the
-  # paths into the write-data registers, by an ECO that may only size its own
-  # cells. The flow therefore closes those registers 1.2 ns early: their setup
-  # uncertainty here is 1.41 ns against the 0.21 ns that sign-off applies.
-  # On route-2 the clamp cost 1.265 ns (setup -1.365 ns in the base and
-  # -2.630 ns after the ECO). The ECO's own session sets FLOW_ECO_ROOM to 0.
+  # The saturating revision registers each sum's overflow test beside the
+  # sum's sign bit and clamps the registered sum in the write cycle, by an
+  # ECO that may only size its own cells. The test is two gates after the
+  # wrapped sign, so the flow closes the four sign registers 0.4 ns early:
+  # their setup uncertainty here is 0.61 ns against the 0.21 ns that sign-off
+  # applies. The ECO's own session sets FLOW_ECO_ROOM to 0.
   if {![info exists ::env(FLOW_ECO_ROOM)] || $::env(FLOW_ECO_ROOM) != 0} {
-    set eco_clock_pins [get_pins {u_accumulator.even_write_data*/CLK u_accumulator.odd_write_data*/CLK}]
-    if {[llength $eco_clock_pins] != 96} {
-      error "maesteg_frm.sdc: [llength $eco_clock_pins] write-data clock pins, not 96"
+    set eco_clock_pins [get_pins {u_accumulator.even_write_data?23?*/CLK u_accumulator.even_write_data?47?*/CLK u_accumulator.odd_write_data?23?*/CLK u_accumulator.odd_write_data?47?*/CLK}]
+    if {[llength $eco_clock_pins] != 4} {
+      error "maesteg_frm.sdc: [llength $eco_clock_pins] sign-bit clock pins, not 4"
     }
-    set_clock_uncertainty -setup 1.41 $eco_clock_pins
+    set_clock_uncertainty -setup 0.61 $eco_clock_pins
   }
 }
 

@@ -344,3 +344,168 @@ findings follow as PR-1 to PR-25.
      - minor
      - The goal is the specification's and is judged by sign-off on the routed design.
      - sign-off ``goals`` (``power_mw``) of route-9, both revisions
+
+The 160 MHz speed grade of release 1.2 (``doc/plan.rst``, *Speed grade of
+160 MHz*, with the late change moved after the write-data registers) was
+reviewed the same way, from the specification and the plan only. Its
+findings follow as R12-1 to R12-21, with the fix that the plan then took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - An SRAM's clock pin, as one leaf driver among the rest, shares a
+       last-level net with one or two groups of its read registers at most.
+       A group on a net 0.1 ns earlier than the SRAM's sees 0.2 ns of lead
+       against the 0.24 ns that the read needs.
+     - serious
+     - Each SRAM and the leaf drivers of its read registers get a branch of
+       their own beside the root: the read leaves hang on SRAM buffers and
+       the SRAM's pin on their input net, so every read register is one
+       SRAM buffer and one leaf stage after its SRAM. The tree report gives
+       each SRAM's least lead.
+     - ``make tree-report`` (per-SRAM least lead) and sign-off ``slack``
+       setup at slow
+   * - R12-2
+     - A clock gate (``sg13g2_slgcp_1``, the only size) driving eight
+       registers gives edges the sizing cannot mend. A trial read 0.35 ns at
+       slow, about 0.23 ns at typical, over the 150 ps clock-pin limit.
+     - serious
+     - Each gate drives its group through a ``buf_2``, which the sizing
+       covers. The specification's limit is judged by sign-off at typical.
+     - sign-off ``clocks`` (clock-pin slew at typical), tree report's
+       slowest edge by driver
+   * - R12-3
+     - The budgets at slow leave the skew out, and two registers in
+       different quadrants share only three stages, so the OCV and the
+       skew can cost about 0.5 ns on cross-quadrant paths.
+     - moderate
+     - The budgets give cross-quadrant classes the spread of the tree as
+       well, and the repair times every path with propagated clocks and
+       reconvergence pessimism removed.
+     - sign-off ``slack`` setup at slow with OCV
+   * - R12-4
+     - The tree's figures have no stated measurement, and the trial missed
+       both targets.
+     - moderate
+     - ``scripts/tree_report.tcl`` reads the routed database with sign-off's
+       slow extraction in func, over every core_clk register clock pin,
+       SRAMs apart, and ``make signoff`` runs it. The SDC counts the port
+       budgets from the mean arrival that it finds on the built tree.
+     - ``make tree-report`` in ``signoff-base`` and ``signoff-eco``
+   * - R12-5
+     - Gated and free-running registers hang on different leaf cells, so
+       equal levels do not give equal arrivals.
+     - moderate
+     - Every register is two cells below the last level: a gate and its
+       ``buf_2``, or a ``buf_2`` leaf driver and a ``buf_2``.
+     - tree report (cells from the port, spread)
+   * - R12-6
+     - A clone latches its enable one leaf stage ahead of the registers,
+       through an enable net of up to 140 loads. A late enable at one clone
+       would open that group a cycle late.
+     - moderate
+     - The clock gating check times each clone's enable at slow and fast,
+       and the repair buffers the enable nets. Every clone takes the same
+       net, so none can differ by a cycle while the check passes.
+     - sign-off ``slack`` (gating checks, setup at slow and hold at fast),
+       gate-level simulation of both netlists
+   * - R12-7
+     - Scan chains that cross from core_clk to ring_clk, and capture with
+       both clocks, are not covered.
+     - moderate
+     - The chains are stitched by clock, seven on core_clk and one on
+       ring_clk, so no chain crosses. With ``test_mode`` held the clones'
+       enables are not tested by scan, as in release 1.1.
+     - floorplan check (chain clocks), ``make check-scan``, sign-off
+       ``crossings``
+   * - R12-8
+     - The late change's eight flops need free-running leaves with room
+       near their sign registers, and the check asked for one leaf a band.
+     - moderate
+     - ``flow/band_leaves.tcl`` asks for four free leaves a band, and the
+       ECO takes the nearest leaf with room for each flop.
+     - tree stage of the base (FLW-0955), the ECO's frozen check and run
+       record
+   * - R12-9
+     - A patch that keeps the clamp before the register would not match the
+       ECO's registers under a register-mapped proof.
+     - moderate
+     - ``eco/rtl.patch`` carries the ECO's structure: wrapped-sum and
+       saturation registers, and the clamp in the write cycle.
+     - sign-off ``equiv`` of the saturating revision
+   * - R12-10
+     - The lead helps the SRAM inputs' hold, and costs the read path's.
+     - minor
+     - The plan's SRAM rows were corrected. The read path's hold at fast
+       has DOUT at least 1.9 ns after the SRAM's clock against a lead of
+       about 0.2 ns.
+     - sign-off ``slack`` hold at fast
+   * - R12-11
+     - The 400-cell count of the late change is not given.
+     - minor
+     - The ECO's run record counts added and moved cells, and the sign-off
+       goal judges them.
+     - sign-off ``goals`` and ``frozen`` of the saturating revision
+   * - R12-12
+     - The level-3 part size in the tree table is half of what 32 buffers
+       give over the quadrants.
+     - minor
+     - The table was corrected.
+     - none needed
+   * - R12-13
+     - Part centres in the north-west fall on macros.
+     - minor
+     - Detailed placement moves each tree buffer to the nearest legal site,
+       and the tree report reads the result.
+     - tree stage's placement check, tree report
+   * - R12-14
+     - The hold margin does not say whether it adds to the uncertainty.
+     - minor
+     - The repair works to 0.05 ns past the 0.05 ns hold uncertainty, at
+       both corners, with the scan controls free so that shift paths are
+       repaired too.
+     - sign-off ``slack`` hold in func and shift
+   * - R12-15
+     - Reset recovery at 6.25 ns has no budget row.
+     - minor
+     - Recovery and removal are timed by sign-off against the built tree.
+     - sign-off ``slack`` (recovery, removal)
+   * - R12-16
+     - The cloned gates and the always-running upper tree have no power
+       figure at 160 MHz.
+     - minor
+     - The goal of 29.0 mW stands and is judged on the routed design.
+     - sign-off ``goals`` (``power_mw``)
+   * - R12-17
+     - Shift through cloned gates.
+     - no failure
+     - ``test_mode`` holds every clone open.
+     - ``make check-scan`` on both revisions
+   * - R12-18
+     - The ring crossing and the resets at one core period.
+     - no failure
+     - none needed
+     - sign-off ``crossings`` and ``constrained``, reset bench runs
+   * - R12-19
+     - The clamp, the overflow test and the flag's set and clear.
+     - no failure
+     - none needed
+     - the saturating revision's bench runs
+   * - R12-20
+     - The RTL retimings (read select on ``phase``, Booth decode, offset
+       register).
+     - no failure
+     - none needed
+     - ``make check-ports``, bench runs
+   * - R12-21
+     - The port budgets at the new arrivals.
+     - no failure
+     - none needed
+     - sign-off port budgets and port register skew

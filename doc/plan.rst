@@ -281,10 +281,10 @@ Timing budgets
 
 The SRAM read path binds. At the slow corner DOUT comes 5.26 to 5.61 ns after
 the macro's clock, so DOUT goes straight into a register placed beside the
-pin, and the tree clocks each SRAM one leaf stage before the registers that
+pin, and the tree clocks each SRAM about 0.45 ns before the registers that
 take its read data (*Speed grade of 160 MHz* gives the budget). The
-macros' negative input setup absorbs that lead, and the hold that it costs
-at the SRAM inputs is met by delay cells.
+macros' input setup takes that lead from the address and write paths,
+which start at a register and have ns to spare.
 
 The Goertzel loop has no slack stage, so each multiplier stage and the add
 must fit in one period with scan flops, 5% derates and the uncertainty, and
@@ -501,9 +501,12 @@ Budgets at slow
 A scan flop (``sg13g2_sdfrbpq_1``) takes about 0.41 ns from clock to Q and
 0.34 ns of setup at slow, and the uncertainty is 0.21 ns. That leaves 5.29 ns
 of a period for logic and wire, 5.04 ns once the 5% late derate is taken
-off. With register arrivals within 0.4 ns and about 1.1 ns of common tree
-above any two registers, the OCV on the uncommon part costs at most 0.05 ns
-more, so each class below gets about 5.0 ns of nominal delay.
+off. Two registers under one level-3 buffer share about 1.1 ns of tree,
+so the OCV on the rest costs about 0.05 ns, and each class below gets about
+5.0 ns of nominal delay. Across the core they share only the trunk and the
+root (about 0.55 ns), so a path between level-2 parts also pays about
+0.1 ns of OCV and the spread of the tree, up to 0.4 ns, and gets about
+4.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -515,14 +518,14 @@ more, so each class below gets about 5.0 ns of nominal delay.
    * - SRAM read
      - clock-to-output 5.61 ns x 1.05 = 5.89 ns, wire to the register 0.05 ns,
        setup 0.34 ns
-     - needs 6.28 ns against 6.04 ns, so a lead of at least 0.24 ns. The
-       SRAM clock pin is a leaf driver of the tree, one clock gate stage
-       (about 0.3 ns) ahead of its read registers, which sit beside its pins
+     - needs 6.28 ns against 6.04 ns, so a lead of at least 0.24 ns. Each
+       SRAM is clocked one SRAM buffer and one leaf stage (about 0.45 ns)
+       ahead of its read registers, which sit beside its pins
    * - SRAM inputs
      - register to A_ADDR, A_DIN, A_MEN, A_WEN, setup up to 0.85 ns
-     - 6.25 - 0.21 - 0.3 (lead) - 0.41 - 0.85 = 4.5 ns for one wire, met
-       with room. Hold at fast: SRAM hold up to 0.42 ns plus the lead at
-       fast (about 0.13 ns), met by the wire and delay cells
+     - 6.25 - 0.21 - 0.45 (lead) - 0.41 - 0.85 = 4.3 ns for one wire, met
+       with room. Hold at fast: SRAM hold up to 0.42 ns, less the lead at
+       fast (about 0.2 ns), met by the wire and delay cells
    * - Accumulator add stage
      - bank read register, pair select, 24-bit add, write-data register
      - 5.0 ns. Each lane's pair select has its own copy of the pair bit.
@@ -565,16 +568,29 @@ which then builds only the ``ring_clk`` tree. Every clock gate is cloned
 down to the leaves. A gate's registers are split into groups of at most 8
 registers within 100 um of each other, and each group gets its own copy of
 the gate (``sg13g2_slgcp_1``) at its centre, with the gate's enable and test
-enable. The free-running registers get a ``buf_1`` leaf for each such group.
-Every register is therefore exactly one cell below a leaf driver, and the
-gates no longer need a trunk of their own or delay buffers on the other
-branches.
+enable, driving the group through a ``buf_2``. The free-running registers
+get a ``buf_2`` leaf driver and a ``buf_2`` leaf buffer for each such group.
+Every register is therefore exactly two cells below the last level of the
+tree, and the gates need no trunk of their own and no delay buffers on the
+other branches. The gate cell has one size, and driving eight registers
+itself it gave edges of 0.35 ns at slow, over the 150 ps clock-pin limit at
+typical, which the ``buf_2`` and the sizing now keep to 0.18 ns at slow.
 
-The leaf drivers, and the 14 SRAM clock pins with them, are split top down
-into equal parts by position. Where a macro row parts a set, the cut follows
-the row, because only Metal5 crosses a macro and it runs east to west. Each
-part gets a buffer at its centre, and every leaf driver is the same number
-of buffers below the root.
+Each SRAM forms a group with the leaf drivers of its read registers, which
+sit beside its pins (``flow/sram_registers.tcl``, run after global
+placement and before the scan chains are stitched). Those leaf drivers hang
+on SRAM buffers (``clksram``, ``buf_16``, at most four each) that stand in
+for the last level, and the SRAM buffers' inputs and the SRAM's clock pin
+share a level-3 net. Every read register then comes one SRAM buffer and one
+leaf stage after its SRAM (the lead), at the same depth as every other
+register.
+
+The leaf drivers and the SRAM groups are split top down into parts by
+position, each SRAM group weighing as many last-level nets as it has pins.
+Where a macro row parts a set, the cut follows the row, because only Metal5
+crosses a macro and it runs east to west. Each part gets a buffer at its
+centre, which detailed placement moves to the nearest legal site, and every
+leaf driver is the same number of buffers below the root.
 
 .. list-table::
    :header-rows: 1
@@ -591,55 +607,63 @@ of buffers below the root.
    * - root
      - buf_16
      - 1
-     - the four quadrants
+     - 7 buffers over the core
    * - 2
      - buf_16
-     - 4
-     - up to 8 buffers over a quadrant (1,168 x 730 um)
+     - 7
+     - up to 8 buffers over about 670 x 730 um
    * - 3
      - buf_16
-     - 32
-     - up to 8 buffers over about 290 x 180 um
-   * - 4
-     - buf_8
-     - about 250
-     - about 6.5 leaf drivers
-   * - leaf
-     - slgcp_1 clones, buf_1
+     - about 47
+     - up to 8 buffers or SRAM pins over about 290 x 260 um
+   * - 4 (or SRAM buffer)
+     - buf_8 (buf_16)
+     - about 260 (46)
+     - about 6 leaf drivers (at most 4)
+   * - leaf driver
+     - slgcp_1 clone, or buf_2
      - about 1,500 and 140
+     - one buf_2
+   * - leaf buffer
+     - buf_2
+     - one for each leaf driver
      - at most 8 registers within 100 um
 
-Registers sit 7 cells below the port. The clock nets are routed on Metal4
+Registers sit 8 cells below the port. The clock nets are routed on Metal4
 and Metal5, at a quarter of Metal2's resistance. A buffer whose slowest edge
-at slow is over 0.18 ns is sized up, as in release 1.1. A trial on route-12's
-placement (``runs/speed_grade.rst``, t4) read a mean register arrival of
-1.61 ns at slow on the global routes, arrivals 1.40 to 1.84 ns, against the
-targets of at most 1.6 ns and 0.4 ns.
+at slow is over 0.18 ns is sized up, as in release 1.1. The figures are read
+by ``scripts/tree_report.tcl`` at slow over every ``core_clk`` register clock
+pin in the functional mode, SRAMs apart, from sign-off's extraction on the
+routed database (``make tree-report``, run by ``make signoff-base`` and
+``make signoff-eco``). A trial on route-12's placement (``runs/speed_grade.rst``,
+t10) read on the global routes a mean arrival of 1.70 ns, arrivals 1.36 to
+1.86 ns, and a least SRAM lead of 0.42 ns, against the targets of at most
+1.6 ns and 0.4 ns.
 
-The SRAM's lead is one leaf stage. Its read registers are moved beside
-its DOUT pins after global placement (``flow/sram_registers.tcl``), before
-the scan chains are stitched, and take the gate clones of their own groups,
-so the SRAM, on a level-4 net, comes about one gate delay ahead of them. At
-fast the lead shrinks with the gate delay to about 0.13 ns, which the
-SRAM inputs' hold pays.
+The lead costs the read path's hold and helps the SRAM inputs' hold. At fast
+the SRAM's DOUT comes at least 1.9 ns after its clock, far beyond a lead of
+about 0.2 ns there. The inputs (address, enables, write data) are launched
+by registers that come after the SRAM's clock, so the SRAM's hold time of
+up to 0.42 ns at fast is met, less that lead, by the wire and delay cells.
 
 Cloned gates have three hazards. Every clone of a gate must open in the same
 cycles, which holds because each takes the gate's own enable net, and the
-clock gating check times that net to each clone. The enable net now has up
-to 140 loads, buffered by repair, and must still settle within the cycle.
-In shift, ``test_mode`` holds every clone open, so the chains see the same
-edges as with one gate. The four flag flops of the late change need
-free-running leaves with room in the accumulator bands, which
-``flow/band_leaves.tcl`` checks.
+clock gating check times that net to each clone at slow and fast. The
+enable net now has up to 140 loads, buffered by repair, and must settle a
+leaf stage before the registers' edge. In shift, ``test_mode`` holds every
+clone open, so the chains see the same edges as with one gate. The eight
+new flops of the late change need free-running leaves with room in the
+accumulator bands, four in each, which ``flow/band_leaves.tcl`` checks.
 
-Hold is repaired to 0.05 ns past zero at both corners (0.1 ns up to
-release 1.1). Of route-12's hold cells, traced on its final database as
-2,444 chains of 2,840 cells, 1,571 chains end on scan inputs (SCD), 528 on
-D pins, 140 at SRAM inputs and 697 on other logic. A scan path is one wire
-from Q to the next flop's SCD, so it misses hold wherever the next flop's
-branch is later than the first one's by more than the clock-to-Q at fast,
-and with the margin of 0.1 ns nearly every such pair between two branches
-took a cell.
+Hold is repaired to 0.05 ns past the 0.05 ns hold uncertainty at both
+corners (0.1 ns past it up to release 1.1), with the scan controls free so
+that shift paths are repaired too. Of route-12's hold cells, traced on its
+final database as 2,444 chains of 2,840 cells, 1,571 chains end on scan
+inputs (SCD), 528 on D pins, 140 at SRAM inputs and 697 on other logic. A
+scan path is one wire from Q to the next flop's SCD, so it misses hold
+wherever the next flop's branch is later than the first one's by more than
+the clock-to-Q at fast, and with the margin of 0.1 ns nearly every such pair
+between two branches took a cell.
 
 Resets
 ------

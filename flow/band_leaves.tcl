@@ -1,6 +1,7 @@
 # Clock leaves with room in each accumulator band
-# The late change adds one flop to each band on an existing leaf, and the
-# fanout limit of 8 binds clock nets, so each band needs a leaf under 8 sinks.
+# The late change adds four flops to each band on existing leaves, and the
+# fanout limit of 8 binds clock nets, so each band needs four leaves under 8
+# sinks.
 set block [ord::get_db_block]
 proc bank_box {index} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -66,7 +67,8 @@ foreach {band upper lower} {even 0 2 odd 1 3} {
     }
   }
   utl::info FLW 955 "$band accumulator band: $leaves clock leaves, $room of them ungated core_clk leaves under 8 sinks"
-  if {!$room} {
-    utl::error FLW 956 "$band accumulator band has no ungated core_clk leaf under 8 sinks"
+  # Two flag flops and two saturation flops join each band
+  if {$room < 4} {
+    utl::error FLW 956 "$band accumulator band has $room ungated core_clk leaves under 8 sinks, not the 4 that the late change takes"
   }
 }

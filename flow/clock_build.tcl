@@ -19,10 +19,21 @@ set leaf_diameter [expr {100 * $dbu}]
 # crosses a macro, east to west, so a part that straddles a row is wired
 # round its end: on a trial on route-12's placement such level-4 nets in the
 # accumulator bands came 0.7 ns late.
+# An item is {x y pins weight}: a leaf driver's clock pin (weight 1), a
+# built buffer's input, or an SRAM's group of pins, each of which takes a
+# sink of the last-but-one level and so weighs a whole last-level net
+proc weight {items} {
+  set total 0
+  foreach item $items {
+    incr total [expr {[llength $item] > 3 ? [lindex $item 3] : 1}]
+  }
+  return $total
+}
+
 proc macro_cut {items parts capacity} {
   set best ""
   set best_balance 0.0
-  set count [llength $items]
+  set count [weight $items]
   foreach box $::tree_macros {
     lassign $box x0 y0 x1 y1
     foreach axis {1 0} {
@@ -54,9 +65,9 @@ proc macro_cut {items parts capacity} {
           lappend above $item
         }
       }
-      set share [expr {double([llength $below]) / $count}]
+      set share [expr {double([weight $below]) / $count}]
       set below_parts [expr {max(1, min($parts - 1, int(round($parts * $share))))}]
-      if {[llength $below] > $below_parts * $capacity || [llength $above] > ($parts - $below_parts) * $capacity} {
+      if {[weight $below] > $below_parts * $capacity || [weight $above] > ($parts - $below_parts) * $capacity} {
         continue
       }
       set balance [expr {min($share, 1.0 - $share)}]
@@ -89,7 +100,18 @@ proc split_parts {items parts capacity} {
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $items]
   set first_parts [expr {$parts / 2}]
-  set cut [expr {int(round([llength $sorted] * double($first_parts) / $parts))}]
+  set wanted [expr {[weight $sorted] * double($first_parts) / $parts}]
+  set cut 0
+  set running 0
+  foreach item $sorted {
+    set step [weight [list $item]]
+    if {$cut > 0 && $running + $step / 2.0 > $wanted} {
+      break
+    }
+    incr running $step
+    incr cut
+  }
+  set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
   return [concat [split_parts [lrange $sorted 0 [expr {$cut - 1}]] $first_parts $capacity] \
                  [split_parts [lrange $sorted $cut end] [expr {$parts - $first_parts}] $capacity]]
 }
@@ -169,7 +191,7 @@ foreach inst [$block getInsts] {
 
 set root_net [[$block findBTerm core_clk] getNet]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_1]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_2]
 
 # Sinks of the root net
 set free_sinks {}
@@ -191,8 +213,13 @@ foreach iterm [$root_net getITerms] {
 # Gate clones
 # The original gate keeps the first group. Its enable and test pins are
 # shared by every clone, so all of them open and close on the same edge.
+# Each gate drives its group through a buf_2 beside it: a sg13g2_slgcp_1
+# driving eight registers gave edges of 0.35 ns at slow on a trial, over the
+# 150 ps clock-pin limit at typical.
 set leaf_drivers {}
+set gated_leaves [dict create]
 set clones 0
+set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -212,68 +239,163 @@ foreach gate $gates {
     }
     if {$index == 0} {
       set driver $gate
+      set gate_net $gated_net
     } else {
       set driver [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
       foreach pin {GATE SCE} {
         [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [new_clock_net "[$gated_net getName]_clone$index"]
-      [$driver findITerm GCLK] connect $net
-      foreach item $group {
-        set iterm [lindex $item 2]
-        $iterm disconnect
-        $iterm connect $net
-      }
+      set gate_net [new_clock_net "[$gated_net getName]_clone$index"]
+      [$driver findITerm GCLK] connect $gate_net
       incr clones
     }
+    set buffer [odb::dbInst_create $block $gate_buffer_master "[$driver getName]_leaf"]
+    set leaf_net [new_clock_net "[$gate_net getName]_leaf"]
+    [$buffer findITerm X] connect $leaf_net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      dict set gated_leaves [[$iterm getInst] getName] $driver
+    }
+    [$buffer findITerm A] connect $gate_net
     place_at $driver [centre $group]
+    place_at $buffer [centre $group]
     lappend leaf_drivers [list {*}[centre $group] [$driver findITerm CLK]]
     incr index
   }
 }
-utl::info FLW 933 "[llength $gates] clock gates, $clones clones, groups of at most $fanout_limit registers within [expr {$leaf_diameter / $dbu}] um"
+utl::info FLW 933 "[llength $gates] clock gates, $clones clones, groups of at most $fanout_limit registers within [expr {$leaf_diameter / $dbu}] um, each behind a buf_2"
 
 # Leaf buffers of the free-running registers
-# A buf_1, whose delay comes nearer a clock gate's than a buf_2's: on a trial
-# on route-12's placement the free-running registers came 0.09 ns ahead of
-# the gated ones behind buf_2 leaves. The sizing takes it up where its edge
-# is slow.
+# A leaf driver and a leaf buffer, both buf_2, as a gate and its buffer
+# stand above every gated group, so that every register is two cells below
+# the last level of the tree.
 set index 0
 foreach group [leaf_groups $free_sinks $fanout_limit $leaf_diameter] {
   if {[llength $group] > $fanout_limit} {
     utl::error FLW 934 "a group of [llength $group] free-running registers"
   }
-  set buffer [odb::dbInst_create $block $leaf_master "clkleaf_$index"]
-  set net [new_clock_net "clknet_leaf_$index"]
+  set driver [odb::dbInst_create $block $leaf_master "clkleaf_$index"]
+  set driver_net [new_clock_net "clknet_leaf_$index"]
+  [$driver findITerm X] connect $driver_net
+  set buffer [odb::dbInst_create $block $leaf_master "clkleaf_${index}_leaf"]
+  [$buffer findITerm A] connect $driver_net
+  set net [new_clock_net "clknet_leaf_${index}_leaf"]
   [$buffer findITerm X] connect $net
   foreach item $group {
     set iterm [lindex $item 2]
     $iterm disconnect
     $iterm connect $net
+    dict set gated_leaves [[$iterm getInst] getName] $driver
   }
+  place_at $driver [centre $group]
   place_at $buffer [centre $group]
-  lappend leaf_drivers [list {*}[centre $group] [$buffer findITerm A]]
+  lappend leaf_drivers [list {*}[centre $group] [$driver findITerm A]]
   incr index
 }
 utl::info FLW 935 "$index leaf buffers for [llength $free_sinks] free-running registers"
 
-# SRAM clocks
-# Each SRAM clock pin joins the leaf drivers, so that it hangs on a
-# last-level net and is clocked one leaf stage ahead of the registers that
-# take its read data, which sit beside its pins (sram_registers.tcl) on
-# gated leaves of their own. The SRAM's clock-to-output is 5.61 ns at slow,
-# and the read path needs about 0.25 ns of that lead.
-foreach entry $::sram_clock_pins {
-  set pin [[$block findInst [lindex $entry 0]] findITerm A_CLK]
-  lassign [$pin getAvgXY] found x y
-  lappend leaf_drivers [list $x $y $pin]
+# SRAM groups
+# The leaf drivers of an SRAM's read registers hang on SRAM buffers
+# (clksram, at most four each), which stand in for the last level, and
+# those buffers' inputs and the SRAM's clock pin form one item of the split,
+# so they share a net of the level above. Every read register then comes
+# one SRAM buffer and one leaf stage after its SRAM, about 0.45 ns at slow,
+# at the depth of every other register, where the read path needs 0.24 ns
+# (clock-to-output 5.61 ns at slow). On a trial where the SRAMs were leaf
+# drivers among the rest, read registers on other nets came 0.02 to 0.2 ns
+# after their SRAM.
+proc read_registers {sram} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set queue [list [$iterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $queue]} {incr depth} {
+      set next {}
+      foreach net $queue {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          if {[[$inst getMaster] isSequential]} {
+            lappend found [$inst getName]
+          } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      set queue $next
+    }
+  }
+  return [lsort -unique $found]
 }
+
+set sram_master [[ord::get_db] findMaster sg13g2_buf_16]
+set sram_items {}
+set taken [dict create]
+set sram_index 0
+foreach entry $::sram_clock_pins {
+  set sram [$block findInst [lindex $entry 0]]
+  set owners {}
+  foreach name [read_registers $sram] {
+    if {[dict exists $gated_leaves $name]} {
+      lappend owners [dict get $gated_leaves $name]
+    }
+  }
+  set owners [lsort -unique $owners]
+  set drivers {}
+  foreach item $leaf_drivers {
+    set owner [[lindex $item 2] getInst]
+    if {[lsearch -exact $owners $owner] >= 0 && ![dict exists $taken [$owner getName]]} {
+      lappend drivers $item
+      dict set taken [$owner getName] 1
+    }
+  }
+  if {![llength $drivers]} {
+    utl::error FLW 920 "[$sram getName]: no leaf driver of its read registers"
+  }
+  # At most four leaf drivers for each SRAM buffer, since the read
+  # registers line the macro's 417 to 784 um pin edge
+  set pins {}
+  foreach part [split_parts $drivers [expr {([llength $drivers] + 3) / 4}] 4] {
+    set buffer [odb::dbInst_create $block $sram_master "clksram_$sram_index"]
+    set net [new_clock_net "clknet_sram_$sram_index"]
+    [$buffer findITerm X] connect $net
+    foreach item $part {
+      [lindex $item 2] disconnect
+      [lindex $item 2] connect $net
+    }
+    place_at $buffer [centre $part]
+    lappend pins [list {*}[centre $part] [$buffer findITerm A]]
+    incr sram_index
+  }
+  set clock_pin [$sram findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found x y
+  lappend pins [list $x $y $clock_pin]
+  set group_pins {}
+  foreach pin $pins {
+    lappend group_pins [lindex $pin 2]
+  }
+  lappend sram_items [list {*}[centre $pins] $group_pins [expr {$fanout_limit * [llength $group_pins]}] sram]
+  utl::info FLW 921 "[$sram getName]: [llength [read_registers $sram]] read registers on [llength $drivers] leaf drivers, [expr {[llength $pins] - 1}] SRAM buffers"
+}
+set remaining_drivers {}
+foreach item $leaf_drivers {
+  if {![dict exists $taken [[[lindex $item 2] getInst] getName]]} {
+    lappend remaining_drivers $item
+  }
+}
+set leaf_drivers [concat $remaining_drivers $sram_items]
 
 # Levels above the leaf drivers
 # Each node splits its drivers into the same number of parts, the next
 # whole root of what is left for its levels, so that parts stay alike in
 # size and every leaf driver is the same number of buffers below the root.
-set levels [expr {int(ceil(log([llength $leaf_drivers]) / log($fanout_limit) - 1e-9))}]
+set levels [expr {int(ceil(log([weight $leaf_drivers]) / log($fanout_limit) - 1e-9))}]
 set ::tree_masters [dict create 1 sg13g2_buf_16 2 sg13g2_buf_16 3 sg13g2_buf_16]
 set ::tree_buffers [dict create]
 
@@ -290,31 +412,58 @@ proc build_level {items level levels} {
   [$buffer findITerm X] connect $net
 
   set remaining [expr {$levels - $level + 1}]
+  set total [weight $items]
   if {$remaining <= 1} {
     set children $items
   } else {
     set capacity [expr {int(pow($fanout_limit, $remaining - 1))}]
-    set parts [expr {int(ceil(pow([llength $items], 1.0 / $remaining) - 1e-9))}]
-    set parts [expr {max($parts, int(ceil(double([llength $items]) / $capacity)))}]
+    set parts [expr {int(ceil(pow($total, 1.0 / $remaining) - 1e-9))}]
+    set parts [expr {max($parts, int(ceil(double($total) / $capacity)))}]
     # The root takes the four quadrants only, whose buffers sit 600 um or
     # more from it, when the levels below can take the rest with room
-    if {$level == 1 && $parts > 4 && 4 * $capacity >= 1.2 * [llength $items]} {
+    if {$level == 1 && $parts > 4 && 4 * $capacity >= 1.2 * $total} {
       set parts 4
     }
     if {$parts > $fanout_limit} {
-      utl::error FLW 939 "tree level $level: [llength $items] drivers for $remaining levels"
+      utl::error FLW 939 "tree level $level: $total sinks for $remaining levels"
     }
     set children {}
-    foreach part [split_parts $items $parts $capacity] {
-      lappend children [build_level $part [expr {$level + 1}] $levels]
+    # SRAM groups join the last-but-one level's net, beside its buffers
+    if {$remaining == 2} {
+      set light {}
+      set taken_sinks 0
+      foreach item $items {
+        if {[lindex $item 4] eq "sram"} {
+          lappend children $item
+          incr taken_sinks [llength [lindex $item 2]]
+        } else {
+          lappend light $item
+        }
+      }
+      if {$taken_sinks} {
+        set items $light
+        set parts [expr {min($parts, $fanout_limit - $taken_sinks)}]
+        set parts [expr {max($parts, int(ceil(double([weight $items]) / $capacity)))}]
+      }
+    }
+    if {[llength $items]} {
+      foreach part [split_parts $items [expr {max($parts, 1)}] $capacity] {
+        lappend children [build_level $part [expr {$level + 1}] $levels]
+      }
     }
   }
-  if {[llength $children] > $fanout_limit} {
-    utl::error FLW 936 "tree level $level: [llength $children] children"
+  set sinks 0
+  foreach child $children {
+    incr sinks [llength [lindex $child 2]]
+  }
+  if {$sinks > $fanout_limit} {
+    utl::error FLW 936 "tree level $level: $sinks sinks"
   }
   foreach child $children {
-    [lindex $child 2] disconnect
-    [lindex $child 2] connect $net
+    foreach pin [lindex $child 2] {
+      $pin disconnect
+      $pin connect $net
+    }
   }
   set location [centre $children]
   place_at $buffer $location

@@ -140,10 +140,36 @@ foreach inst [$block getInsts] {
   set lead ""
   if {[llength $reads]} {
     set read_mean [expr {[tcl::mathop::+ {*}$reads] / [llength $reads]}]
-    set lead [format "lead %.3f ns on %d read registers" [expr {$read_mean - $sram_arrival}] [llength $reads]]
+    set lead [format "lead %.3f ns mean, %.3f ns least, on %d read registers" [expr {$read_mean - $sram_arrival}] \
+      [expr {[tcl::mathfunc::min {*}$reads] - $sram_arrival}] [llength $reads]]
   }
   say [format "SRAM %s: clock %.3f ns, %s" [$inst getName] $sram_arrival $lead]
 }
+
+# Clock pin edges at slow, by the kind of cell that drives the pin
+set edges [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master getType] eq "BLOCK" || [string match *lgcp* [$master getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set kind other
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set kind [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+  if {![dict exists $edges $kind] || $slew > [dict get $edges $kind]} {
+    dict set edges $kind $slew
+  }
+}
+set line "slowest register clock edge by driver:"
+foreach kind [lsort [dict keys $edges]] {
+  append line [format " %s %.3f ns" $kind [dict get $edges $kind]]
+}
+say $line
 
 # Cells of the tree
 set kinds [dict create]
