@@ -95,5 +95,37 @@ percentile) and the free-running ones at 1.41 to 1.64 ns behind ``buf_2``
 leaves, so the free-running leaves are ``buf_1`` from then on. The earliest
 registers are those on leaves of one or two registers.
 
+The design review (``doc/design_review.rst``, R12-1 and R12-2) then showed
+two faults of t4 that the tree report confirmed on its global routes: read
+registers on other last-level nets than their SRAM came as little as
+0.02 ns after it (0.24 ns needed), and the gates, driving up to eight
+registers, gave clock edges of 0.346 ns at slow. Every gate and free leaf
+now drives its group through a ``buf_2``, and each SRAM is grouped with the
+leaf drivers of its read registers.
+
+=====  ============================================================  ===============================
+Trial  Tree                                                          Global routes, at slow
+=====  ============================================================  ===============================
+t6     leaf buffers behind the gates, SRAM groups on a branch of      1.626 mean, 1.32 to 2.17 ns,
+       their own under the root                                       least lead 0.34 ns
+t7     t6 with at most four read leaves to an SRAM buffer, two-stage  1.661 mean, 1.46 to 2.19 ns,
+       free leaves                                                    least lead 0.12 ns (bank 6)
+t8     t7 with the SRAM branch on the root's input net                1.726 mean, 1.29 to 2.18 ns
+t9     SRAM groups in the main split, on a last-level net of their    1.637 mean, 1.47 to 1.96 ns,
+       own (read registers one level deeper)                          least lead 0.40 ns
+t10    SRAM groups on level-3 nets, weighted by the sinks they take   1.696 mean, 1.36 to 1.86 ns,
+                                                                     least lead 0.42 ns, 8 cells
+t12    t10 with one trunk buffer instead of two                       1.856 mean, 1.39 to 2.09 ns
+=====  ============================================================  ===============================
+
+t10 is the tree of release 1.2. Every register is 8 cells below the port,
+the slowest register clock edge at slow is 0.175 ns (``buf_2``), and the
+tree has no delay buffer and no dummy load. Its mean and spread on the
+global routes miss the targets of 1.6 ns and 0.4 ns by 0.10 ns. A root of
+four quadrants, as in t4, left no room in some level-3 parts for the SRAM
+groups (FLW-0939), so the root takes seven parts. The separate SRAM branch
+of t6 to t8 came 0.2 ns late or early against the rest wherever it was
+tapped, and a single trunk buffer (t12) made the whole tree 0.16 ns later.
+
 What was not run: none of the trials was routed in detail or extracted, and
 none repaired timing, so their slack figures are not comparable with a run.
