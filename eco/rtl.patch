@@ -12,51 +12,47 @@
  );
  
    // Bank schedule phase
-@@ -184,6 +187,10 @@
-   logic [23:0] even_q_sample;
-   logic [23:0] odd_i_sample;
-   logic [23:0] odd_q_sample;
-+  logic [23:0] even_i_wrapped;
-+  logic [23:0] even_q_wrapped;
-+  logic [23:0] odd_i_wrapped;
-+  logic [23:0] odd_q_wrapped;
-   logic [23:0] even_i_sum;
-   logic [23:0] even_q_sum;
-   logic [23:0] odd_i_sum;
-@@ -205,10 +212,25 @@
-   assign odd_i_sample  = {{8{add_data[47]}}, add_data[47:32]};
-   assign odd_q_sample  = {{8{add_data[63]}}, add_data[63:48]};
- 
--  assign even_i_sum = even_i_base + even_i_sample;
--  assign even_q_sum = even_q_base + even_q_sample;
--  assign odd_i_sum  = odd_i_base + odd_i_sample;
--  assign odd_q_sum  = odd_q_base + odd_q_sample;
-+  assign even_i_wrapped = even_i_base + even_i_sample;
-+  assign even_q_wrapped = even_q_base + even_q_sample;
-+  assign odd_i_wrapped  = odd_i_base + odd_i_sample;
-+  assign odd_q_wrapped  = odd_q_base + odd_q_sample;
-+
-+  // Saturation at the 24-bit limits
-+  // A sum overflows when both operands have one sign and the wrapped sum the
-+  // other, and then takes the limit of the operands' sign.
-+  logic [3:0] saturated;
-+
-+  assign saturated[0] = (even_i_base[23] == even_i_sample[23]) & (even_i_wrapped[23] != even_i_base[23]);
-+  assign saturated[1] = (even_q_base[23] == even_q_sample[23]) & (even_q_wrapped[23] != even_q_base[23]);
-+  assign saturated[2] = (odd_i_base[23] == odd_i_sample[23]) & (odd_i_wrapped[23] != odd_i_base[23]);
-+  assign saturated[3] = (odd_q_base[23] == odd_q_sample[23]) & (odd_q_wrapped[23] != odd_q_base[23]);
-+
-+  assign even_i_sum = saturated[0] ? {even_i_base[23], {23{~even_i_base[23]}}} : even_i_wrapped;
-+  assign even_q_sum = saturated[1] ? {even_q_base[23], {23{~even_q_base[23]}}} : even_q_wrapped;
-+  assign odd_i_sum  = saturated[2] ? {odd_i_base[23], {23{~odd_i_base[23]}}} : odd_i_wrapped;
-+  assign odd_q_sum  = saturated[3] ? {odd_q_base[23], {23{~odd_q_base[23]}}} : odd_q_wrapped;
- 
-   always_ff @(posedge clk) begin
-     if (add_valid) begin
-@@ -217,6 +239,31 @@
+@@ -217,6 +220,68 @@
      end
    end
  
++  // Saturation at the 24-bit limits
++  // A sum overflows when both operands have one sign and the wrapped sum the
++  // other. The write registers keep the wrapped sum, and a clamp register
++  // beside them records the overflow, so that the clamp sits in the write
++  // cycle, which has time to spare, rather than in the add stage.
++  logic [3:0] saturated;
++
++  assign saturated[0] = (even_i_base[23] == even_i_sample[23]) & (even_i_sum[23] != even_i_base[23]);
++  assign saturated[1] = (even_q_base[23] == even_q_sample[23]) & (even_q_sum[23] != even_q_base[23]);
++  assign saturated[2] = (odd_i_base[23] == odd_i_sample[23]) & (odd_i_sum[23] != odd_i_base[23]);
++  assign saturated[3] = (odd_q_base[23] == odd_q_sample[23]) & (odd_q_sum[23] != odd_q_base[23]);
++
++  logic clamp_even_i;
++  logic clamp_even_q;
++  logic clamp_odd_i;
++  logic clamp_odd_q;
++
++  always_ff @(posedge clk) begin
++    if (add_valid) begin
++      clamp_even_i <= saturated[0];
++      clamp_even_q <= saturated[1];
++      clamp_odd_i  <= saturated[2];
++      clamp_odd_q  <= saturated[3];
++    end
++  end
++
++  // Clamp ahead of the banks
++  // An overflowed sum has wrapped to the sign opposite to its limit's, so the
++  // limit is the inverted wrapped sign followed by 23 copies of it.
++  logic [47:0] even_clamped;
++  logic [47:0] odd_clamped;
++
++  assign even_clamped[23:0]  = clamp_even_i ? {~even_write_data[23], {23{even_write_data[23]}}} : even_write_data[23:0];
++  assign even_clamped[47:24] = clamp_even_q ? {~even_write_data[47], {23{even_write_data[47]}}} : even_write_data[47:24];
++  assign odd_clamped[23:0]   = clamp_odd_i ? {~odd_write_data[23], {23{odd_write_data[23]}}} : odd_write_data[23:0];
++  assign odd_clamped[47:24]  = clamp_odd_q ? {~odd_write_data[47], {23{odd_write_data[47]}}} : odd_write_data[47:24];
++
 +  // Sticky overflow flag
 +  // One register for each of the four sums, so that each records its own
 +  // saturation beside its adder; the flag is their OR, so a clear clears
@@ -85,6 +81,15 @@
    // Set clock gates
    logic [1:0] set_enable;
    logic [1:0] set_clock;
+@@ -264,7 +329,7 @@
+       .enable (bank_enable[k]),
+       .write  (bank_write[k]),
+       .addr   (address),
+-      .wdata  ((k % 2 == 1) ? odd_write_data : even_write_data),
++      .wdata  ((k % 2 == 1) ? odd_clamped : even_clamped),
+       .rdata  (rdata)
+     );
+   end
 --- a/rtl/frm_regs.sv
 +++ b/rtl/frm_regs.sv
 @@ -28,6 +28,8 @@
