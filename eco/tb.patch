@@ -102,7 +102,7 @@
            fail($sformatf("ID reads %h under traffic", reply_data));
          if (address >= ADDR_STIMULUS && reply_data != stimulus_shadow[address - ADDR_STIMULUS])
            fail($sformatf("stimulus read %h under traffic", reply_data));
-@@ -1440,6 +1464,349 @@
+@@ -1440,6 +1464,352 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -276,11 +276,14 @@
 +      end
 +      if (!write) write_ok(ADDR_OVERFLOW, 32'd1);
 +
-+      // The sender drives beat 0 at the next falling ring edge
++      // The sender drives beat 0 at the next falling ring edge. At 6.25 ns the
++      // ring period is 6.4 core cycles, so the last beat only ever falls at five
++      // phases 0.2 of a cycle apart, each in cycles of one parity; the window
++      // therefore spans 0.3 of a cycle to take a phase of each parity.
 +      do begin
 +        @(posedge ring_clk);
 +        last_beat_ns = $realtime + RING_PERIOD_NS * beats;
-+      end while (core_phase_at(last_beat_ns) < 0.45 || core_phase_at(last_beat_ns) > 0.55
++      end while (core_phase_at(last_beat_ns) < 0.35 || core_phase_at(last_beat_ns) > 0.65
 +                 || core_cycle_at(last_beat_ns) % 2 != parity);
 +      rx_release_cycle = core_cycle_at(last_beat_ns) + offset;
 +      if (write) begin
@@ -452,7 +455,7 @@
    // Ring protocol: map, forwarding, errors and malformed packets
  
    task automatic expect_forward(logic [63:0] beats, int length, logic [63:0] expected, string what);
-@@ -1790,6 +2157,11 @@
+@@ -1790,6 +2160,11 @@
                              "reset_random", "ring", "collisions"};
    event  test_end;
  
@@ -464,7 +467,7 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1803,10 +2175,23 @@
+@@ -1803,10 +2178,23 @@
        fail({"unknown test ", test_name});
        finish_bench();
      end
@@ -488,7 +491,7 @@
      wait_core(50);
      if (outstanding != 0) fail($sformatf("%0d measurements still outstanding at the end", outstanding));
      $display("%s: %0d starts accepted, %0d dropped, %0d ignored, %0d seq_done", test_name,
-@@ -1826,5 +2211,10 @@
+@@ -1826,5 +2214,10 @@
    initial begin wait (test_go); if (test_name == "reset_random") begin test_reset_random(); -> test_end; end end
    initial begin wait (test_go); if (test_name == "ring") begin test_ring(); -> test_end; end end
    initial begin wait (test_go); if (test_name == "collisions") begin test_collisions(); -> test_end; end end

@@ -68,18 +68,19 @@ registers = ["u_accumulator.bank_enable*", "u_accumulator.bank_write*", "u_accum
 reason = "synthesis merges registers with equal inputs and keeps one name for each merged register"
 
 # Frozen against the base revision
-# The overflow flag's four flops (one for each sum) are the only new clock
-# sinks, each on a leaf of its accumulator band that the base tree left with
-# room. The grid's Metal5 stripes share their layer with signals, so only the
-# layers above it are held. The specification freezes macros, pins, the
+# The overflow flag's four flops and the four clamp registers (one of each
+# for each sum) are the only new clock sinks, each on a leaf of its
+# accumulator band that the base tree left with room. The grid's Metal5
+# stripes share their layer with signals, so only the layers above it are
+# held. The specification freezes macros, pins, the
 # clock tree and the grid, and counts moved cells into the limit of 400, so
 # placement is not kept: moved cells are counted by the goal below.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/maesteg_frm/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_accumulator.overflow*"]
+except = ["u_accumulator.overflow*", "u_accumulator.clamp_*"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the late change adds the sticky overflow flag, one flop for each sum (u_accumulator.overflow_even_i, _even_q, _odd_i and _odd_q), as sinks on existing clock leaves of their bands"
+reason = "the late change adds the sticky overflow flag, one flop for each sum (u_accumulator.overflow_even_i, _even_q, _odd_i and _odd_q), and one clamp register for each sum (u_accumulator.clamp_even_i, _even_q, _odd_i and _odd_q), as sinks on existing clock leaves of their bands"
 
 # The specification's bound on the late change
 [[goal]]
