@@ -423,42 +423,57 @@ Late change
 
 The saturating revision is built on the base's routed database and changes
 nothing frozen: macros, pins, the power grid and the clock tree except for
-the flag's new sinks. ``eco/rtl.patch`` gives its RTL. Since an overflow
-shows in the operands' signs and the wrapped sum's sign, the four adders
-stay, and the clamp is one gate ahead of each of the 96 write-data D pins. A
-sum can overflow only when both operands have one sign (the positive and
-negative cases, known early and gated by ``add_valid``), so bits 0 to 22
-take ``wrapped & keep | set`` with ``set = positive & sign`` and
-``keep = ~negative | sign``, and the sign bit takes
-``sign & ~positive | negative``. The set and keep terms, one inverting gate
-for each two bits, take the sum's sign two stages ahead of the wrapped sign:
-the base gates it with ``add_valid`` in a weak nand3 ahead of the sign
-register's hold gate, so a nand2 beside that nand3 reads the same two nets,
-and an inverter takes the sign along the band to one inverter for each
-cluster of eight bits, which drives the cluster's terms. The cases already
-hold ``add_valid``, so the terms need no gating of their own. The wrapped
-sign drives an inverter and an a22oi for the sign bit and the flag.
+the new sinks. ``eco/rtl.patch`` gives its RTL. The write-data registers
+(``even_write_data`` and ``odd_write_data``) keep the wrapped sums exactly as
+in the base revision, and the clamp sits in the write cycle, between those
+registers and the banks' A_DIN pins, which has several nanoseconds of slack
+because the SRAMs' data setup is negative at slow. The add stage has no room
+for it at 6.25 ns: with the clamp ahead of the D pins, the saturating revision
+kept 4 ps of setup slack at 142 MHz.
+
+Each sum gets a clamp register (``u_accumulator.clamp_even_i``, ``_even_q``,
+``_odd_i`` and ``_odd_q``) that loads with the write data under ``add_valid``
+and holds whether that sum overflowed. An addition overflows when both
+operands have one sign and the wrapped sum the other, and the wrapped sign is
+then the opposite of the limit's sign. With ``w`` the registered 24-bit sum
+and ``s`` its clamp register, the word written to the banks is therefore
+
+  bit i = s ? w[23] : w[i] for i = 0 to 22, and bit 23 = w[23] ^ s
+
+For example, +8,388,000 plus +1,000 wraps to -8,388,216 (``w[23]`` = 1), and
+the clamp gives 0x7FFFFF, which is +8,388,607. Every bank of a lane takes the
+same clamped word. The overflow itself is formed from the operands' signs, known
+early (the positive and negative cases, gated by ``add_valid``), and the
+sum's sign, which comes last. The base gates the sum's sign with
+``add_valid`` in a weak nand3 ahead of the sign register's hold gate, so a
+nand2 beside that nand3 reads the same two nets and gives the inverted sign
+at the same time. The next states of the sum's flag and its clamp register
+are each formed twice from the early cases and the held value, once for
+each value of the sign, and a mux2 on the inverted sign picks one. The
+sum's sign therefore meets one gate on its way to the new flops, about
+0.15 ns at slow, and the sign register's own D net takes no new load.
 
 The sticky flag is held as one flop for each sum,
 ``u_accumulator.overflow_even_i``, ``_even_q``, ``_odd_i`` and ``_odd_q``,
 and the register file reads their OR, so the ring sees one flag with the
-behaviour that the interface gives. Each flop lies beside its sum's sign
-register, so that its next value is one a22oi and one nand2 after the
-wrapped sign; a single flop in the odd band took the even band's term over
-628 um and missed setup by 0.587 ns (``runs/eco_route4.rst``). Each is
-clocked from a free ungated ``core_clk`` leaf of its band near that register
-(``flow/band_leaves.tcl`` checks that each band has free leaves), the latest
-within 40 um of the nearest, and is stitched into the scan chain just ahead
-of a flop on the same leaf. The register file reads the flag at 0x0005 and
-clears it on a write of 1, and reads ID version 0x02.
+behaviour that the interface gives. The flags and the clamp registers lie
+beside their sum's sign register, since a single flag flop in the odd band
+took the even band's term over 628 um and missed setup by 0.587 ns
+(``runs/eco_route4.rst``). Each is clocked from a free ungated ``core_clk``
+leaf of its band near that register (``flow/band_leaves.tcl`` checks that
+each band has free leaves), the latest within 40 um of the nearest, and is
+stitched into the scan chain just ahead of a flop on the same leaf. The
+register file reads the flag at 0x0005 and clears it on a write of 1, and
+reads ID version 0x02.
 
 This departs from the size that the specification's requirements expect for
-the late change, about 120 gates and one flop: on route-7 the change adds 306
-cells, four of them flops, and moves none (``runs/route7.rst``). Each of the four flops joins
-an existing clock leaf and scan chain as the requirements ask of the new
-flop, and the ring sees one flag. The extra cells are the set and keep terms
-for each two bits, the sign's nand2 and inverters and the copies of the cases that keep
-every net of the clamp at eight inputs or fewer.
+the late change, about 120 gates and one flop. The change adds eight flops
+(a flag and a clamp register for each sum), and each joins an existing clock
+leaf and scan chain as the requirements ask of the new flop. Most of the
+other cells are the 96 clamp gates (a mux2 for each of bits 0 to 22 and an
+xor2 for the sign bit) and, for each sum, the buffers that take the clamp
+register and the wrapped sign to the three groups of eight bits along the
+band, which keep every net at eight inputs or fewer.
 
 ``eco/eco.tcl`` builds that logic from new cells rather than copying the
 fan-in cones of the resynthesised netlist, because a copy would replace the
@@ -467,23 +482,41 @@ moved. Each band taps its own copies of the selects near the band, so the
 base's adder nets see one small input at most; the two nets of each sum's
 sign take one nand2 input each. The script checks that each sign register
 is mapped as it expects (a nand2 hold gate on a nand3 with ``add_valid``)
-and stops where it is not. The new cells are placed in the
-free rows of the bands with every base cell locked, and a sizing-only repair
-held to the fan-in cones of the changed endpoints runs first on placement
-estimates for the changed nets (the base's extraction for the rest), then
-on the routed change's own extraction, each followed by routing of the nets
-it touched. The routed change is extracted again after each reroute, in a
-session of its own on a copy of the database (an extraction in the ECO's
-session drops the router's patches), and a further repair runs while that
-extraction misses setup at slow, at most four repairs on extractions, since
-the resizer times the nets that its moves touch on its own estimates and
-read 0.15 ns better than the routed result on route-10's ECO. These repairs
-size cells up and down and swap pins; route-11's ECO met setup on its second
-extraction (``runs/route11.rst``). The base flow leaves room for it: its own SDC gives
-the 96 write-data registers 1.2 ns more setup uncertainty than sign-off does
-(``constraints/maesteg_frm.sdc``, *Room for the late change*), since the
-clamp cost 1.2 to 1.6 ns on route-2 and route-3 (``runs/eco_trial.rst``,
-``runs/eco_route3.rst``).
+and stops where it is not.
+
+The base drives each bank's A_DIN pins from the write register's output
+through hold delay cells and buffers, and the register's own hold gate and
+the next flop's scan input sometimes hang on that tree, up to four cells
+deep. The script moves every branch that reaches no bank back onto the
+register's output, so that the hold gate and the scan chain keep the wrapped
+value, and moves the rest of the tree onto the clamp gate's output. The
+hold delay cells therefore stay between the clamp and the banks, and every
+new path into A_DIN is longer than the base's. The script then checks that
+all 384 A_DIN pins of the accumulator banks reach their bit's clamp gate
+through buffers and delay cells alone.
+
+The new cells are placed in the free rows of the bands with every base cell
+locked, and a sizing-only repair held to the fan-in cones of the changed
+endpoints runs first on placement estimates for the changed nets (the
+base's extraction for the rest), then on the routed change's own
+extraction, each followed by routing of the nets it touched. The routed
+change is extracted again after each reroute, in a session of its own on a
+copy of the database (an extraction in the ECO's session drops the router's
+patches), and a further repair runs while that extraction misses setup at
+slow, at most four repairs on extractions, since the resizer times the nets
+that its moves touch on its own estimates and read 0.15 ns better than the
+routed result on route-10's ECO. These repairs size cells up and down and
+swap pins. Endpoints that already miss before the change are judged against
+their own base slack rather than zero, because no repair held to the change
+can mend them. That happens only on a base built for a longer period than
+the SDC's, such as route-12's base at 6.25 ns.
+
+The base flow leaves room for the change in its own SDC
+(``constraints/maesteg_frm.sdc``, *Room for the late change*), which gives
+the 96 write-data registers 1.2 ns more setup uncertainty than sign-off
+does, since a clamp ahead of their D pins cost 1.2 to 1.6 ns on route-2 and
+route-3 (``runs/eco_trial.rst``, ``runs/eco_route3.rst``). With the clamp
+after the registers, only the four sign registers need room.
 
 Resets
 ------

@@ -78,3 +78,4 @@ route-11,fc4440a,6_final (make signoff from a clean clone; base signed off and r
 eco-route11,c63bc26,eco 6_final on route-11 (make eco-signoff; --record and --release),0.004,0.0,0.098,0,0,1903511
 route-12,d62dc9f,6_final (make signoff from a clean clone; both revisions; --record and --release),0.018,0.0,0.098,0,0,1899861
 eco-route12,d62dc9f,eco 6_final on route-12 (inside the same make signoff; --record and --release),0.004,0.0,0.098,0,0,1903511
+eco160-route12,0a58081,eco on route-12's base at 6.25 ns (stopped after extraction 1; sign-off without drc and lvs),-0.749,-77.97,-0.006,0,,
