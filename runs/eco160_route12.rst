@@ -73,3 +73,12 @@ frozen (11 of 11, with 8 clock-tree changes allowed), routing, antenna and
 electrical pass. The goals check fails because four of its five figures come
 from checks that were not run here (bench, placement and power), and the
 cell goal reads 230 of at most 400.
+
+On the function side, ``make eco-function`` passes with the new patches:
+the bench's 12 runs, coverage and mutants (survivors 17 and 18, in the ring
+node and the Goertzel bank, are outside the change). Its first run, with
+the aimed clears' phase window at 0.1 of a cycle, stopped on the watchdog in
+``collisions,then=overflow``, since at 6.25 ns the ring's last beat never
+falls inside that window. ``make eco-xprop`` passes (18 ring beats, no
+unknown output). DRC, LVS, power, IR drop and the bench on the netlist were
+not run on this database.
