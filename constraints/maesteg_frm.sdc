@@ -137,16 +137,16 @@ if {$mode eq "flow"} {
   # Room for the late change
   # The saturating revision registers each sum's overflow test beside the
   # sum's sign bit and clamps the registered sum in the write cycle, by an
-  # ECO that may only size its own cells. The test is two gates after the
-  # wrapped sign, so the flow closes the four sign registers 0.4 ns early:
-  # their setup uncertainty here is 0.61 ns against the 0.21 ns that sign-off
+  # ECO that may only size its own cells. Its flops came 0.19 to 0.30 ns
+  # behind the sign registers, so the flow closes those four 0.5 ns early:
+  # their setup uncertainty here is 0.71 ns against the 0.21 ns that sign-off
   # applies. The ECO's own session sets FLOW_ECO_ROOM to 0.
   if {![info exists ::env(FLOW_ECO_ROOM)] || $::env(FLOW_ECO_ROOM) != 0} {
     set eco_clock_pins [get_pins {u_accumulator.even_write_data?23?*/CLK u_accumulator.even_write_data?47?*/CLK u_accumulator.odd_write_data?23?*/CLK u_accumulator.odd_write_data?47?*/CLK}]
     if {[llength $eco_clock_pins] != 4} {
       error "maesteg_frm.sdc: [llength $eco_clock_pins] sign-bit clock pins, not 4"
     }
-    set_clock_uncertainty -setup 0.61 $eco_clock_pins
+    set_clock_uncertainty -setup 0.71 $eco_clock_pins
   }
 }
 

@@ -424,63 +424,106 @@ Late change
 
 The saturating revision is built on the base's routed database and changes
 nothing frozen: macros, pins, the power grid and the clock tree except for
-the new flops' sinks. ``eco/rtl.patch`` gives its RTL. The write-data
-registers keep the wrapped sums of the base, and the clamp sits after them,
-in the write cycle, because at 6.25 ns the add stage has no room for it: at
-142 MHz the clamp came 0.81 ns after the sum's sign, and the saturating
-revision of release 1.1 kept 4 ps of setup slack at slow. The write cycle
-runs from the write-data registers to the SRAMs' A_DIN pins, whose setup is
-negative at slow, and has several nanoseconds to spare.
+the new sinks. ``eco/rtl.patch`` gives its RTL. The write-data registers
+(``even_write_data`` and ``odd_write_data``) keep the wrapped sums exactly as
+in the base revision, and the clamp sits in the write cycle, between those
+registers and the banks' A_DIN pins, which has several nanoseconds of slack
+because the SRAMs' data setup is negative at slow. The add stage has no room
+for it at 6.25 ns: with the clamp ahead of the D pins, the saturating revision
+kept 4 ps of setup slack at 142 MHz.
 
-A sum overflows when both operands have one sign and the wrapped sum the
-other. One new register for each of the four sums (even I, even Q, odd I,
-odd Q) takes that test under ``add_valid``, as the write data does, so it
-costs the add stage two gates after the wrapped sign. When a sum saturated,
-its wrapped sign is the opposite of the limit's sign, so with w the
-registered wrapped sum and s its saturation register the SRAMs are written
-with ``s ? w[23] : w[i]`` for bits 0 to 22 and ``w[23] ^ s`` for bit 23.
-Every bank of a lane takes the same clamped word, so the clamp is one cell
-for each of the 96 bits, between the register's Q and the A_DIN loads, and
-the register's own hold path and scan input stay on Q.
+Each sum gets a clamp register (``u_accumulator.clamp_even_i``, ``_even_q``,
+``_odd_i`` and ``_odd_q``) that loads with the write data under ``add_valid``
+and holds whether that sum overflowed. An addition overflows when both
+operands have one sign and the wrapped sum the other, and the wrapped sign is
+then the opposite of the limit's sign. With ``w`` the registered 24-bit sum
+and ``s`` its clamp register, the word written to the banks is therefore
+
+  bit i = s ? w[23] : w[i] for i = 0 to 22, and bit 23 = w[23] ^ s
+
+For example, +8,388,000 plus +1,000 wraps to -8,388,216 (``w[23]`` = 1), and
+the clamp gives 0x7FFFFF, which is +8,388,607. Every bank of a lane takes the
+same clamped word. The overflow itself is formed from the operands' signs, known
+early (the positive and negative cases, gated by ``add_valid``), and the
+sum's sign, which comes last. The base gates the sum's sign with
+``add_valid`` in a weak nand3 ahead of the sign register's hold gate, so a
+nand2 beside that nand3 reads the same two nets and gives the inverted sign
+at the same time. The next states of the sum's flag and its clamp register
+are each formed twice from the early cases and the held value, once for
+each value of the sign, and a mux2 on the inverted sign picks one. The
+sum's sign therefore meets one gate on its way to the new flops, about
+0.15 ns at slow, and the sign register's own D net takes no new load.
 
 The sticky flag is held as one flop for each sum,
 ``u_accumulator.overflow_even_i``, ``_even_q``, ``_odd_i`` and ``_odd_q``,
 and the register file reads their OR, so the ring sees one flag with the
-behaviour that the interface gives. Each flop lies beside its sum's sign
-register and sets from the same overflow test under ``add_valid``. Each of
-the eight new flops is clocked from a free ungated ``core_clk`` leaf of its
-band near that register (``flow/band_leaves.tcl`` checks that each band has
-free leaves), and is stitched into the scan chain just ahead of a flop on
-the same leaf. The register file reads the flag at 0x0005 and clears it on
-a write of 1, and reads ID version 0x02.
+behaviour that the interface gives. The flags and the clamp registers lie
+beside their sum's sign register, since a single flag flop in the odd band
+took the even band's term over 628 um and missed setup by 0.587 ns
+(``runs/eco_route4.rst``). Each is clocked from a free ungated ``core_clk``
+leaf of its band near that register (``flow/band_leaves.tcl`` checks that
+each band has free leaves), the latest within 40 um of the nearest, and is
+stitched into the scan chain just ahead of a flop on the same leaf. The
+register file reads the flag at 0x0005 and clears it on a write of 1, and
+reads ID version 0x02.
 
 This departs from the size that the specification's requirements expect for
-the late change, about 120 gates and one flop: one flop for each sum holds
-its flag and one its saturation, and each of the 96 write-data bits takes a
-clamp cell (``runs/speed_grade.rst`` gives the count of the release). Each
-new flop joins an existing clock leaf and scan chain as the requirements ask
-of the new flop, and the ring sees one flag.
+the late change, about 120 gates and one flop. The change adds eight flops
+(a flag and a clamp register for each sum), and each joins an existing clock
+leaf and scan chain as the requirements ask of the new flop. Most of the
+other cells are the 96 clamp gates (a mux2 for each of bits 0 to 22 and an
+xor2 for the sign bit) and, for each sum, the buffers that take the clamp
+register and the wrapped sign to the three groups of eight bits along the
+band, which keep every net at eight inputs or fewer.
 
-``eco/eco.tcl`` builds that logic from new cells on the routed base rather
-than copying the fan-in cones of the resynthesised netlist, because a copy
-would replace the adders (several hundred cells) and break the limit of 400
-cells added or moved. It finds each sum's wrapped sign and the operands'
-signs in the base's netlist, and stops where a sign register is not mapped
-as it expects. The new cells are placed in the free rows of the bands with
-every base cell locked, and a sizing-only repair held to the fan-in cones
-of the changed endpoints runs first on placement estimates for the changed
-nets (the base's extraction for the rest), then on the routed change's own
+``eco/eco.tcl`` builds that logic from new cells rather than copying the
+fan-in cones of the resynthesised netlist, because a copy would replace the
+adders (several hundred cells) and break the limit of 400 cells added or
+moved. Each band taps its own copies of the selects near the band, so the
+base's adder nets see one small input at most; the two nets of each sum's
+sign take one nand2 input each. The script checks that each sign register
+is mapped as it expects (a nand2 hold gate on a nand3 with ``add_valid``)
+and stops where it is not.
+
+The base drives each bank's A_DIN pins from the write register's output
+through hold delay cells and buffers, and the register's own hold gate and
+the next flop's scan input sometimes hang on that tree, up to four cells
+deep. The script moves every branch that reaches no bank back onto the
+register's output, so that the hold gate and the scan chain keep the wrapped
+value, and moves the rest of the tree onto the clamp gate's output. The
+hold delay cells therefore stay between the clamp and the banks, and every
+new path into A_DIN is longer than the base's. The script then checks that
+all 384 A_DIN pins of the accumulator banks reach their bit's clamp gate
+through buffers and delay cells alone.
+
+The new cells are placed in the free rows of the bands with every base cell
+locked, and a sizing-only repair held to the fan-in cones of the changed
+endpoints runs first on placement estimates for the changed nets (the
+base's extraction for the rest), then on the routed change's own
 extraction, each followed by routing of the nets it touched. The routed
 change is extracted again after each reroute, in a session of its own on a
 copy of the database (an extraction in the ECO's session drops the router's
 patches), and a further repair runs while that extraction misses setup at
-slow, at most four repairs on extractions. Each repair is one round of
-sizing up and down and pin swaps: a second round, which held the resizes
-undone for lack of room, stopped at its first command in every run from
-route-10 to route-12 (RSZ-0074, the resizer finding a changed net's global
-route short of a pin after an undone resize), and was taken out. The base
-flow leaves room for the overflow test on the four sign registers
-(``constraints/maesteg_frm.sdc``, *Room for the late change*).
+slow, at most four repairs on extractions, since the resizer times the nets
+that its moves touch on its own estimates and read 0.15 ns better than the
+routed result on route-10's ECO. These repairs size cells up and down and
+swap pins. Endpoints that already miss before the change are judged against
+their own base slack rather than zero, because no repair held to the change
+can mend them. That happens only on a base built for a longer period than
+the SDC's, such as route-12's base at 6.25 ns.
+
+Each repair is one round of sizing up and down and pin swaps. A second
+round, which held the resizes undone for lack of room, stopped at its first
+command in every run from route-10 to route-12 (RSZ-0074, the resizer
+finding a changed net's global route short of a pin after an undone
+resize), and was taken out.
+
+The base flow leaves room for the change in its own SDC
+(``constraints/maesteg_frm.sdc``, *Room for the late change*). The new
+flops sit 0.19 to 0.30 ns behind their sum's sign register at sign-off, and
+the change costs that register up to 0.09 ns (``runs/eco160_route12.rst``),
+so the flow closes the four sign registers 0.5 ns early. Release 1.1 gave
+all 96 write-data registers 1.2 ns, for a clamp ahead of their D pins.
 
 Speed grade of 160 MHz
 ----------------------
