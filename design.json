@@ -13,6 +13,7 @@
     "rtl/frm_stimulus.sv",
     "rtl/frm_capture.sv",
     "rtl/frm_accumulator.sv",
+    "rtl/frm_prefix_adder.sv",
     "rtl/frm_goertzel_lane.sv",
     "rtl/frm_goertzel_bank.sv",
     "rtl/frm_tone_table.sv",

@@ -9,9 +9,14 @@
 # 13 levels after the bank select: 3.80 ns from the pair select register to
 # odd_write_data[47] without wires at slow, against 4.80 ns.
 #
-# The module is flattened back into the top before the netlist is written, so
-# every register keeps its name (u_accumulator.add_index[0]$_DFF_P_) and the
-# rest of the flow, the constraints and sign-off read the same flat names.
+# The prefix adders (frm_prefix_adder) are mapped on their own as well, through
+# keep_hierarchy in their source. Their tree levels carry keep too, since ABC
+# rebuilds a ripple chain from the tree even in a module of its own.
+#
+# The kept modules are flattened back into the top before the netlist is
+# written, so every register keeps its name (u_accumulator.add_index[0]$_DFF_P_)
+# and the rest of the flow, the constraints and sign-off read the same flat
+# names.
 set ::env(SYNTH_KEEP_MODULES) {frm_accumulator$maesteg_frm.u_accumulator}
 source $::env(SCRIPTS_DIR)/synth.tcl
 

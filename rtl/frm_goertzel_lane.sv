@@ -249,7 +249,6 @@ module frm_goertzel_lane (
   logic [47:0] level4 [3];
   logic [47:0] tree_sum;
   logic [47:0] tree_carry;
-  logic [LOW_BITS:0] tree_low;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -275,14 +274,27 @@ module frm_goertzel_lane (
 
     tree_sum   = csa_sum(level4[0], level4[1], level4[2]);
     tree_carry = csa_carry(level4[0], level4[1], level4[2]);
-    tree_low   = {1'b0, tree_sum[LOW_BITS-1:0]} + {1'b0, tree_carry[LOW_BITS-1:0]};
   end
+
+  // Low part add
+  logic [LOW_BITS-1:0] low_sum;
+  logic                low_carry;
+
+  frm_prefix_adder #(
+    .WIDTH (LOW_BITS)
+  ) u_low_adder (
+    .a         (tree_sum[LOW_BITS-1:0]),
+    .b         (tree_carry[LOW_BITS-1:0]),
+    .carry_in  (1'b0),
+    .sum       (low_sum),
+    .carry_out (low_carry)
+  );
 
   always_ff @(posedge run_clk) begin
     product_sum       <= tree_sum[47:LOW_BITS];
     product_carry     <= tree_carry[47:LOW_BITS];
-    product_low       <= tree_low[LOW_BITS-1:16];
-    product_low_carry <= tree_low[LOW_BITS];
+    product_low       <= low_sum[LOW_BITS-1:16];
+    product_low_carry <= low_carry;
     product_s1        <= operand_s1;
     product_s2        <= operand_s2;
   end
@@ -313,20 +325,18 @@ module frm_goertzel_lane (
     shift_high <= product_shift;
   end
 
-  // Product sum, carry-select
-  // The upper half is summed for both carries into it and the lower half's
-  // carry picks one. Keep on the three sums holds the split through
-  // technology mapping, which otherwise rebuilds one ripple chain.
-  localparam int SPLIT = LOW_BITS + 14;
+  // Product sum
+  logic [47:LOW_BITS] product_upper;
 
-  (* keep *) logic [SPLIT-LOW_BITS:0] sum_lower;
-  (* keep *) logic [47:SPLIT]         sum_upper_zero;
-  (* keep *) logic [47:SPLIT]         sum_upper_one;
-
-  assign sum_lower      = {1'b0, product_sum[SPLIT-1:LOW_BITS]} + {1'b0, product_carry[SPLIT-1:LOW_BITS]}
-                        + (SPLIT - LOW_BITS + 1)'(product_low_carry);
-  assign sum_upper_zero = product_sum[47:SPLIT] + product_carry[47:SPLIT];
-  assign sum_upper_one  = product_sum[47:SPLIT] + product_carry[47:SPLIT] + (48 - SPLIT)'(1);
+  frm_prefix_adder #(
+    .WIDTH (48 - LOW_BITS)
+  ) u_product_adder (
+    .a         (product_sum),
+    .b         (product_carry),
+    .carry_in  (product_low_carry),
+    .sum       (product_upper),
+    .carry_out ()
+  );
 
   // Shift
   logic signed [31:0] product_high;
@@ -334,7 +344,7 @@ module frm_goertzel_lane (
   logic signed [31:0] shifted_high;
 
   always_comb begin
-    product_high = {(sum_lower[SPLIT-LOW_BITS] ? sum_upper_one : sum_upper_zero), sum_lower[SPLIT-LOW_BITS-1:0], product_low};
+    product_high = {product_upper, product_low};
     shifted_low  = product_high >>> shift_low;
     shifted_high = product_high >>> shift_high;
   end
@@ -350,10 +360,23 @@ module frm_goertzel_lane (
   assign next_offset = form[shift_tone] == 2'd1 || form[shift_tone] == 2'd2;
   assign next_negate = form[shift_tone] == 2'd2;
 
+  // Input term, plus the inverted product and one
+  logic [30:0] input_difference;
+
+  frm_prefix_adder #(
+    .WIDTH (31)
+  ) u_input_adder (
+    .a         (31'(x_q)),
+    .b         (~31'(product_s2)),
+    .carry_in  (1'b1),
+    .sum       (input_difference),
+    .carry_out ()
+  );
+
   always_ff @(posedge run_clk) begin
     shifted_p     <= {shifted_high[30:16], shifted_low[15:0]};
     shifted_s1    <= product_s1;
-    input_term    <= 31'(x_q) - 31'(product_s2);
+    input_term    <= input_difference;
     offset_negate <= next_negate;
     if (next_offset) begin
       offset_term <= {product_s1[28:0], 1'b0} ^ {30{next_negate}};
@@ -363,9 +386,24 @@ module frm_goertzel_lane (
   end
 
   // Recurrence add
+  // The three terms are compressed to two, and the offset's negate bit
+  // goes in as the carry.
+  logic [29:0] state_sum;
+  logic [29:0] state_carry;
   logic [29:0] next_state;
 
-  assign next_state = input_term[29:0] + offset_term + {29'd0, offset_negate} + shifted_p[29:0];
+  assign state_sum   = input_term[29:0] ^ offset_term ^ shifted_p[29:0];
+  assign state_carry = {(input_term[28:0] & offset_term[28:0]) | (input_term[28:0] & shifted_p[28:0]) | (offset_term[28:0] & shifted_p[28:0]), 1'b0};
+
+  frm_prefix_adder #(
+    .WIDTH (30)
+  ) u_state_adder (
+    .a         (state_sum),
+    .b         (state_carry),
+    .carry_in  (offset_negate),
+    .sum       (next_state),
+    .carry_out ()
+  );
 
   // The last turn parks s[1023] in state_s1 for the sine product and s[1024]
   // in state_s2 for the cosine term. Each state register has its own copy of
