@@ -183,3 +183,134 @@ controls), ``word_odd_imag`` to ``operand_imag[]``, ``u_regs.state[]`` to
 ``capture_delay[]`` and the ``capture_set`` fanout are not changed.
 No equivalence proof was run between the old and the new RTL. The port
 comparison over the 12 runs stands in for it.
+
+Prefix adders in the Goertzel lane
+----------------------------------
+
+Route-13's global routes, timed at 6.25 ns at the slow corner, still missed
+setup in all three combinational stages of the lane's loop. The worst
+endpoints, all in ``u_goertzel_bank.g_lane[].u_lane``, were these:
+
+=========================================================  ========  =========
+Class (start to end)                                       Slack ns  Endpoints
+=========================================================  ========  =========
+``product_sum[]`` to ``shifted_p[]``                         -0.630        122
+``digit_two[]`` to ``product_sum[]``                         -0.577         17
+``digit_two[]`` to ``product_low[]``                         -0.568         20
+``digit_two`` to ``product_low_carry``                       -0.536          1
+``product_s2[]`` to ``input_term[]``                         -0.548          5
+``shifted_p[]`` to ``state_s2[]``                            -0.503         12
+``digit_two`` to ``product_carry[]``                         -0.464
+``shifted_p`` to ``state_s1[]``                              -0.270
+=========================================================  ========  =========
+
+The reports show the cause. Every carry-propagate add had been mapped as a
+ripple chain. The carry-select sum in the shift stage ran through about 30
+nand2, nand3 and o21ai cells (5.6 ns of logic) before the select's fan-out
+buffers. The same paths met 6.25 ns at placement with ideal clocks by only a
+few ps, so each needs about 0.7 ns more.
+
+The adds are now instances of ``frm_prefix_adder``, a Sklansky adder with
+carry in and carry out. Its carry in sits at position 0 of the tree, so a
+30-bit add takes five levels of and-or cells between two XOR rows.
+
+=====================  =====  ========================================================
+Instance               Width  Add
+=====================  =====  ========================================================
+``u_low_adder``        20     low part of the carry-save pair (``product_low``, carry)
+``u_product_adder``    28     upper part with the low carry, replaces the carry-select
+``u_input_adder``      31     ``x_q`` minus ``product_s2`` (inverted, carry in 1)
+``u_state_adder``      30     loop add after a 3:2 compression, ``offset_negate`` as carry in
+=====================  =====  ========================================================
+
+The loop add keeps its carry-save compression, now written out as one row of
+full adders in front of the prefix adder. Only combinational structure
+changed, so every register holds what it held before in every cycle.
+
+The structure has to be protected through synthesis. We tried this first
+with a Kogge-Stone tree. With keep on the tree's generate and propagate
+levels alone, ABC mapped the flattened lane with a buffer after nearly every
+cell (95,410 cells, and -1.511 ns into ``product_low_carry`` without wires).
+With ``keep_hierarchy`` on the module alone, ABC rebuilt a chain of about 20
+nand2 cells inside each adder. Both together give a tree that survives, but
+the Kogge-Stone form cost 7,029 cells more than the ripple adders. The
+Sklansky form costs 3,633, so we kept it.
+
+The synthesised netlist shows the shorter paths. Counting cells after the
+launching flop on the worst path of each class, ABC's buffers included, we
+get these:
+
+==============================  ======  =====
+Worst path into                 Before  After
+==============================  ======  =====
+``shifted_p[]`` (with shifter)      44     24
+``state_s2[]``                      41     20
+``input_term[]``                    43     16
+``product_low_carry``               36     36
+==============================  ======  =====
+
+Synthesis-only estimate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured as above, with ``make synth`` on 0320fdd and on this change and
+OpenSTA on each ``1_2_yosys.v`` at the slow corner, in func, with ideal clocks
+and no wires. This is an estimate only, and it says nothing about routing.
+
+=============================================  ======  ======
+Worst slack in ns, endpoints                   Before  After
+=============================================  ======  ======
+``shifted_p[]``                                +0.829  +2.499
+``product_sum[]``                              +1.796  +2.194
+``product_carry[]``                            +2.024  +2.333
+``product_low[]``                              +1.396  +1.104
+``product_low_carry``                          +1.411  +1.103
+``state_s1[]``                                 +1.435  +2.979
+``state_s2[]``                                 +1.435  +3.006
+``input_term[]``                               +0.909  +3.831
+=============================================  ======  ======
+
+The low part is the exception. Its carry-save bits arrive early at the bottom
+of the tree, which a ripple chain follows bit by bit and a prefix tree does
+not. Boxed into its own module the 20-bit tree also cuts ABC off from the last
+compressor row. With the old ``+`` for that add and the other three adders
+unchanged, the estimate gives +1.246 ns into ``product_low`` and +1.414 ns
+into ``product_low_carry``. The prefix adder stays there because the routed
+miss came from the chain's length, which this estimate does not see, and the
+difference is within the noise of a few tenths noted above.
+
+The netlist holds 45,290 cells without buffers against 41,657 (8.7% more)
+and the same flops. With ABC's buffers, which the floorplan removes, it holds
+57,234 cells against 51,916, and Yosys's area rises from 1,672,248 um2 to
+1,702,175 um2 with the macros.
+
+Verification
+~~~~~~~~~~~~
+
+==================================  ==========================================
+Check                               Result
+==================================  ==========================================
+``make ci-function``                PASS: 12 of 12 bench runs, mutants 27 of
+                                    30 and 20 of 20 in control, coverage
+                                    99.05% lines and 98.04% branches
+``make check-ports``                PASS, 12 runs equal to release 1.0
+``make check-xprop``                PASS
+``make eco-src``                    applies without fuzz
+==================================  ==========================================
+
+The surviving mutants are the three of the section above, on
+``frm_ring_node.sv`` line 159, ``slot_next[8]`` in ``frm_goertzel_bank.sv``
+and ``skid_select`` without its reset. No new mutant survives. The late
+change's function (``make eco-function``, ``make eco-xprop``) was not run
+on this change.
+
+Not measured
+~~~~~~~~~~~~
+
+No layout was run past synthesis, so the routed slack, the placed area and
+the floorplan check's utilisation with the added cells are not known. The
+Booth rows and the carry-save tree into ``product_sum`` and ``product_carry``
+are unchanged, and their estimate moved only through the new mapping. The
+low part's prefix adder is slower than the old ripple add in the estimate,
+and whether it gains after routing is open. No
+equivalence proof was run between the old and the new lane. The port
+comparison over the 12 runs stands in for it.
