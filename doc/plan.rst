@@ -200,10 +200,10 @@ with 0.909 mm2 of cells, so 52% utilization needs a core of
 1.773 / 0.52 = 3.41 mm2, which at 1.6:1 is 2,335.68 x 1,459.08 um (4,866
 sites by 386 rows). The die adds a margin of 10 um on each side. The first
 estimate of 2,190 x 1,370 um assumed 0.69 mm2 of cells and read 57.3% once
-placed (``runs/place_outline.rst``). Release 1.2's RTL adds 425 flops
-(``runs/rtl_160.rst``) in the same core, and its placed scan design reads
-0.953 mm2 of cells, 53.3%, which ``scripts/check_floorplan.tcl`` holds
-within a point of 53.5%.
+placed (``runs/place_outline.rst``). Release 1.2's RTL adds 425 flops and the
+Goertzel lanes' prefix adders (``runs/rtl_160.rst``) in the same core, and
+its placed scan design reads 0.970 mm2 of cells, 53.8%, which
+``scripts/check_floorplan.tcl`` holds within a point of 53.5%.
 
 The accumulator stands in the north-west as two sandwiches, one per
 read-modify-write lane. The even sandwich has banks 0 of set A and set B in

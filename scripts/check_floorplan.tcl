@@ -23,7 +23,7 @@ proc um {value} {
 # Cells and macros over the core, on the placed and scan-inserted design
 # before the clock tree, which is the basis on which the outline is fixed.
 # The outline was fixed at 52.0%; release 1.2's RTL adds 425 flops in the
-# same core and places at 53.3%.
+# same core, and with the lanes' prefix adders it places at 53.8%.
 set utilization_target 53.5
 set utilization_tolerance 1.0
 set cell_area 0.0
