@@ -8,9 +8,10 @@ set_thread_count $::env(NUM_CORES)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final_timing.spef
 read_corner_spef $::env(RESULTS_DIR)/6_final_timing.spef
-# The database's SDC holds the flow's room for the late change (1.41 ns of
-# setup uncertainty on the write-data registers), which sign-off doesn't
-# apply, so it is taken off before the functional mode is read
+# The database's SDC holds the flow's room for the late change (0.71 ns of
+# setup uncertainty on the four sign registers of the write data), which
+# sign-off doesn't apply, so it is taken off before the functional mode is
+# read
 unset_clock_uncertainty -setup [get_pins {u_accumulator.even_write_data*/CLK u_accumulator.odd_write_data*/CLK}]
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
