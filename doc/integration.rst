@@ -38,7 +38,7 @@ budgeted on top of the block's figure.
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 142 MHz and ``ring_clk`` at 25 MHz, asynchronous to each
+``core_clk`` runs at 160 MHz (142 MHz up to release 1.1) and ``ring_clk`` at 25 MHz, asynchronous to each
 other. In scan shift both run at 50 MHz. Each reset asserts asynchronously
 and is released on the block's own synchronisers, so the resets need no
 timing relation to the clocks, but each must be held low for at least 8
@@ -108,7 +108,7 @@ whatever low word was staged last, so a test writes each entry low word
 first. The reserved bits 63:50 are stored and read back, so every bit of
 the macro can be tested. Note that these are single accesses several core
 cycles apart, so they check contents and addressing but not back-to-back
-access at 142 MHz. SRAM
+access at 160 MHz. SRAM
 contents are kept through both resets and nothing clears them, so a test
 writes every word before it reads any.
 

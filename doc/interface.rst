@@ -27,7 +27,7 @@ from a register.
      - in
      -
      - west
-     - Core clock, 142 MHz
+     - Core clock, 160 MHz (142 MHz up to release 1.1)
    * - core_rst_n
      - in
      - async

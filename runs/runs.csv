@@ -80,3 +80,4 @@ route-12,d62dc9f,6_final (make signoff from a clean clone; both revisions; --rec
 eco-route12,d62dc9f,eco 6_final on route-12 (inside the same make signoff; --record and --release),0.004,0.0,0.098,0,0,1903511
 eco160-route12,0a58081,eco on route-12's base at 6.25 ns (stopped after extraction 1; sign-off without drc and lvs),-0.749,-77.97,-0.006,0,,
 route-13,11a7aae,5_2_route_repaired (make signoff from a clean clone; stopped after the first routed repair; t4 tree with the SRAMs as leaf drivers),-1.121,-5.501,,0,,
+route-14,a00d707,6_final (make signoff from a clean clone; base flow only, sign-off not finished; flow's final extraction),-0.096,-0.272,0.053,0,,

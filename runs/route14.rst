@@ -1,0 +1,107 @@
+Route-14: release 1.2's base at 6.25 ns, 0.096 ns short at slow
+================================================================
+
+Route-14 is ``make signoff`` of a00d707 in a clean clone with an empty build
+folder, base flow on 8 threads, started at 03:41 UTC. It carries the t10
+tree (``runs/speed_grade.rst``), the RTL of ``runs/rtl_160.rst`` with the
+Goertzel lanes' prefix adders, and the late change with its clamp after the
+write-data registers. The base flow ran to the final database and the GDS
+(06:16). Its sign-off runs and the saturating revision's ECO had not ended
+when this record was written, and are not reported here. Later commits
+change comments, documents and records only.
+
+Timing
+------
+
+Setup at slow in the functional mode, read by the project's STA on each
+saved stage (ideal clocks at placement, the global routes, then each routed
+stage's own extraction):
+
+==============================  ==========  ==========  =====================================
+Stage                           WNS ns      TNS ns      Worst class
+==============================  ==========  ==========  =====================================
+placement (3_6, ideal clocks)   -0.032      -0.049      flow's report
+global routes (5_1_grt)         -0.587      -7.14       ``capture_set`` to ``even_write_data``
+first detailed route            -1.642      -13.26      ``sample_select_high`` to ``sample_hold``
+repair round 1                  -1.313      -55.89      ``sample_index`` to the lane enables
+repair round 2                  -0.274      -6.34       ``phase`` to set-gate clone enables
+final (flow's extraction)       -0.096      -0.272      ``capture_set`` to ``odd_write_data``
+==============================  ==========  ==========  =====================================
+
+The flow's last report (``make final-timing``, each corner's extraction read
+by that corner alone) gives setup -0.096 ns at slow and +1.987 ns at fast,
+and hold +0.247 ns at slow and +0.053 ns at fast, for ``core_clk``. Six
+endpoints miss::
+
+    -0.096    2 u_sequencer.capture_set -> u_accumulator.odd_write_data[]
+    -0.072    1 u_goertzel_bank.sample_index[] -> u_goertzel_bank.sample_read
+    -0.042    1 u_accumulator.add_pair_even -> u_accumulator.even_write_data[]
+    -0.022    2 u_sequencer.capture_set -> u_accumulator.even_write_data[]
+
+The worst path (``runs/worst_setup_route14.txt``) runs from the sequencer's
+``capture_set`` through the pair select, the bank read mux and the 24-bit
+add into a write-data register. ``capture_set`` selects the DOUT mux of
+every accumulator bit and cannot be copied inside the accumulator without a
+new port (``runs/rtl_160.rst``). None of the Goertzel loop's stages misses
+any more, and no SRAM read path misses. At this figure the base would meet
+timing with a period of about 6.35 ns (157 MHz), which is an estimate from
+the slack, not a run.
+
+Clock tree
+----------
+
+``scripts/tree_report.tcl`` on the final database with the flow's slow
+extraction (``runs/tree_route14.txt``), beside release 1.1's base read the
+same way with sign-off's extraction (``runs/tree_route12.txt``):
+
+==========================================  ==================  ==================  ==================
+Figure                                      Target              Route-14 (1.2)      Route-12 (1.1)
+==========================================  ==================  ==================  ==================
+Mean core_clk register arrival at slow      at most 1.6 ns      1.878 ns            2.436 ns
+Cells from the port to a register           at most 12          8 (all registers)   10 to 18
+Spread of register arrivals, SRAMs apart    at most 0.4 ns      0.581 ns            0.833 ns
+Delay buffers, dummy loads                  none                0, 0                43, 677
+Hold cells (``sg13g2_dlygate4sd3_1``)       under 1,452         583                 2,905
+Least SRAM lead over its read registers     0.24 ns needed      0.414 ns            0.039 ns, mean
+Slowest register clock edge at slow                             0.180 ns            
+==========================================  ==================  ==================  ==================
+
+Sign-off's own mean arrival figure for route-12 was 2.32 ns; the project's
+script counts only core_clk register clock pins and reads 2.436 ns. Each
+free-running group hangs on a ``buf_2`` leaf driver and a ``buf_2`` leaf
+buffer in series. They balance the 134 free-running groups against the
+1,499 gated ones, whose gate and gate buffer stand in the same place, and
+they are the only buffers in series below the last level.
+
+The mean and the spread miss their targets. On the global routes the tree
+read 1.758 ns and 0.530 ns, and the trials on route-12's placement 1.70 ns
+and 0.50 ns (t10). The latest registers sit on the SRAM buffers and in the
+north-west accumulator bands, the earliest on lightly loaded leaves. Three
+tree designs were measured on global routes before this run (t4, t9 and
+t10, ``runs/speed_grade.rst``), and none met 1.6 ns and 0.4 ns.
+
+The hold cells by the pin that their chain ends on (448 of 583 chains end on
+repair buffers, whose unit the script does not trace):
+
+=================  ==================  ======
+Unit               End                 Chains
+=================  ==================  ======
+u_goertzel_bank    register SCD            64
+u_accumulator      SRAM A_ADDR             46
+u_goertzel_bank    register D              37
+u_tone_table       SRAM A_DIN              27
+u_result_store     SRAM A_DIN              15
+others             register and SRAM       27
+(repair buffers)   logic                  448
+=================  ==================  ======
+
+What was not run or not finished
+--------------------------------
+
+The sign-off runs of route-14 (``signoff-base``, ``eco-signoff``), the
+project's own checks on the routed databases, the ECO's figures and every
+``--release`` run were still running or had not started when this record
+was written, so route-14 has no sign-off figure, no DRC, LVS, IR or power
+result and no saturating revision. The worst hold path was not excerpted.
+The setup endpoints by slack band and unit (``scripts/slack_bands.py``) need
+sign-off's timing table and were not produced for route-14.

@@ -7,9 +7,11 @@ averages the loopback from the receive stream coherently over 1 to 1,024
 periods, and runs a bank of Goertzel recurrences over the averaged period.
 Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
-The block is one flat level, `maesteg_frm`, in IHP SG13G2 at 142 MHz, with
-six Goertzel lanes, about 41,000 logic cells (63,212 placed cells with ties,
-buffers, the clock tree and hold cells) and 14 SRAM macros. Two revisions are
+The block is one flat level, `maesteg_frm`, in IHP SG13G2. Release 1.1 is
+signed off at 142 MHz, and release 1.2, the 160 MHz speed grade, is in
+progress (below). It has six Goertzel lanes, about 41,000 logic cells in
+release 1.1 (63,212 placed cells with ties, buffers, the clock tree and hold
+cells) and 14 SRAM macros. Two revisions are
 delivered: the base revision, whose accumulator sums wrap, and the saturating
 revision of the late change, made by an ECO on the base's routed database.
 
@@ -21,7 +23,25 @@ revision of the late change, made by an ECO on the base's routed database.
 
 *The saturating revision of run `route-12` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are, in the two accumulator bands and beside the register file.*
 
-**Release 1.1, signed off.** Release 1.1 recovers power: the clock tree is
+**Release 1.2, not signed off.** Release 1.2 is the 160 MHz speed grade:
+the same die, pins, pin order, SRAMs, function and port budgets, with
+`core_clk` at 6.25 ns, under the locked limits of release 1.2. Its clock
+tree is built by the flow's own script rather than the tree builder: every
+clock gate is cloned down to groups of at most eight registers, every
+register sits two cells below the last of four equal levels, each SRAM is
+clocked about 0.45 ns ahead of its read registers, which sit beside its
+pins, and the tree has no delay buffers and no dummy loads (`doc/plan.rst`,
+*Speed grade of 160 MHz*). The RTL gained register copies and retimings for
+the selects of large fan-out and prefix adders in the Goertzel lanes, with
+every port equal in every cycle to release 1.0's RTL (`runs/rtl_160.rst`),
+and the late change now clamps after the write-data registers
+(`doc/plan.rst`, *Late change*). Two full runs have been made at 6.25 ns,
+`route-13` (`runs/route13.rst`, stopped after its first routed repair) and
+`route-14` (`runs/route14.rst`, one `make signoff` of {R14_COMMIT} from a
+clean clone). {R14_SUMMARY} What stands open is on `signoff/pending` and
+below, under *Release 1.2: what is open*.
+
+**Release 1.1, signed off at 142 MHz.** Release 1.1 recovers power: the clock tree is
 built from small buffers, sized to its loads and balanced again after
 sizing, and five clock gates stop the registers that clocked every cycle
 while the core waits (`doc/plan.rst`, *Power recovery*). Its commit is
