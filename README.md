@@ -17,7 +17,7 @@ revision of the late change, made by an ECO on the base's routed database.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run `route-12`'s base (`make picture-units PICTURE_STAGE=6_final`; byte for byte the picture of route-10 and route-11, whose DEF it has): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+*Routed layout of release 1.1, run `route-12`'s base (`make picture-units PICTURE_STAGE=6_final`; byte for byte the picture of route-10 and route-11, whose DEF it has): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
 
 ![Saturating revision](doc/layout_eco.png)
 
@@ -37,9 +37,13 @@ every port equal in every cycle to release 1.0's RTL (`runs/rtl_160.rst`),
 and the late change now clamps after the write-data registers
 (`doc/plan.rst`, *Late change*). Two full runs have been made at 6.25 ns,
 `route-13` (`runs/route13.rst`, stopped after its first routed repair) and
-`route-14` (`runs/route14.rst`, one `make signoff` of {R14_COMMIT} from a
-clean clone). {R14_SUMMARY} What stands open is on `signoff/pending` and
-below, under *Release 1.2: what is open*.
+`route-14` (`runs/route14.rst`, one `make signoff` of a00d707 from a
+clean clone). Route-14's base reached its final database and GDS with
+setup 0.096 ns short at slow on six endpoints by the flow's final report,
+and its sign-off, the saturating revision's ECO and the release runs had
+not ended when it was recorded, so neither revision of release 1.2 is
+signed off. What stands open is on `signoff/pending` and below, under
+*Release 1.2: figures and what is open*.
 
 **Release 1.1, signed off at 142 MHz.** Release 1.1 recovers power: the clock tree is
 built from small buffers, sized to its loads and balanced again after
@@ -70,9 +74,44 @@ from its placed, scan-inserted netlist (run `place-outline3`): a core of
 followed at commit 37ed638, a register stage in the ring read path, for the
 reason recorded in `runs/signoff_route1.rst`.
 
-## Targets and results
+## Release 1.2: figures and what is open
 
-Figures of both revisions come from run `route-12` (`runs/route12.rst`),
+Route-14's base (commit a00d707, `runs/route14.rst`), read by the flow's
+final report on its own extraction at each corner in the functional mode,
+and by `scripts/tree_report.tcl` on the final database at slow. These are
+the flow's figures, not sign-off's: sign-off had not read route-14.
+
+![Route-14 base](doc/layout_route14.png)
+
+*Routed base of run `route-14` (`make picture-units PICTURE_STAGE=6_final`), registers coloured by unit as above.*
+
+| Target | Specification | Route-14 base | Release 1.1 (route-12) | Met |
+|---|---|---|---|---|
+| Core clock, setup at slow (func) | 160 MHz (6.25 ns), 0.21 ns uncertainty, 5% OCV | -0.096 ns on 6 endpoints, TNS -0.272 ns (flow's report) | +0.018 ns at 7.042 ns, -0.774 ns at 6.25 ns | no |
+| Worst paths at slow | | `capture_set` to the write-data registers through the pair select and add (-0.096 ns), `sample_index` to `sample_read` (-0.072 ns) | SRAM reads of accumulator bank 5 | |
+| Setup at fast, hold at slow and fast (func) | 0 ns or better | +1.987 ns; +0.247 and +0.053 ns | +2.753 ns; +0.252 and +0.098 ns | flow only |
+| Mean core_clk register arrival at slow | at most 1.6 ns | 1.878 ns | 2.436 ns (sign-off's figure 2.32 ns) | no |
+| Cells from the port to any register | at most 12 | 8 | 10 to 18 | yes |
+| Spread of register arrivals, SRAMs apart | at most 0.4 ns | 0.581 ns | 0.833 ns | no |
+| Delay buffers and dummy loads | none unless named | none (each free-running group has two `buf_2` in series, named in `runs/route14.rst`) | 43 and 677 | yes |
+| Hold cells | under half of route-12's 2,905 | 583 | 2,905 | yes |
+| SRAM lead over its read registers | at least 0.24 ns at slow | 0.414 ns least | 0.039 ns mean on bank 5 | yes |
+| Placed utilization before the tree | within a point of 53.5% | 53.84% | 52.0% at the freeze | yes |
+| Sign-off of both revisions, power, DRC, LVS, IR, the late change | SIGNOFF PASS | not finished | SIGNOFF PASS | no |
+
+The tree figures of both columns come from the same script on each final
+database (`runs/tree_route14.txt`, `runs/tree_route12.txt`). The mean and
+the spread miss, after three tree designs measured on global routes (t4, t9
+and t10 in `runs/speed_grade.rst`). Setup at 6.25 ns misses by 0.096 ns, so
+the base would meet at about 6.35 ns (157 MHz), an estimate from the slack.
+The power at 160 MHz against release 1.1's 20.04 mW, the endpoints by slack
+band and unit, the worst hold path and every figure of the saturating
+revision wait for route-14's sign-off or the next run.
+
+## Targets and results of release 1.1
+
+Release 1.1 was signed off at 142 MHz under release 1.1's limits. Figures
+of both revisions come from run `route-12` (`runs/route12.rst`),
 from the two `signoff run ... --record` runs inside its `make signoff`;
 each `--release` run read the same figures, and `runs/signoff.csv` holds
 the rows that the two `--record` runs wrote. The project's own checks ran
@@ -180,6 +219,7 @@ takes about 20 minutes on 8 cores.
 | `make power-sources` | Feed points of the static drop, from the floorplan's TopMetal1 straps |
 | `make picture-units PICTURE_STAGE=...` | Picture of a saved stage with registers coloured by unit |
 | `make picture PICTURE_STAGE=...` | Layout picture of a saved stage |
+| `make tree-report TREE_STAGE=... TREE_SPEF=...` | The core_clk tree's figures at slow: register arrivals, cells from the port, SRAM leads, clock edges and hold cells by unit |
 
 The project needs these tools, all installed on the build machine and none
 copied into the repository:
