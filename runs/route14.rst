@@ -6,8 +6,8 @@ folder, base flow on 8 threads, started at 03:41 UTC. It carries the t10
 tree (``runs/speed_grade.rst``), the RTL of ``runs/rtl_160.rst`` with the
 Goertzel lanes' prefix adders, and the late change with its clamp after the
 write-data registers. The base flow ran to the final database and the GDS
-(06:16). Its sign-off runs and the saturating revision's ECO had not ended
-when this record was written, and are not reported here. Later commits
+(06:16). The saturating revision's ECO stopped at its first check (below),
+and the base's sign-off run had not ended when this record was written. Later commits
 change comments, documents and records only.
 
 Timing
@@ -95,13 +95,28 @@ others             register and SRAM       27
 (repair buffers)   logic                  448
 =================  ==================  ======
 
+The saturating revision
+-----------------------
+
+The ECO stopped at its structural check of the base, before adding any
+cell::
+
+    [INFO FLW-0965] 11 endpoints within 0.05 ns of zero or below before the change
+    [ERROR FLW-0994] eco.tcl: _75794_ gates a sign register's sum and is no nand3
+
+In route-14's netlist one sign register's hold gate takes the sum through
+an ``sg13g2_nand3b_1`` (one input inverted), where ``eco/eco.tcl`` expects
+the ``nand3`` of ``add_valid`` and the two sum terms that every earlier base
+had. The script stops there by design, so there is no saturating revision
+of release 1.2 yet. The script must learn the inverted input (its parallel
+nand2 of the sum's two terms becomes a nand2b) and run again on this base.
+
 What was not run or not finished
 --------------------------------
 
-The sign-off runs of route-14 (``signoff-base``, ``eco-signoff``), the
-project's own checks on the routed databases, the ECO's figures and every
-``--release`` run were still running or had not started when this record
-was written, so route-14 has no sign-off figure, no DRC, LVS, IR or power
-result and no saturating revision. The worst hold path was not excerpted.
+The base's sign-off run (``signoff-base``) and the project's own checks on
+the routed database were still running when this record was written, and
+no ``--release`` run was started, so route-14 has no sign-off figure and no
+DRC, LVS, IR or power result. The saturating revision was not built. The worst hold path was not excerpted.
 The setup endpoints by slack band and unit (``scripts/slack_bands.py``) need
 sign-off's timing table and were not produced for route-14.

@@ -39,10 +39,11 @@ and the late change now clamps after the write-data registers
 `route-13` (`runs/route13.rst`, stopped after its first routed repair) and
 `route-14` (`runs/route14.rst`, one `make signoff` of a00d707 from a
 clean clone). Route-14's base reached its final database and GDS with
-setup 0.096 ns short at slow on six endpoints by the flow's final report,
-and its sign-off, the saturating revision's ECO and the release runs had
-not ended when it was recorded, so neither revision of release 1.2 is
-signed off. What stands open is on `signoff/pending` and below, under
+setup 0.096 ns short at slow on six endpoints by the flow's final report.
+The saturating revision's ECO stopped at its check of the base's mapping
+(one sign register's gate is a nand3b, `runs/route14.rst`), and the base's
+sign-off had not ended when it was recorded, so neither revision of release
+1.2 is signed off. What stands open is on `signoff/pending` and below, under
 *Release 1.2: figures and what is open*.
 
 **Release 1.1, signed off at 142 MHz.** Release 1.1 recovers power: the clock tree is
