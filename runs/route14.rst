@@ -95,6 +95,44 @@ others             register and SRAM       27
 (repair buffers)   logic                  448
 =================  ==================  ======
 
+Sign-off of the base, as far as it ran
+--------------------------------------
+
+The base's sign-off run (``signoff-base``, ``--record``) had passed 21
+checks when this record was written, and its slack check read what the
+flow read::
+
+    OPEN  slack        35 of 36 items passed, 187 s
+            fail setup/func/slow_1p08V_125C: -0.096227 ns (at least 0),
+            u_sequencer.capture_set$_DFFE_PN0P_/Q to
+            u_accumulator.odd_write_data[45]$_DFFE_PP_/D; 6 of 18549 endpoints miss
+
+Hold at fast is +0.053 ns (``u_regs.memory_wdata[9]`` to the tone table's
+``A_DIN[41]``). The setup endpoints by slack band and unit at slow are in
+``runs/slack_bands_route14.txt`` (``scripts/slack_bands.py`` on sign-off's
+timing table): 6 below zero, 9 within 0.1 ns, 30 within 0.25 ns.
+
+The power check passed its items, but the power on the workload at typical,
+summed from its per-instance table (``power/instances.tsv``), is 32.59 mW
+against the goal of at most 29.0 mW (release 1.1: 20.04 mW at 142 MHz).
+The goals check had not run, so this sum is the project's, not sign-off's
+figure:
+
+==============================  ===========  ===========================
+Group                           Route-14     Release 1.1 base (route-12)
+==============================  ===========  ===========================
+Clock tree and clock gates      17.56 mW     6.92 mW
+Registers                       9.59 mW      8.27 mW
+Other logic                     4.19 mW      3.68 mW
+SRAMs                           1.26 mW      1.18 mW
+All                             32.59 mW     20.04 mW
+==============================  ===========  ===========================
+
+The clock's share grew because the 1,499 gate clones and everything above
+them, including the buf_16 levels, now toggle in every cycle, where release
+1.1 stopped whole gated subtrees below 48 gates. The 1.13 times faster
+clock adds the rest.
+
 The saturating revision
 -----------------------
 
@@ -114,9 +152,8 @@ nand2 of the sum's two terms becomes a nand2b) and run again on this base.
 What was not run or not finished
 --------------------------------
 
-The base's sign-off run (``signoff-base``) and the project's own checks on
-the routed database were still running when this record was written, and
-no ``--release`` run was started, so route-14 has no sign-off figure and no
-DRC, LVS, IR or power result. The saturating revision was not built. The worst hold path was not excerpted.
-The setup endpoints by slack band and unit (``scripts/slack_bands.py``) need
-sign-off's timing table and were not produced for route-14.
+The base's sign-off run (``signoff-base``) was still in its remaining
+checks (DRC, LVS, IR, goals among them) and the project's own checks on the
+routed database had not started when this record was written, and no
+``--release`` run was started. The saturating revision was not built. The worst hold path was not excerpted.
+

@@ -79,8 +79,8 @@ reason recorded in `runs/signoff_route1.rst`.
 
 Route-14's base (commit a00d707, `runs/route14.rst`), read by the flow's
 final report on its own extraction at each corner in the functional mode,
-and by `scripts/tree_report.tcl` on the final database at slow. These are
-the flow's figures, not sign-off's: sign-off had not read route-14.
+by `scripts/tree_report.tcl` on the final database at slow, and by
+route-14's base sign-off run as far as it had run when this was recorded.
 
 ![Route-14 base](doc/layout_route14.png)
 
@@ -88,7 +88,7 @@ the flow's figures, not sign-off's: sign-off had not read route-14.
 
 | Target | Specification | Route-14 base | Release 1.1 (route-12) | Met |
 |---|---|---|---|---|
-| Core clock, setup at slow (func) | 160 MHz (6.25 ns), 0.21 ns uncertainty, 5% OCV | -0.096 ns on 6 endpoints, TNS -0.272 ns (flow's report) | +0.018 ns at 7.042 ns, -0.774 ns at 6.25 ns | no |
+| Core clock, setup at slow (func) | 160 MHz (6.25 ns), 0.21 ns uncertainty, 5% OCV | -0.096 ns on 6 of 18,549 endpoints (sign-off's slack check and the flow's report alike) | +0.018 ns at 7.042 ns, -0.774 ns at 6.25 ns | no |
 | Worst paths at slow | | `capture_set` to the write-data registers through the pair select and add (-0.096 ns), `sample_index` to `sample_read` (-0.072 ns) | SRAM reads of accumulator bank 5 | |
 | Setup at fast, hold at slow and fast (func) | 0 ns or better | +1.987 ns; +0.247 and +0.053 ns | +2.753 ns; +0.252 and +0.098 ns | flow only |
 | Mean core_clk register arrival at slow | at most 1.6 ns | 1.878 ns | 2.436 ns (sign-off's figure 2.32 ns) | no |
@@ -98,16 +98,19 @@ the flow's figures, not sign-off's: sign-off had not read route-14.
 | Hold cells | under half of route-12's 2,905 | 583 | 2,905 | yes |
 | SRAM lead over its read registers | at least 0.24 ns at slow | 0.414 ns least | 0.039 ns mean on bank 5 | yes |
 | Placed utilization before the tree | within a point of 53.5% | 53.84% | 52.0% at the freeze | yes |
-| Sign-off of both revisions, power, DRC, LVS, IR, the late change | SIGNOFF PASS | not finished | SIGNOFF PASS | no |
+| Power on the workload at typical | at most 29.0 mW | 32.59 mW, summed from sign-off's power table (clock tree and gates 17.56 mW) | 20.04 mW at 142 MHz (clock 6.92 mW) | no |
+| Sign-off of both revisions, DRC, LVS, IR, the late change | SIGNOFF PASS | base: 21 checks passed and slack open when recorded, the rest not finished; saturating revision not built | SIGNOFF PASS | no |
 
 The tree figures of both columns come from the same script on each final
 database (`runs/tree_route14.txt`, `runs/tree_route12.txt`). The mean and
 the spread miss, after three tree designs measured on global routes (t4, t9
 and t10 in `runs/speed_grade.rst`). Setup at 6.25 ns misses by 0.096 ns, so
 the base would meet at about 6.35 ns (157 MHz), an estimate from the slack.
-The power at 160 MHz against release 1.1's 20.04 mW, the endpoints by slack
-band and unit, the worst hold path and every figure of the saturating
-revision wait for route-14's sign-off or the next run.
+The setup endpoints by slack band and unit at slow are in
+`runs/slack_bands_route14.txt`. The power goal fails at 160 MHz, because
+the cloned gates keep the whole tree above them running in every cycle.
+The worst hold path and every figure of the saturating revision wait for
+the next run.
 
 ## Targets and results of release 1.1
 
