@@ -13,6 +13,7 @@
     "build/eco/src/rtl/frm_stimulus.sv",
     "build/eco/src/rtl/frm_capture.sv",
     "build/eco/src/rtl/frm_accumulator.sv",
+    "build/eco/src/rtl/frm_prefix_adder.sv",
     "build/eco/src/rtl/frm_goertzel_lane.sv",
     "build/eco/src/rtl/frm_goertzel_bank.sv",
     "build/eco/src/rtl/frm_tone_table.sv",
