@@ -1,6 +1,6 @@
 --- a/rtl/frm_accumulator.sv
 +++ b/rtl/frm_accumulator.sv
-@@ -22,7 +22,10 @@
+@@ -23,7 +23,10 @@
    input  logic        analysis_set,
    input  logic        sample_read,
    input  logic [9:0]  sample_index,
@@ -12,7 +12,7 @@
  );
  
    // Bank schedule phase
-@@ -268,6 +271,68 @@
+@@ -270,6 +273,68 @@
      end
    end
  
@@ -81,7 +81,7 @@
    // Set clock gates
    logic [1:0] set_enable;
    logic [1:0] set_clock;
-@@ -315,7 +380,7 @@
+@@ -317,7 +382,7 @@
        .enable (bank_enable[k]),
        .write  (bank_write[k]),
        .addr   (address),
@@ -127,7 +127,7 @@
        periods_minus1 <= 10'd0;
 --- a/rtl/maesteg_frm.sv
 +++ b/rtl/maesteg_frm.sv
-@@ -87,6 +87,8 @@
+@@ -88,6 +88,8 @@
    logic        start_dropped;
    logic        release_write;
    logic        clear_dropped;
@@ -136,7 +136,7 @@
    logic [9:0]  periods_minus1;
    logic [5:0]  control_tones_minus1;
    logic [15:0] capture_delay;
-@@ -123,6 +125,8 @@
+@@ -124,6 +126,8 @@
      .start_dropped    (start_dropped),
      .release_write    (release_write),
      .clear_dropped    (clear_dropped),
@@ -145,16 +145,14 @@
      .periods_minus1   (periods_minus1),
      .tones_minus1     (control_tones_minus1),
      .capture_delay    (capture_delay),
-@@ -230,8 +234,10 @@
-     .capture_done (capture_done),
-     .analysis_set (analysis_set),
-     .sample_read  (sample_read),
--    .sample_index (sample_index),
--    .sample_data  (sample_data)
-+    .sample_index   (sample_index),
-+    .sample_data    (sample_data),
-+    .overflow_clear (overflow_clear),
-+    .overflow       (overflow)
+@@ -234,7 +238,9 @@
+     .analysis_set    (analysis_set),
+     .sample_read     (sample_read),
+     .sample_index    (sample_index),
+-    .sample_data     (sample_data)
++    .sample_data     (sample_data),
++    .overflow_clear  (overflow_clear),
++    .overflow        (overflow)
    );
  
    // Analysis

@@ -17,6 +17,7 @@ module frm_accumulator (
   input  logic        word_first,
   input  logic        word_last,
   input  logic        capture_set,
+  input  logic [3:0]  capture_set_sum,
   output logic        capture_done,
 
   input  logic        analysis_set,
@@ -228,22 +229,23 @@ module frm_accumulator (
   logic [47:0] even_write_data;
   logic [47:0] odd_write_data;
 
-  // Pair select copies, one for each lane's DOUT mux
-  logic add_pair_even;
-  logic add_pair_odd;
+  // DOUT mux selects, one copy for each sum
+  // Each sum's 24 mux bits take their own kept copy of the pair select and of
+  // capture_set, because a single register fanned out through a buffer tree
+  // on the add path.
+  logic [3:0] add_pair;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    add_pair_even <= fetch_index[0];
+  for (genvar s = 0; s < 4; s++) begin : g_pair_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      add_pair[s] <= fetch_index[0];
+    end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    add_pair_odd <= fetch_index[0];
-  end
-
-  assign even_dout = bank_dout[{capture_set, add_pair_even, 1'b0}];
-  assign odd_dout  = bank_dout[{capture_set, add_pair_odd, 1'b1}];
+  assign even_dout[23:0]  = bank_dout[{capture_set_sum[0], add_pair[0], 1'b0}][23:0];
+  assign even_dout[47:24] = bank_dout[{capture_set_sum[1], add_pair[1], 1'b0}][47:24];
+  assign odd_dout[23:0]   = bank_dout[{capture_set_sum[2], add_pair[2], 1'b1}][23:0];
+  assign odd_dout[47:24]  = bank_dout[{capture_set_sum[3], add_pair[3], 1'b1}][47:24];
 
   // The first period overwrites, so a set never needs clearing
   assign even_i_base = add_first ? 24'd0 : even_dout[23:0];

@@ -98,6 +98,9 @@ module frm_goertzel_bank #(
     end
   end
 
+  // Keep holds slot[2] apart from sample_index[0], which has the same next
+  // state, so that the sample requests start from the counter's own flop.
+  (* keep *)
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       running   <= 1'b0;
@@ -169,28 +172,38 @@ module frm_goertzel_bank #(
   end
 
   // Sample requests
-  logic       sample_request;
-  logic [9:0] sample_request_index;
-  logic [2:0] sample_delay;
+  logic              sample_request;
+  logic [9:0]        sample_request_index;
+  logic [2:0]        sample_delay;
+  logic              sample_step;
+  logic signed [7:0] following;
+  logic              sample_turn;
+  logic              sample_first;
+  logic              sample_second;
 
   // Each sample is read five slots ahead of the turn that takes it, so the
   // first two samples of a pass are read at the end of the pass before.
+  // The requests are decoded from slot, one count early, instead of from
+  // slot_next, to keep the counter's increment and muxes off the path to
+  // sample_read. Every request falls where slot_next is slot + 1.
+  assign sample_step   = running & ~analysis_start & ~finish;
+  assign following     = prologue ? remaining : remaining - 8'(PAIRS);
+  assign sample_turn   = sample_step && computing && slot[1:0] == 2'd2 && slot <= 13'(FINAL_SLOT - 10);
+  assign sample_first  = sample_step && following > 8'sd0 && slot == 13'(SINE_SLOT - 2);
+  assign sample_second = sample_step && following > 8'sd0 && slot == 13'(LAST_SLOT - 1);
+
   always_comb begin
-    sample_request       = 1'b0;
+    sample_request       = sample_turn | sample_first | sample_second;
     sample_request_index = 10'(slot_next[12:2] + 11'd2);
-    if (computing_next && slot_next[1:0] == 2'd3 && slot_next <= 13'(FINAL_SLOT - 9)) begin
-      sample_request = 1'b1;
-    end
-    if (following_computes && slot_next == 13'(SINE_SLOT - 1)) begin
-      sample_request       = 1'b1;
+    if (sample_first) begin
       sample_request_index = 10'd0;
     end
-    if (following_computes && slot_next == 13'(LAST_SLOT)) begin
-      sample_request       = 1'b1;
+    if (sample_second) begin
       sample_request_index = 10'd1;
     end
   end
 
+  (* keep *)
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_read  <= 1'b0;

@@ -17,6 +17,7 @@ module frm_sequencer (
 
   output logic       capture_begin,
   output logic       capture_set,
+  output logic [3:0] capture_set_sum,
   input  logic       capture_done,
 
   output logic       analysis_start,
@@ -134,6 +135,8 @@ module frm_sequencer (
     .gated_clk (select_clk)
   );
 
+  // Keep holds capture_set apart from its copies below
+  (* keep *)
   always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_set       <= 1'b0;
@@ -148,6 +151,20 @@ module frm_sequencer (
       if (begin_analysis) begin
         analysis_set      <= next_analysis_set;
         next_analysis_set <= ~next_analysis_set;
+      end
+    end
+  end
+
+  // Set copies for the accumulator sums
+  // Each sum's DOUT mux (even I, even Q, odd I, odd Q) gets its own copy in a
+  // kept block, so capture_set no longer drives 96 mux bits on the add path.
+  for (genvar s = 0; s < 4; s++) begin : g_set_copy
+    (* keep *)
+    always_ff @(posedge select_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_set_sum[s] <= 1'b0;
+      end else if (begin_capture) begin
+        capture_set_sum[s] <= next_capture_set;
       end
     end
   end

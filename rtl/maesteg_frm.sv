@@ -84,6 +84,7 @@ module maesteg_frm #(
   logic        results_free;
   logic [1:0]  outstanding;
   logic        capture_set;
+  logic [3:0]  capture_set_sum;
   logic        start_dropped;
   logic        release_write;
   logic        clear_dropped;
@@ -156,6 +157,7 @@ module maesteg_frm #(
     .control_tones_minus1 (control_tones_minus1),
     .capture_begin        (capture_begin),
     .capture_set          (capture_set),
+    .capture_set_sum      (capture_set_sum),
     .capture_done         (capture_done),
     .analysis_start       (analysis_start),
     .tones_minus1         (tones_minus1),
@@ -218,20 +220,21 @@ module maesteg_frm #(
   logic [47:0] sample_data;
 
   frm_accumulator u_accumulator (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .test_mode    (test_mode),
-    .word_valid   (word_valid),
-    .word_data    (word_data),
-    .word_index   (word_index),
-    .word_first   (word_first),
-    .word_last    (word_last),
-    .capture_set  (capture_set),
-    .capture_done (capture_done),
-    .analysis_set (analysis_set),
-    .sample_read  (sample_read),
-    .sample_index (sample_index),
-    .sample_data  (sample_data)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
+    .word_valid      (word_valid),
+    .word_data       (word_data),
+    .word_index      (word_index),
+    .word_first      (word_first),
+    .word_last       (word_last),
+    .capture_set     (capture_set),
+    .capture_set_sum (capture_set_sum),
+    .capture_done    (capture_done),
+    .analysis_set    (analysis_set),
+    .sample_read     (sample_read),
+    .sample_index    (sample_index),
+    .sample_data     (sample_data)
   );
 
   // Analysis

@@ -314,3 +314,154 @@ low part's prefix adder is slower than the old ripple add in the estimate,
 and whether it gains after routing is open. No
 equivalence proof was run between the old and the new lane. The port
 comparison over the 12 runs stands in for it.
+
+Select copies and sample requests
+---------------------------------
+
+Route-14's base (a00d707), timed by the flow's final report at 6.25 ns at
+the slow corner, missed setup by up to 0.096 ns on six endpoints in three
+classes. Each comes from a select register with a large fanout or from a
+decode behind the slot counter's next-state logic, and each is changed in
+the RTL as below.
+
+========================================================  ========  =========  ==================================
+Class (start to end)                                      Slack ns  Endpoints  Change
+========================================================  ========  =========  ==================================
+``u_sequencer.capture_set`` to ``odd_write_data[]``         -0.096          2  four set copies
+``u_goertzel_bank.sample_index[0]`` to ``sample_read``      -0.072          1  requests decoded from ``slot``
+``u_accumulator.add_pair_even`` to ``even_write_data[]``    -0.042          1  four pair copies
+``u_sequencer.capture_set`` to ``even_write_data[]``        -0.022          2  four set copies
+========================================================  ========  =========  ==================================
+
+The worst path leaves ``capture_set`` at 2.272 ns and spends about 0.9 ns
+in fanout buffers before the first mux gate::
+
+    2.2724 ^ u_sequencer.capture_set$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    2.4444 ^ fanout11447/X (sg13g2_buf_16)
+    ...
+    3.1787 v fanout10646/X (sg13g2_buf_16)
+    3.2680 ^ _76005_/Y (sg13g2_a21oi_2)
+
+Accumulator selects
+~~~~~~~~~~~~~~~~~~~
+
+``capture_set`` drove the read and write selects, both set clock gates and
+the 96 bits of the two DOUT muxes. The sequencer now keeps four more copies
+(``capture_set_sum[3:0]``), one for each sum (even I, even Q, odd I, odd Q).
+Each has the select clock gate, reset, enable and next value of
+``capture_set``, sits in a kept block of its own and reaches the accumulator
+on a new internal port. ``capture_set`` itself still serves the register
+readback, the bank selects, the set clock gates and the late change's band
+buffers in ``eco/eco.tcl``. Its block carries keep as well, because without
+it Yosys merged ``capture_set`` into the first copy. Likewise the two pair
+select copies (``add_pair_even``, ``add_pair_odd``), which drove 48 mux bits
+each, are now four kept copies of ``fetch_index[0]`` (``add_pair[3:0]``), one
+for each sum. Every select bit of a DOUT mux now drives 24 mux bits. The
+block's ports do not change.
+
+Sample requests
+~~~~~~~~~~~~~~~
+
+``sample_index[0]`` and ``slot[2]`` have the same next state, so Yosys merged
+them. The request path then ran from the slot counter through ``slot_next``
+(the increment, the wrap at ``LAST_SLOT`` and the start mux) into the
+compares of ``sample_request`` and ``computing_next``, 22 cells deep. Both
+the slot counter's block and the ``sample_index`` block now carry keep. With
+keep on one side only, Yosys still merged the other register into the kept
+one. The requests are also decoded from the current state. A request can
+only fall where ``slot_next`` is ``slot + 1``: on a start ``slot_next`` is ``PROLOGUE_SLOT`` (4086 at six
+lanes) and ``computing_next`` is 0, after ``LAST_SLOT`` it is 0, and while
+the bank is idle ``running_next`` is 0. So every compare moves down by one:
+
+===============================================  ==============================================
+Before (on ``slot_next``)                        After (on ``slot``)
+===============================================  ==============================================
+``slot_next[1:0] == 3``, ``slot_next <= 4087``   ``slot[1:0] == 2``, ``slot <= 4086``
+``slot_next == 4099`` (sample 0)                 ``slot == 4098``
+``slot_next == 4103`` (sample 1)                 ``slot == 4102``
+``computing_next``                               ``computing``, no start, no ``finish``
+``following_next > 0``                           ``following > 0``, no start, no ``finish``
+===============================================  ==============================================
+
+``following`` is the same signed 8-bit ``remaining - PAIRS`` (or
+``remaining`` in the prologue) as ``following_next``, taken from the current
+``prologue`` and ``remaining``, which change only at ``LAST_SLOT`` or on a
+start. ``sample_request_index`` still counts from ``slot_next``, since it is
+not on the failing path.
+
+Equivalence
+~~~~~~~~~~~
+
+We proved the old and new RTL equal with Yosys (``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct``, ``equiv_status -assert``). For
+``frm_goertzel_bank`` alone, with the lanes and the clock gate cell as black
+boxes, all 1,134 ``$equiv`` cells are proven. For the whole block, with the
+SRAM wrappers and the lanes cut out to free ports (``expose -evert``) and the
+clock gate cell as a plain AND, all 7,774 are proven. There ``equiv_add``
+pairs each set copy with ``capture_set`` and each pair copy with the old
+copy of its lane, so that induction can use them. Both runs take under 30 s.
+The proof holds from any state in which the paired registers agree, which
+both resets give. As a control, a request slot moved by one and a set copy
+reset to 1 each left unproven cells.
+
+Results
+~~~~~~~
+
+=================================  ===========================================
+Check                              Result
+=================================  ===========================================
+``make check-ports``               PASS, 12 runs equal to release 1.0
+``make ci-function``               PASS: bench 16 of 16 items (12 runs),
+                                   mutants 27 of 30 and 20 of 20 in control,
+                                   coverage 99.05% lines and 98.06% branches
+``make check-xprop``               PASS, 0 unknown outputs
+``make eco-src``                   PASS, every hunk applies at its line
+``make eco-function``              PASS after the fix below: bench 16 of 16,
+                                   mutants 27 of 30 and 20 of 20, coverage
+                                   99.08% lines and 98.14% branches
+``make eco-xprop``                 PASS, 0 unknown outputs
+=================================  ===========================================
+
+The surviving mutants are the three of the sections above (``frm_ring_node.sv``
+line 159, ``slot_next[8]`` into ``real_enable`` in ``frm_goertzel_bank.sv``
+and ``skid_select`` without its reset). No new mutant survives.
+
+The saturating patch's last hunk in ``maesteg_frm.sv`` was rebased, because
+the accumulator's instance is aligned to the new port's name, and the patch
+was regenerated so that every hunk applies at its line. The first
+``make eco-function`` failed in mutants, where Yosys could not read the
+saturating RTL: ``eco/design.json`` did not list ``frm_prefix_adder.sv``,
+which the lanes have instantiated since the prefix adders. The file is now
+listed, and the second run passed.
+
+Synthesis-only estimate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make synth`` on 41c7ba4 (route-14's RTL) and on this change and timed each
+``1_2_yosys.v`` with OpenSTA at slow, in func, with ideal clocks and no
+wires. The netlist has no fanout buffers yet, so the estimate shows the
+shorter request decode but hardly the select fanout, which cost about 0.9 ns
+of buffers only after placement.
+
+=============================================  ======  ======
+Worst slack in ns, class                       Before  After
+=============================================  ======  ======
+``capture_set`` (or a copy) to write data      +1.781  +1.998
+pair select to write data                      +1.796  +1.911
+any start to ``sample_read``                   +1.947  +3.934
+=============================================  ======  ======
+
+The arrival at ``sample_read`` falls from 3.87 ns to 1.90 ns. The netlist
+holds ``capture_set``, ``capture_set_sum[0]`` to ``[3]``, ``add_pair[0]`` to
+``[3]``, ``add_index[0]``, ``slot[2]`` and ``sample_index[0]`` as separate
+registers. It has 57,263 cells against 57,248 and 8,152 flops against
+8,145, the four set copies, two more pair copies and ``slot[2]``.
+
+Not measured
+~~~~~~~~~~~~
+
+No layout was run, so the routed slack of the three classes is not known,
+and neither is the effect of the new registers on placement. The sign-off
+checks past the function group (netlist equivalence, timing) and the late
+change's layout script were not run on this change. The equivalence proofs
+above were run by hand and are not part of ``make``.
