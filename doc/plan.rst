@@ -608,16 +608,25 @@ Clock tree
 
 The tree is built by ``flow/clock_build.tcl`` before the tree builder runs,
 which then builds only the ``ring_clk`` tree. Every clock gate is cloned
-down to the leaves. A gate's registers are split into groups of at most 8
-registers within 100 um of each other, and each group gets its own copy of
+toward the leaves. A gate's registers are split into groups of at most 16
+registers within 200 um of each other, and each group gets its own copy of
 the gate (``sg13g2_slgcp_1``) at its centre, with the gate's enable and test
-enable, driving the group through a ``buf_2``. The free-running registers
-get a ``buf_2`` leaf driver and a ``buf_2`` leaf buffer for each such group.
-Every register is therefore exactly two cells below the last level of the
-tree, and the gates need no trunk of their own and no delay buffers on the
-other branches. The gate cell has one size, and driving eight registers
-itself it gave edges of 0.35 ns at slow, over the 150 ps clock-pin limit at
-typical, which the ``buf_2`` and the sizing now keep to 0.18 ns at slow.
+enable. The clone drives its group through ``buf_2`` leaf buffers, one for
+each part of at most 8 registers within 100 um. The free-running registers
+get a ``buf_2`` leaf driver for each such group, with leaf buffers in the
+same way. A group never mixes the read registers of two SRAMs. Every
+register is therefore exactly two cells below the last level of the tree,
+and the gates need no trunk of their own and no delay buffers on the other
+branches. The gate cell has one size, and driving eight registers itself it
+gave edges of 0.35 ns at slow, over the 150 ps clock-pin limit at typical,
+which the ``buf_2`` and the sizing keep to about 0.18 ns at slow.
+
+Each gate's clock pin toggles in every cycle whether its group is enabled or
+not (about 2.6 uW at 160 MHz), and loads the levels above, which toggle in
+every cycle too. Route-14 cloned the gates into groups of 8 within 100 um,
+and its 1,499 gates and the 332 level buffers above them took 17.6 mW of the
+32.6 mW on the workload. Groups of 16 within 200 um take that to about 700
+gates and 180 level buffers.
 
 Each SRAM forms a group with the leaf drivers of its read registers, which
 sit beside its pins (``flow/sram_registers.tcl``, run after global
@@ -650,26 +659,26 @@ leaf driver is the same number of buffers below the root.
    * - root
      - buf_16
      - 1
-     - 7 buffers over the core
+     - 4 buffers, one for each quadrant
    * - 2
      - buf_16
-     - 7
-     - up to 8 buffers over about 670 x 730 um
+     - 4
+     - up to 8 buffers over a quadrant
    * - 3
      - buf_16
-     - about 47
-     - up to 8 buffers or SRAM pins over about 290 x 260 um
+     - about 26
+     - up to 8 buffers or SRAM pins
    * - 4 (or SRAM buffer)
      - buf_8 (buf_16)
-     - about 260 (46)
-     - about 6 leaf drivers (at most 4)
+     - about 150 (14)
+     - about 5 leaf drivers (at most 4)
    * - leaf driver
      - slgcp_1 clone, or buf_2
-     - about 1,500 and 140
-     - one buf_2
+     - about 690 and 80
+     - buf_2 leaf buffers for up to 16 registers within 200 um
    * - leaf buffer
      - buf_2
-     - one for each leaf driver
+     - about 1,640
      - at most 8 registers within 100 um
 
 Registers sit 8 cells below the port. The clock nets are routed on Metal4
@@ -678,9 +687,9 @@ at slow is over 0.18 ns is sized up, as in release 1.1. The figures are read
 by ``scripts/tree_report.tcl`` at slow over every ``core_clk`` register clock
 pin in the functional mode, SRAMs apart, from sign-off's extraction on the
 routed database (``make tree-report``, run by ``make signoff-base`` and
-``make signoff-eco``). A trial on route-12's placement (``runs/speed_grade.rst``,
-t10) read on the global routes a mean arrival of 1.70 ns, arrivals 1.36 to
-1.86 ns, and a least SRAM lead of 0.42 ns, against the targets of at most
+``make signoff-eco``). A trial on route-14's placement (``runs/speed_grade.rst``,
+t13) read on the global routes a mean arrival of 1.65 ns, arrivals 1.40 to
+1.87 ns, and a least SRAM lead of 0.53 ns, against the targets of at most
 1.6 ns and 0.4 ns.
 
 The lead costs the read path's hold and helps the SRAM inputs' hold. At fast
@@ -692,7 +701,7 @@ up to 0.42 ns at fast is met, less that lead, by the wire and delay cells.
 Cloned gates have three hazards. Every clone of a gate must open in the same
 cycles, which holds because each takes the gate's own enable net, and the
 clock gating check times that net to each clone at slow and fast. The
-enable net now has up to 140 loads, buffered by repair, and must settle a
+enable net has one load for each clone, buffered by repair, and must settle a
 leaf stage before the registers' edge. In shift, ``test_mode`` holds every
 clone open, so the chains see the same edges as with one gate. The eight
 new flops of the late change need free-running leaves with room in the

@@ -1,7 +1,8 @@
 # core_clk tree, built before the tree builder runs
-# Every clock gate is cloned into one gate for each group of at most eight
-# of its registers, and the free-running registers get a leaf buffer for
-# each such group, so that every register sits one cell below a leaf driver.
+# Every clock gate is cloned into one gate for each group of at most 16 of
+# its registers, each group fed through buf_2 leaves of at most eight, and
+# the free-running registers get a leaf driver for each such group, so that
+# every register sits two cells below a leaf driver.
 # The leaf drivers are then split top down into equal parts by position, a
 # buffer at each part's centre, with the same number of levels everywhere,
 # and a trunk of buffers runs from the west-edge pin to the root. The tree
@@ -12,6 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8
 set trunk_step [expr {800 * $dbu}]
 set leaf_diameter [expr {100 * $dbu}]
+set group_limit 16
+set group_diameter [expr {200 * $dbu}]
 
 # Parts of equal size along the longer side, halved until each has its share
 # Where a macro row parts the items, the cut follows the row instead, if
@@ -210,102 +213,9 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Gate clones
-# The original gate keeps the first group. Its enable and test pins are
-# shared by every clone, so all of them open and close on the same edge.
-# Each gate drives its group through a buf_2 beside it: a sg13g2_slgcp_1
-# driving eight registers gave edges of 0.35 ns at slow on a trial, over the
-# 150 ps clock-pin limit at typical.
-set leaf_drivers {}
-set gated_leaves [dict create]
-set clones 0
-set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-foreach gate $gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {![[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-        utl::error FLW 931 "[$gate getName] drives [[$iterm getInst] getName], which is not a register"
-      }
-      lappend sinks [sink_item $iterm]
-    }
-  }
-  set groups [leaf_groups $sinks $fanout_limit $leaf_diameter]
-  set index 0
-  foreach group $groups {
-    if {[llength $group] > $fanout_limit} {
-      utl::error FLW 932 "[$gate getName]: a group of [llength $group] registers"
-    }
-    if {$index == 0} {
-      set driver $gate
-      set gate_net $gated_net
-    } else {
-      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
-      foreach pin {GATE SCE} {
-        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set gate_net [new_clock_net "[$gated_net getName]_clone$index"]
-      [$driver findITerm GCLK] connect $gate_net
-      incr clones
-    }
-    set buffer [odb::dbInst_create $block $gate_buffer_master "[$driver getName]_leaf"]
-    set leaf_net [new_clock_net "[$gate_net getName]_leaf"]
-    [$buffer findITerm X] connect $leaf_net
-    foreach item $group {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $leaf_net
-      dict set gated_leaves [[$iterm getInst] getName] $driver
-    }
-    [$buffer findITerm A] connect $gate_net
-    place_at $driver [centre $group]
-    place_at $buffer [centre $group]
-    lappend leaf_drivers [list {*}[centre $group] [$driver findITerm CLK]]
-    incr index
-  }
-}
-utl::info FLW 933 "[llength $gates] clock gates, $clones clones, groups of at most $fanout_limit registers within [expr {$leaf_diameter / $dbu}] um, each behind a buf_2"
-
-# Leaf buffers of the free-running registers
-# A leaf driver and a leaf buffer, both buf_2, as a gate and its buffer
-# stand above every gated group, so that every register is two cells below
-# the last level of the tree.
-set index 0
-foreach group [leaf_groups $free_sinks $fanout_limit $leaf_diameter] {
-  if {[llength $group] > $fanout_limit} {
-    utl::error FLW 934 "a group of [llength $group] free-running registers"
-  }
-  set driver [odb::dbInst_create $block $leaf_master "clkleaf_$index"]
-  set driver_net [new_clock_net "clknet_leaf_$index"]
-  [$driver findITerm X] connect $driver_net
-  set buffer [odb::dbInst_create $block $leaf_master "clkleaf_${index}_leaf"]
-  [$buffer findITerm A] connect $driver_net
-  set net [new_clock_net "clknet_leaf_${index}_leaf"]
-  [$buffer findITerm X] connect $net
-  foreach item $group {
-    set iterm [lindex $item 2]
-    $iterm disconnect
-    $iterm connect $net
-    dict set gated_leaves [[$iterm getInst] getName] $driver
-  }
-  place_at $driver [centre $group]
-  place_at $buffer [centre $group]
-  lappend leaf_drivers [list {*}[centre $group] [$driver findITerm A]]
-  incr index
-}
-utl::info FLW 935 "$index leaf buffers for [llength $free_sinks] free-running registers"
-
-# SRAM groups
-# The leaf drivers of an SRAM's read registers hang on SRAM buffers
-# (clksram, at most four each), which stand in for the last level, and
-# those buffers' inputs and the SRAM's clock pin form one item of the split,
-# so they share a net of the level above. Every read register then comes
-# one SRAM buffer and one leaf stage after its SRAM, about 0.45 ns at slow,
-# at the depth of every other register, where the read path needs 0.24 ns
-# (clock-to-output 5.61 ns at slow). On a trial where the SRAMs were leaf
-# drivers among the rest, read registers on other nets came 0.02 to 0.2 ns
-# after their SRAM.
+# Read registers by SRAM
+# Groups never mix the read registers of two SRAMs, because each SRAM's
+# leaf drivers later hang beside its own clock pin.
 proc read_registers {sram} {
   set found {}
   foreach iterm [$sram getITerms] {
@@ -334,6 +244,133 @@ proc read_registers {sram} {
   return [lsort -unique $found]
 }
 
+set read_owner [dict create]
+foreach entry $::sram_clock_pins {
+  foreach name [read_registers [$block findInst [lindex $entry 0]]] {
+    dict set read_owner $name [lindex $entry 0]
+  }
+}
+
+proc driver_groups {sinks read_owner group_limit group_diameter} {
+  set buckets [dict create]
+  foreach item $sinks {
+    set name [[[lindex $item 2] getInst] getName]
+    set owner [expr {[dict exists $read_owner $name] ? [dict get $read_owner $name] : ""}]
+    dict lappend buckets $owner $item
+  }
+  set groups {}
+  dict for {owner items} $buckets {
+    set groups [concat $groups [leaf_groups $items $group_limit $group_diameter]]
+  }
+  return $groups
+}
+
+# Leaf buffers of one driver's group, buf_2 each, on nets named after the
+# driver's output net
+proc leaf_buffers {group driver_net prefix limit diameter} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set index 0
+  foreach part [leaf_groups $group $limit $diameter] {
+    set suffix [expr {$index ? $index : ""}]
+    set buffer [odb::dbInst_create $block $master "${prefix}_leaf$suffix"]
+    set leaf_net [new_clock_net "[$driver_net getName]_leaf$suffix"]
+    [$buffer findITerm X] connect $leaf_net
+    [$buffer findITerm A] connect $driver_net
+    foreach item $part {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    place_at $buffer [centre $part]
+    incr index
+  }
+  return $index
+}
+
+# Gate clones
+# The original gate keeps the first group. Its enable and test pins are
+# shared by every clone, so all of them open and close on the same edge.
+# Each gate drives its registers through buf_2 leaves beside them: a
+# sg13g2_slgcp_1 driving eight registers gave edges of 0.35 ns at slow on a
+# trial, over the 150 ps clock-pin limit at typical. Groups of 16 within
+# 200 um took route-14's 1,499 gates to about 700, since each gate's clock
+# pin toggles in every cycle (2.6 uW at 160 MHz) and loads the tree above.
+set leaf_drivers {}
+set gated_leaves [dict create]
+set clones 0
+set leaves 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {![[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        utl::error FLW 931 "[$gate getName] drives [[$iterm getInst] getName], which is not a register"
+      }
+      lappend sinks [sink_item $iterm]
+    }
+  }
+  set index 0
+  foreach group [driver_groups $sinks $read_owner $group_limit $group_diameter] {
+    if {[llength $group] > $group_limit} {
+      utl::error FLW 932 "[$gate getName]: a group of [llength $group] registers"
+    }
+    if {$index == 0} {
+      set driver $gate
+      set gate_net $gated_net
+    } else {
+      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+      foreach pin {GATE SCE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gate_net [new_clock_net "[$gated_net getName]_clone$index"]
+      [$driver findITerm GCLK] connect $gate_net
+      incr clones
+    }
+    foreach item $group {
+      dict set gated_leaves [[[lindex $item 2] getInst] getName] $driver
+    }
+    incr leaves [leaf_buffers $group $gate_net [$driver getName] $fanout_limit $leaf_diameter]
+    place_at $driver [centre $group]
+    lappend leaf_drivers [list {*}[centre $group] [$driver findITerm CLK]]
+    incr index
+  }
+}
+utl::info FLW 933 "[llength $gates] clock gates, $clones clones, groups of at most $group_limit registers within [expr {$group_diameter / $dbu}] um, $leaves buf_2 leaves of at most $fanout_limit registers within [expr {$leaf_diameter / $dbu}] um"
+
+# Leaf drivers of the free-running registers
+# A buf_2 leaf driver stands where a gate stands above every gated group,
+# so that every register is two cells below the last level of the tree.
+set index 0
+set leaves 0
+foreach group [driver_groups $free_sinks $read_owner $group_limit $group_diameter] {
+  if {[llength $group] > $group_limit} {
+    utl::error FLW 934 "a group of [llength $group] free-running registers"
+  }
+  set driver [odb::dbInst_create $block $leaf_master "clkleaf_$index"]
+  set driver_net [new_clock_net "clknet_leaf_$index"]
+  [$driver findITerm X] connect $driver_net
+  foreach item $group {
+    dict set gated_leaves [[[lindex $item 2] getInst] getName] $driver
+  }
+  incr leaves [leaf_buffers $group $driver_net "clkleaf_$index" $fanout_limit $leaf_diameter]
+  place_at $driver [centre $group]
+  lappend leaf_drivers [list {*}[centre $group] [$driver findITerm A]]
+  incr index
+}
+utl::info FLW 935 "$index leaf drivers and $leaves leaf buffers for [llength $free_sinks] free-running registers"
+
+# SRAM groups
+# The leaf drivers of an SRAM's read registers hang on SRAM buffers
+# (clksram, at most four each), which stand in for the last level, and
+# those buffers' inputs and the SRAM's clock pin form one item of the split,
+# so they share a net of the level above. Every read register then comes
+# one SRAM buffer and one leaf stage after its SRAM, about 0.45 ns at slow,
+# at the depth of every other register, where the read path needs 0.24 ns
+# (clock-to-output 5.61 ns at slow). On a trial where the SRAMs were leaf
+# drivers among the rest, read registers on other nets came 0.02 to 0.2 ns
+# after their SRAM.
 set sram_master [[ord::get_db] findMaster sg13g2_buf_16]
 set sram_items {}
 set taken [dict create]

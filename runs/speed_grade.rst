@@ -103,20 +103,20 @@ registers, gave clock edges of 0.346 ns at slow. Every gate and free leaf
 now drives its group through a ``buf_2``, and each SRAM is grouped with the
 leaf drivers of its read registers.
 
-=====  ============================================================  ===============================
-Trial  Tree                                                          Global routes, at slow
-=====  ============================================================  ===============================
-t6     leaf buffers behind the gates, SRAM groups on a branch of      1.626 mean, 1.32 to 2.17 ns,
-       their own under the root                                       least lead 0.34 ns
-t7     t6 with at most four read leaves to an SRAM buffer, two-stage  1.661 mean, 1.46 to 2.19 ns,
-       free leaves                                                    least lead 0.12 ns (bank 6)
-t8     t7 with the SRAM branch on the root's input net                1.726 mean, 1.29 to 2.18 ns
-t9     SRAM groups in the main split, on a last-level net of their    1.637 mean, 1.47 to 1.96 ns,
-       own (read registers one level deeper)                          least lead 0.40 ns
-t10    SRAM groups on level-3 nets, weighted by the sinks they take   1.696 mean, 1.36 to 1.86 ns,
-                                                                     least lead 0.42 ns, 8 cells
-t12    t10 with one trunk buffer instead of two                       1.856 mean, 1.39 to 2.09 ns
-=====  ============================================================  ===============================
+=====  ==============================================================  ===============================
+Trial  Tree                                                            Global routes, at slow
+=====  ==============================================================  ===============================
+t6     leaf buffers behind the gates, SRAM groups on a branch of        1.626 mean, 1.32 to 2.17 ns,
+       their own under the root                                         least lead 0.34 ns
+t7     t6 with at most four read leaves to an SRAM buffer, two-stage    1.661 mean, 1.46 to 2.19 ns,
+       free leaves                                                      least lead 0.12 ns (bank 6)
+t8     t7 with the SRAM branch on the root's input net                  1.726 mean, 1.29 to 2.18 ns
+t9     SRAM groups in the main split, on a last-level net of their      1.637 mean, 1.47 to 1.96 ns,
+       own (read registers one level deeper)                            least lead 0.40 ns
+t10    SRAM groups on level-3 nets, weighted by the sinks they take     1.696 mean, 1.36 to 1.86 ns,
+                                                                        least lead 0.42 ns, 8 cells
+t12    t10 with one trunk buffer instead of two                         1.856 mean, 1.39 to 2.09 ns
+=====  ==============================================================  ===============================
 
 t10 is the tree of release 1.2. Every register is 8 cells below the port,
 the slowest register clock edge at slow is 0.175 ns (``buf_2``), and the
@@ -126,6 +126,36 @@ four quadrants, as in t4, left no room in some level-3 parts for the SRAM
 groups (FLW-0939), so the root takes seven parts. The separate SRAM branch
 of t6 to t8 came 0.2 ns late or early against the rest wherever it was
 tapped, and a single trunk buffer (t12) made the whole tree 0.16 ns later.
+
+Route-14 then read 32.59 mW on the workload against the goal of 29.0 mW,
+and the clock tree with its 1,499 gates took 17.56 mW of it. Every gate's
+clock pin toggles in every cycle, and so does every level buffer above the
+gates. Trial t13 ran the tree stage and global routing on route-14's own
+placement (``3_place.odb`` of a00d707) with gate groups of at most 16
+registers within 200 um, each clone feeding its registers through ``buf_2``
+leaves of at most 8 within 100 um. The power figures come from
+``flow/clock_power.tcl`` with route-14's sign-off activity on the tree
+stage's database, at typical with placement wires. On route-14's own tree
+stage that script read 32.80 mW, against the 32.59 mW from sign-off's table
+on the final database.
+
+==============================  ===================  ===================
+Figure                          route-14 tree stage  t13
+==============================  ===================  ===================
+gates and clones                1,499                692
+level buffers (buf_8, buf_16)   332 + 39 SRAM        182 + 14 SRAM
+leaf drivers and leaf buffers   1,767 buf_2          1,639 buf_2
+clock tree power                17.78 mW             10.79 mW
+total power on the workload     32.80 mW             25.65 mW
+mean arrival                    1.878 ns (final)     1.651 ns (global)
+arrivals                        1.654 to 2.235 ns    1.401 to 1.872 ns
+least SRAM lead                 0.414 ns (final)     0.530 ns
+==============================  ===================  ===================
+
+The SRAM lead grows by about 0.12 ns, because each clone now drives up to
+five leaf buffers. Route-14's sign-off shows every SRAM input with at least
+2.0 ns of setup at slow, and its read registers with 0.49 ns, so the larger
+lead costs nothing that binds. t13 is the tree of the third run.
 
 What was not run: none of the trials was routed in detail or extracted, and
 none repaired timing, so their slack figures are not comparable with a run.
