@@ -1,36 +1,36 @@
 name,figure,value
 maesteg_frm,bench_analysis_cycles,16496
-maesteg_frm,bench_workload_end_ns,783462
+maesteg_frm,bench_workload_end_ns,769462
 maesteg_frm,bench_workload_start_ns,557902
-maesteg_frm,cell_area_um2,1.03513e+06
+maesteg_frm,cell_area_um2,1.05321e+06
 maesteg_frm,core_area_um2,3.40794e+06
 maesteg_frm,core_aspect,1.60079
 maesteg_frm,die_area_um2,3.49079e+06
 maesteg_frm,excepted_endpoints,356
 maesteg_frm,exceptions,12
-maesteg_frm,hold_slack_ns,0.097956
-maesteg_frm,max_delays_ns,7.042
-maesteg_frm,period_ns,7.042
-maesteg_frm,power_mw,20.0444
-maesteg_frm,setup_slack_ns,0.018442
-maesteg_frm,synth_cells,50899
-maesteg_frm,timed_endpoints,33071
-maesteg_frm,wire_length_um,3.48025e+06
+maesteg_frm,hold_slack_ns,0.053729
+maesteg_frm,max_delays_ns,6.25
+maesteg_frm,period_ns,6.25
+maesteg_frm,power_mw,25.1199
+maesteg_frm,setup_slack_ns,0.011292
+maesteg_frm,synth_cells,57249
+maesteg_frm,timed_endpoints,36108
+maesteg_frm,wire_length_um,3.80027e+06
 maesteg_frm_eco,bench_analysis_cycles,16496
-maesteg_frm_eco,bench_workload_end_ns,783462
+maesteg_frm_eco,bench_workload_end_ns,769462
 maesteg_frm_eco,bench_workload_start_ns,557902
-maesteg_frm_eco,cell_area_um2,1.03878e+06
+maesteg_frm_eco,cell_area_um2,1.05722e+06
 maesteg_frm_eco,core_area_um2,3.40794e+06
 maesteg_frm_eco,core_aspect,1.60079
 maesteg_frm_eco,die_area_um2,3.49079e+06
-maesteg_frm_eco,eco_cells_added_or_moved,306
+maesteg_frm_eco,eco_cells_added_or_moved,227
 maesteg_frm_eco,excepted_endpoints,356
 maesteg_frm_eco,exceptions,12
-maesteg_frm_eco,hold_slack_ns,0.098126
-maesteg_frm_eco,max_delays_ns,7.042
-maesteg_frm_eco,period_ns,7.042
-maesteg_frm_eco,power_mw,20.1013
-maesteg_frm_eco,setup_slack_ns,0.004357
-maesteg_frm_eco,synth_cells,51013
-maesteg_frm_eco,timed_endpoints,33091
-maesteg_frm_eco,wire_length_um,3.51235e+06
+maesteg_frm_eco,hold_slack_ns,0.051794
+maesteg_frm_eco,max_delays_ns,6.25
+maesteg_frm_eco,period_ns,6.25
+maesteg_frm_eco,power_mw,25.1963
+maesteg_frm_eco,setup_slack_ns,-0.077142
+maesteg_frm_eco,synth_cells,57464
+maesteg_frm_eco,timed_endpoints,36144
+maesteg_frm_eco,wire_length_um,3.82918e+06

@@ -26,25 +26,26 @@ revision of the late change, made by an ECO on the base's routed database.
 **Release 1.2, not signed off.** Release 1.2 is the 160 MHz speed grade:
 the same die, pins, pin order, SRAMs, function and port budgets, with
 `core_clk` at 6.25 ns, under the locked limits of release 1.2. Its clock
-tree is built by the flow's own script rather than the tree builder: every
-clock gate is cloned down to groups of at most eight registers, every
-register sits two cells below the last of four equal levels, each SRAM is
-clocked about 0.45 ns ahead of its read registers, which sit beside its
-pins, and the tree has no delay buffers and no dummy loads (`doc/plan.rst`,
-*Speed grade of 160 MHz*). The RTL gained register copies and retimings for
-the selects of large fan-out and prefix adders in the Goertzel lanes, with
-every port equal in every cycle to release 1.0's RTL (`runs/rtl_160.rst`),
-and the late change now clamps after the write-data registers
-(`doc/plan.rst`, *Late change*). Two full runs have been made at 6.25 ns,
-`route-13` (`runs/route13.rst`, stopped after its first routed repair) and
-`route-14` (`runs/route14.rst`, one `make signoff` of a00d707 from a
-clean clone). Route-14's base reached its final database and GDS with
-setup 0.096 ns short at slow on six endpoints by the flow's final report.
-The saturating revision's ECO stopped at its check of the base's mapping
-(one sign register's gate is a nand3b, `runs/route14.rst`), and the base's
-sign-off had not ended when it was recorded, so neither revision of release
-1.2 is signed off. What stands open is on `signoff/pending` and below, under
-*Release 1.2: figures and what is open*.
+tree is built by the flow's own script (`doc/plan.rst`, *Speed grade of 160
+MHz*): each clock gate is cloned for groups of up to 16 registers, fed
+through `buf_2` leaves of up to 8, with four equal levels above and no delay
+buffers or dummy loads. Three full runs have been made at 6.25 ns. In the
+third, `route-15` (`runs/route15.rst`, `make signoff` from a clean clone,
+commit 587ec63 for the figures), the base gives SIGNOFF PASS with `--record`
+(29 passed), setup +0.011 ns at slow, and 25.12 mW on the workload against
+the goal of 29.0 mW. The project's own checks pass on it. The saturating
+revision fails setup by 0.077 ns (two bank address registers behind
+`add_valid`) and its equivalence and RTL checks (the eight new clamp and
+flag registers). Both revisions would meet at about 6.33 ns (158 MHz), an
+estimate from the slack that no run has checked. The base's `--release` run
+had not ended when this was written. The tree's mean arrival (1.773 ns) and
+spread (0.545 ns) miss the plan's 1.6 ns and 0.4 ns after four designs
+(`runs/tree_route15.txt`). Every open item is on `signoff/pending`.
+`runs/signoff.csv` holds route-15's rows.
+
+![Route-15 base](doc/layout_route15.png)
+
+*Routed base of run `route-15` (`make picture-units PICTURE_STAGE=6_final`), registers coloured by unit as above.*
 
 **Release 1.1, signed off at 142 MHz.** Release 1.1 recovers power: the clock tree is
 built from small buffers, sized to its loads and balanced again after
