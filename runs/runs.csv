@@ -84,3 +84,6 @@ route-14,a00d707,6_final (make signoff from a clean clone; base flow only, sign-
 route-15,a36c677,6_final (make signoff from a clean clone; ECO at 587ec63; sign-off figures of the base),0.011,0,0.054,0,0,
 route-16,97ba350,6_final (make signoff from a clean clone; ECO at 68b3e05; sign-off figures of the base),0.011,0,0.054,0,0,
 eco-route16,4593e02,6_final (route-16 ECO and make eco-fix; sign-off figures of the saturating revision),0.011,0,0.054,0,0,
+route-17,46008fa,6_final (make signoff from a clean clone; sign-off figures of the base; netlist and DEF equal to route-16),0.011,0,0.054,0,0,
+eco-route17,46008fa,6_final (route-17 ECO with make eco-fix; sign-off figures of the saturating revision; netlist and DEF equal to route-16),0.011,0,0.054,0,0,
+antenna-trial,46008fa,6_final (copy of route-16 base with one antenna diode beside stimulus SRAM 2 A_ADDR[7] and its net routed again; not extracted),,,,0,0,

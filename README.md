@@ -29,28 +29,31 @@ pins, pin order, SRAMs, function and port budgets as release 1.1, with
 tree is built by the flow's own script (`doc/plan.rst`, *Speed grade of 160
 MHz*): each clock gate is cloned for groups of up to 16 registers, fed
 through `buf_2` leaves of up to 8, with four equal levels above and no delay
-buffers or dummy loads. Its figures come from run `route-16`
-(`runs/route16.rst`): one `make signoff` in a clean clone with an empty build
-folder, whose saturating revision was finished by the ECO's fix stage
-(`make eco-fix`), run on that clone's ECO result once the stage was
-written. Both revisions give SIGNOFF PASS with `--record` and then with
-`--release` at 6.25 ns, with setup +0.011 ns at slow in each, and 25.12 mW
-(base) and 25.20 mW (saturating revision) on the workload against the goal
-of 29.0 mW (release 1.1: 20.04 mW at 142 MHz). The project's own checks
-pass on both. Release 1.2's scripts and sources are those of commit
-4593e02; the commits after it change only records, documents and the
-pending list.
+buffers or dummy loads. Its figures come from run `route-17`
+(`runs/route17.rst`): one `make signoff` of commit 46008fa in a clean clone
+with an empty build folder, which built both revisions, the saturating one
+with the ECO's fix stage (`make eco-fix`). Both revisions give SIGNOFF
+PASS with `--record` and then with `--release` at 6.25 ns, with setup
++0.011 ns at slow in each, and 25.12 mW (base) and 25.20 mW (saturating
+revision) on the workload against the goal of 29.0 mW (release 1.1: 20.04
+mW at 142 MHz). The project's own checks pass on both. Route-17 repeats
+route-16 (`runs/route16.rst`) byte for byte in both revisions' netlists and
+DEF and in `runs/signoff.csv`. Release 1.2's scripts and sources are those
+of commit 4593e02, and 46008fa and the commits after it change only
+records, documents and the pending list.
 The tree's mean arrival (1.773 ns) and spread (0.545 ns) miss the plan's
 1.6 ns and 0.4 ns after four tree designs, and stay on `signoff/pending`
-with the tree's figures below.
+with the tree's figures below. One SRAM address input breaks the kit's
+cumulative antenna ratio on Metal3 (255 against 200), which sign-off does
+not see. It is open (below).
 
 ![Route-16 base](doc/layout_route16.png)
 
-*Routed base of run `route-16` (`make picture-units PICTURE_STAGE=6_final`), registers coloured by unit as above. Its DEF and netlist are those of route-15.*
+*Routed base of run `route-16` (`make picture-units PICTURE_STAGE=6_final`), registers coloured by unit as above. Its DEF and netlist are those of route-15 and route-17.*
 
 ![Route-16 saturating revision](doc/layout_route16_eco.png)
 
-*The saturating revision of run `route-16` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are.*
+*The saturating revision of run `route-16` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are. Its DEF and netlist are those of route-17.*
 
 **Release 1.1, signed off at 142 MHz.** Release 1.1 recovers power: the clock tree is
 built from small buffers, sized to its loads and balanced again after
@@ -83,18 +86,20 @@ reason recorded in `runs/signoff_route1.rst`.
 
 ## Release 1.2: targets and results
 
-Figures of both revisions come from run `route-16` (`runs/route16.rst`):
-the two `signoff run ... --record` runs and the two `--release` runs on
-the same databases, the project's own checks, `scripts/tree_report.tcl` on
-the base's final database with sign-off's slow extraction
-(`runs/tree_route16.txt`), `scripts/worst_paths.py` and
-`scripts/slack_bands.py` on each sign-off run's timing
-(`runs/paths_route16_base.txt`, `runs/paths_route16_eco.txt`,
+Figures of both revisions come from run `route-17` (`runs/route17.rst`),
+one `make signoff` of 46008fa from an empty build folder: the two `signoff
+run ... --record` runs inside it, the two `--release` runs on the same
+databases, and the project's own checks. Route-17's databases are
+route-16's byte for byte, so the excerpts written from route-16 hold for
+both: `scripts/tree_report.tcl` on the base's final database with
+sign-off's slow extraction (`runs/tree_route16.txt`),
+`scripts/worst_paths.py` and `scripts/slack_bands.py` on each sign-off
+run's timing (`runs/paths_route16_base.txt`, `runs/paths_route16_eco.txt`,
 `runs/slack_bands_route16_base.txt`, `runs/slack_bands_route16_eco.txt`).
-`runs/signoff.csv` holds the rows of the two `--record` runs. Release 1.1's
-column is route-12 at 142 MHz.
+`runs/signoff.csv` holds the rows of the two `--record` runs, which
+route-17 left unchanged. Release 1.1's column is route-12 at 142 MHz.
 
-| Target | Specification | Base (route-16) | Saturating (route-16) | Release 1.1 (route-12) | Met |
+| Target | Specification | Base (route-17) | Saturating (route-17) | Release 1.1 (route-12) | Met |
 |---|---|---|---|---|---|
 | Core clock, setup at slow (func) | 160 MHz (6.25 ns), 0.21 ns uncertainty, 5% OCV | +0.011 ns | +0.011 ns | +0.018 ns at 7.042 ns | yes |
 | Worst setup paths at slow | | Goertzel lane 3 `word_tone` to `operand_imag[20]` (+0.011 ns); `add_valid` to `g_bank[6].address[1]` (+0.012 ns) | the same Goertzel path (+0.011 ns); `add_valid` to `g_bank[6].address[1]` at +0.043 ns | SRAM reads of accumulator bank 5 | |
@@ -115,10 +120,11 @@ column is route-12 at 142 MHz.
 
 The clock tree against the plan's targets (`doc/plan.rst`, *Speed grade of
 160 MHz*), on the base's final
-database at slow with sign-off's extraction (`runs/tree_route16.txt`; the
+database at slow with sign-off's extraction (`runs/tree_route16.txt`,
+which route-17's tree report repeats line for line; the
 saturating revision adds eight flops on existing leaves):
 
-| Tree figure | Target | Route-16 | Release 1.1 (route-12) | Met |
+| Tree figure | Target | Route-16 and route-17 | Release 1.1 (route-12) | Met |
 |---|---|---|---|---|
 | Mean core_clk register arrival | at most 1.6 ns | 1.773 ns | 2.436 ns (sign-off's figure 2.32 ns) | no, on pending |
 | Cells from the port to any register | at most 12 | 8 | 10 to 18 | yes |
@@ -137,14 +143,16 @@ endpoints under 0.1 ns (5 in the Goertzel bank, 1 in the accumulator).
 
 What is open: the tree's mean arrival and spread (pending rows
 `clock-tree-mean-arrival` and `clock-tree-spread`), the surviving mutant
-`rtl-mutant-skid_select-reset` (`runs/rtl_160.rst`), and a single
-`make signoff` of 4593e02 from an empty build folder, which has not run
-(`release-1.2-single-run`): route-16's base and ECO ran at 97ba350 and
-68b3e05, whose base flow and `eco/eco.tcl` are those of 4593e02, and the
-fix stage then ran on its ECO result. Route-16's base repeats route-15's
-netlist and DEF byte for byte, so the base is shown to repeat; that the
-saturating revision repeats rests on the same stages running in the same
-order, which no run has shown.
+`rtl-mutant-skid_select-reset` (`runs/rtl_160.rst`), and one antenna
+(`antenna-sram-address-cumulative`, `runs/route17.rst`). Stimulus SRAM 2's
+`A_ADDR[7]` input reaches a cumulative ratio of 255 on Metal3 against the
+kit's 200 in both revisions, because its net joins the driver only through
+a Metal5 jumper. The flow's antenna check leaves out the SRAM pin's own
+Metal2 and reads 192, and the kit's deck counts the driver's drain, so
+sign-off passes it. The kit's deck run with diodes counted only where they
+join at or below each layer shows it. A diode beside the pin cleared it
+on a copy of route-16's base, but that change to the base is not in
+release 1.2.
 
 ## Targets and results of release 1.1
 
