@@ -119,5 +119,5 @@ signoff/maesteg_frm.toml --release`` and ``signoff run
 signoff/maesteg_frm_eco.toml --release`` with the pending list as
 committed after this record. The strict antenna deck ran on both revisions
 of route-16 and of route-17 and on the trial.
-CI (``HOME= CI=true bash .ci/run``) ran on a clean clone of the commit
-that added this record.
+CI (``HOME= CI=true bash .ci/run``) passed on a clean clone of 10e6287,
+which added this record, in about 14 minutes.
