@@ -116,8 +116,8 @@ Run: ``make signoff`` of 46008fa (base flow, ``signoff-base`` with
 ``--record`` and the own checks, the ECO, ``make eco-fix``,
 ``signoff-eco`` with ``--record`` and the own checks), then ``signoff run
 signoff/maesteg_frm.toml --release`` and ``signoff run
-signoff/maesteg_frm_eco.toml --release`` with the pending list as
-committed after this record. The strict antenna deck ran on both revisions
-of route-16 and of route-17 and on the trial.
+signoff/maesteg_frm_eco.toml --release`` with the pending list of
+10e6287. The strict antenna deck ran on both revisions of route-16 and of
+route-17 and on the trial.
 CI (``HOME= CI=true bash .ci/run``) passed on a clean clone of 10e6287,
 which added this record, in about 14 minutes.
