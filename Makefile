@@ -93,16 +93,30 @@ grt: cts
 # A second round on its extraction resizes on setup paths and buffers only
 # nets near a limit or short of hold (5_2_route_resized.odb). A third round
 # reads the functional constraints without the room for the late change,
-# buffers the weak drivers of paths that still miss (5_2_route_mended.odb),
-# and the fill step then takes that as 5_2_route.odb.
+# buffers the weak drivers of paths that still miss (5_2_route_mended.odb).
+# The SRAM inputs' antenna stage then counts each macro pin's own ratio and
+# puts a diode by each pin within 10% of the rule (5_2_route_antenna.odb),
+# and the fill step takes that as 5_2_route.odb.
 route: grt
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb
 	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=1 REPAIR_IN=5_2_route_first REPAIR_OUT=5_2_route_repaired
 	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=2 REPAIR_IN=5_2_route_repaired REPAIR_OUT=5_2_route_resized
 	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=3 REPAIR_IN=5_2_route_resized REPAIR_OUT=5_2_route_mended
-	cp $(FLOW_RESULTS)/5_2_route_mended.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory route-antenna
+	cp $(FLOW_RESULTS)/5_2_route_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Antenna repair at the SRAMs' input pins (flow/antenna_macro.tcl): the
+# flow's antenna repair leaves out the ratio that each macro pin holds inside
+# the macro (its LEF's ANTENNAMAXAREACAR)
+.PHONY: route-antenna
+route-antenna:
+	rm -f $(FLOW_RESULTS)/5_2_route_antenna.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_macro.tcl ANTENNA_IN=5_2_route_mended ANTENNA_OUT=5_2_route_antenna \
+	  ANTENNA_REPORT=5_2_route_antenna.rpt RUN_LOG_NAME_STEM=5_2_route_antenna
+	grep -q "FLW-0983\|^write_db.*5_2_route_antenna.odb" $(FLOW_LOGS)/5_2_route_antenna.log
+	test -s $(FLOW_RESULTS)/5_2_route_antenna.odb
 
 .PHONY: route-repair
 route-repair:
@@ -193,8 +207,9 @@ eco-signoff:
 # Sign-off of each revision on its routed database, with its views and checks
 signoff-base:
 	$(MAKE) --no-print-directory views
-	mkdir -p build/signoff
+	mkdir -p build/signoff $(CHECK_WORK)/antenna
 	status=0; \
+	$(MAKE) --no-print-directory check-antenna >$(CHECK_WORK)/antenna/base.log 2>&1 & antenna=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm.log; \
 	grep -q "^SIGNOFF PASS" build/signoff/maesteg_frm.log || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -202,18 +217,23 @@ signoff-base:
 	$(MAKE) --no-print-directory check-xprop CHECK_WORK=$(CHECK_WORK)/base || status=1; \
 	$(MAKE) --no-print-directory check-tm2 GDS=$(FLOW_RESULTS)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory tree-report TREE_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef || status=1; \
+	wait $$antenna || status=1; \
+	cat $(CHECK_WORK)/antenna/base.log; \
 	exit $$status
 
 signoff-eco:
 	$(MAKE) --no-print-directory views FLOW_VARIANT=eco
-	mkdir -p build/signoff
+	mkdir -p build/signoff $(CHECK_WORK)/antenna
 	status=0; \
+	$(MAKE) --no-print-directory check-antenna FLOW_VARIANT=eco >$(CHECK_WORK)/antenna/eco.log 2>&1 & antenna=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/maesteg_frm_eco.log; \
 	grep -q "^SIGNOFF PASS" build/signoff/maesteg_frm_eco.log || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_FLOW_RESULTS)/6_final.odb CHECK_WORK=$(CHECK_WORK)/eco || status=1; \
 	$(MAKE) --no-print-directory eco-xprop || status=1; \
 	$(MAKE) --no-print-directory check-tm2 GDS=$(ECO_FLOW_RESULTS)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory tree-report FLOW_VARIANT=eco TREE_SPEF=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef || status=1; \
+	wait $$antenna || status=1; \
+	cat $(CHECK_WORK)/antenna/eco.log; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -228,6 +248,9 @@ signoff-eco:
 #                       (GDS, default the final GDS)
 #   make check-tm2-bad  the same check on a copy with two lines 3 um apart,
 #                       which passes only if the check fails
+#   make check-antenna  antenna ratios of the final GDS of FLOW_VARIANT (or
+#                       ANTENNA_GDS) under the kit's deck with each diode
+#                       counted only where it joins at or below the layer
 # ---------------------------------------------------------------------------
 
 # Stage names sort in flow order, so the last one is the latest database
@@ -248,6 +271,18 @@ GDS ?= $(FLOW_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2.py "$(GDS)"
+
+# The deck is derived from the kit's at run time into the work folder; each
+# marker is named by the SRAM that holds it
+ANTENNA_GDS ?= $(FLOW_RESULTS)/6_final.gds
+ANTENNA_DEF ?= $(dir $(ANTENNA_GDS))6_final.def
+ANTENNA_WORK ?= $(CHECK_WORK)/antenna/$(FLOW_VARIANT)
+ANTENNA_THREADS ?= 2
+ANTENNA_LEFS = $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(SRAM_LEF_DIR)/$(m).lef)
+.PHONY: check-antenna
+check-antenna:
+	$(PYTHON_EXE) scripts/check_antenna.py "$(ANTENNA_GDS)" $(ANTENNA_WORK) --def "$(ANTENNA_DEF)" \
+	  $(foreach l,$(ANTENNA_LEFS),--lef $(l)) --threads $(ANTENNA_THREADS) --label $(FLOW_VARIANT)
 
 # Without a GDS the copy is a small layout that holds only the two lines
 check-tm2-bad:

@@ -509,3 +509,100 @@ findings follow as R12-1 to R12-21, with the fix that the plan then took.
      - no failure
      - none needed
      - sign-off port budgets and port register skew
+
+The antenna repair at the SRAM inputs of release 1.3 (``doc/plan.rst``,
+*Antennas at the SRAM inputs*) was reviewed from the specification and that
+section only. Its findings follow as AR-1 to AR-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - A pin under 200 in the flow's check (route-17's ``A_ADDR[7]`` read
+       192.24) is missing from a report of violations only, or is matched
+       by a name spelled with escapes, so it is never counted.
+     - serious
+     - The stage reads the verbose report of each net, which lists every
+       pin, compares names without escapes, and stops if a pin of the net
+       is not listed.
+     - the stage on route-17's mended database: 2,764 pins counted,
+       ``A_ADDR[7]`` at 255.68 and exposed (run ``antenna-stage-base``)
+   * - AR-2
+     - The macro's own ratio is given per layer, and a figure from Metal2
+       added on higher layers can undercount there.
+     - minor
+     - The SRAM LEFs give ANTENNAMAXAREACAR on Metal2 only. The stage adds
+       each pin's largest figure on every layer, which can only overcount.
+     - the derived antenna deck on each final GDS (``make check-antenna``)
+   * - AR-3
+     - Several SRAM pins on one net, each on its own lower-layer island.
+     - minor
+     - The count is per pin and a diode is placed per exposed pin, beside
+       that pin.
+     - the stage's recount of every pin after the reroute, and the derived
+       deck on each final GDS
+   * - AR-4
+     - The 10% margin puts diodes on pins between 180 and 200.
+     - no failure
+     - Kept. Route-17's base has one such pin (the tone table's
+       ``A_DIN[36]`` at 199.51).
+     - the stage's report (``5_2_route_antenna.rpt``)
+   * - AR-5
+     - The diode and its branch add load, and a small driver on a long
+       SRAM input net goes over its slew, capacitance or fanout limit.
+     - minor
+     - The diode sits within 60 um of its pin, or the stage stops.
+     - sign-off ``electrical`` on both revisions
+   * - AR-6
+     - The reroute of an SRAM input net changes setup and hold at the
+       macro pin after the last repair round, with nothing left to repair.
+     - serious
+     - Only nets that receive a diode are rerouted. SRAM inputs have
+       nanoseconds of setup slack, and their hold is judged at sign-off.
+     - sign-off ``slack`` (setup and hold at every corner and mode) on both
+       revisions
+   * - AR-7
+     - In the saturating revision, diodes added after the change, and fill
+       taken out and put back, count against the limit of 400 cells.
+     - serious
+     - The base's diodes stay in the ECO's start database, so the change
+       adds one only where its own reroutes expose a pin. Fill is handled
+       as the ECO already handles it.
+     - sign-off ``eco_cells_added_or_moved`` on the saturating revision
+   * - AR-8
+     - The flow's antenna repair and the detailed route in the saturating
+       revision move or reroute frozen items (tree, pins).
+     - serious
+     - Every cell but the new diodes is locked during legalisation, and
+       only nets that receive a diode lose their wires.
+     - sign-off ``frozen`` and ``equiv`` on the saturating revision
+   * - AR-9
+     - No legal site near the pin, a site in another macro's keep-out, or
+       a row without a tap.
+     - minor
+     - The stage stops if a diode lies in any macro's keep-out or more
+       than 60 um from its pin. Every row has its taps from the floorplan.
+     - the stage's keep-out and distance test, sign-off ``drc`` and ``lvs``
+   * - AR-10
+     - Routing violations at the macro's pin edge left by the reroute.
+     - minor
+     - The stage stops on any violation in the detailed route's report.
+     - the stage's route report, sign-off ``drc`` on both revisions
+   * - AR-11
+     - SRAM clock pins left out of the count.
+     - minor
+     - ``A_CLK`` is a signal input in the SRAM's LEF, so it is counted with
+       the other inputs.
+     - the stage's count (2,764 pins, clock pins included)
+   * - AR-12
+     - The derived deck is not run by sign-off, so a miss reaches hand-off.
+     - minor
+     - ``make signoff`` runs ``make check-antenna`` on both final GDS, and
+       a missing GDS, deck or report fails it.
+     - ``make signoff`` of release 1.3, both revisions

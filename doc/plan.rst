@@ -744,6 +744,61 @@ wherever the next flop's branch is later than the first one's by more than
 the clock-to-Q at fast, and with the margin of 0.1 ns nearly every such pair
 between two branches took a cell.
 
+Antennas at the SRAM inputs
+---------------------------
+
+Exposure. Each SRAM input pin already carries wiring inside the macro: its
+LEF gives that as the pin's ANTENNAMAXAREACAR (up to 62.7 on Metal2 for the
+256x32 SRAM, against a gate area of 0.20 um2). The kit's rule Ant.b holds
+the cumulative metal ratio of a gate without a protection diode to 200 on
+each layer, counting the macro's wiring and the top's together. The flow's
+antenna check and repair count only the top's wiring, so a top-level route
+to an SRAM input may reach the limit unseen. It is exposed when the pin side
+of the net reaches its driver only through a higher metal, since the
+driver's drain then protects nothing on the lower layers. On route-17,
+stimulus SRAM 2's ``A_ADDR[7]`` read 192.24 in the flow's check and 255 in
+the kit's deck with diodes counted only where they join.
+
+Query. The stage (``flow/antenna_macro.tcl``) reads each SRAM's input pins
+from the database (every instance whose master is a block, every signal
+input of it) and, net by net, the per-layer cumulative ratio that the flow's
+antenna checker reports for the pin, with the required ratio there (200, or
+the diode-protected figure where a diode already joins at or below the
+layer). It adds the pin's own ANTENNAMAXAREACAR, read from the LEFs that the
+flow reads, and counts the pin as exposed when the sum is within 10% of the
+required ratio (180 against 200). No net is named in the flow.
+
+Repair. Each exposed pin gets one ``sg13g2_antennanp`` (``ant_macro_N``),
+placed on the rows beyond the macro's 10 um keep-out on the side that its
+pin faces, and legalised alone with every other cell locked. Fill cells come
+out first where the database has them and go back after. Only the nets that
+received a diode lose their wires and are routed again (incremental global
+route, then detailed route); the flow's own antenna check and repair follow
+on the whole block. The count is repeated on every SRAM input, and the stage
+fails if any pin is still over the rule, the flow's check finds a violation,
+a diode lands in a macro's keep-out or more than 60 um from its pin, or a
+net is unrouted.
+
+Where it runs. In the base flow, after the third repair round on the routed
+database and before fill (``make route-antenna``, 5_2_route_mended to
+5_2_route_antenna), so that placement, tree and routing stay release 1.2's
+but for the diodes and their nets. In the saturating revision, after the
+ECO and its fix on 6_1_fill (``make eco-antenna``), so that the change's own
+reroutes are counted too; a diode added there counts into the change's
+limit of 400 cells.
+
+Left alone. SRAM outputs drive gates through the macro's drain, which the
+LEF declares (ANTENNADIFFAREA) and the flow counts. Nets between standard
+cells are the flow's own repair's, and supply pins carry no gate. The SRAM
+clock pin (``A_CLK``) is a signal input in the LEF, so it is counted like
+the others.
+
+Check. ``make check-antenna`` runs the kit's antenna deck with each diode
+counted only where it joins at or below the layer on the final GDS of each
+revision, derived at run time into the build folder. Its bar is the kit's
+200, with no exception, and any marker fails it. Sign-off's own antenna
+check does not see this class of violation.
+
 Resets
 ------
 

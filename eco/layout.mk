@@ -3,8 +3,9 @@
 #   make eco-synth   synthesis of build/eco/src/rtl with the base's settings (FLOW_VARIANT=eco_synth)
 #   make eco         the ECO on the base's 6_final.odb with its extraction
 #                    6_final.spef, the fix of its last setup misses
-#                    (eco-fix), then the flow's final report and GDS
-#                    (FLOW_VARIANT=eco)
+#                    (eco-fix), the antenna repair at the SRAM inputs on the
+#                    rerouted database (eco-antenna), then the flow's final
+#                    report and GDS (FLOW_VARIANT=eco)
 
 ECO_CORES ?= 8
 ECO_START ?= $(FLOW_WORK)/results/ihp-sg13g2/maesteg_frm/base
@@ -29,6 +30,7 @@ eco:
 	  $(ECO_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	grep -q "^write_db.*6_1_fill.odb" $(ECO_LOGS)/6_eco.log
 	$(MAKE) --no-print-directory eco-fix
+	$(MAKE) --no-print-directory eco-antenna
 	$(ECO_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # The last setup misses of the routed change, buffered at their weakest
@@ -38,3 +40,13 @@ eco:
 eco-fix:
 	$(ECO_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/fix.tcl RUN_LOG_NAME_STEM=6_eco_fix
 	grep -q "FLW-0952\|^write_db.*6_1_fill.odb" $(ECO_LOGS)/6_eco_fix.log
+
+# The SRAM inputs' antenna stage of the base flow (flow/antenna_macro.tcl)
+# on the ECO's routed database, its reroutes and the fix's included: fill
+# cells come out around new diodes and go in again; it writes 6_1_fill.odb
+# again, or leaves it where no pin is exposed
+.PHONY: eco-antenna
+eco-antenna:
+	$(ECO_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/antenna_macro.tcl ANTENNA_IN=6_1_fill ANTENNA_OUT=6_1_fill \
+	  ANTENNA_FILL=1 ANTENNA_REPORT=6_eco_antenna.rpt RUN_LOG_NAME_STEM=6_eco_antenna
+	grep -q "FLW-0983\|^write_db.*6_1_fill.odb" $(ECO_LOGS)/6_eco_antenna.log
