@@ -133,6 +133,16 @@ Project checks
        of 0. ``make check-tm2-bad`` adds two lines 6 um wide, 100 um long and
        3 um apart to a copy and passes only if the check fails, which it did
        on that GDS.
+   * - ``make check-antenna``
+     - The kit's antenna deck, derived at run time with each diode counted
+       only where it joins the gate at or below the layer being checked, on
+       a final GDS. Any marker fails it (Ant.b's 200 with no exception), and
+       so do a missing GDS, a derivation that no longer matches the kit's
+       deck, a KLayout error and a report without the deck's rule sections.
+       Each marker is named by the SRAM that holds it. On release 1.2's GDS
+       (route-17) it failed with ten markers in each revision, all on one
+       gate behind stimulus SRAM 2's ``A_ADDR[7]`` (``runs/antenna_route17.txt``),
+       and on a missing GDS it failed at once.
 
 Saturating revision
 -------------------
