@@ -510,7 +510,7 @@ findings follow as R12-1 to R12-21, with the fix that the plan then took.
      - none needed
      - sign-off port budgets and port register skew
 
-The antenna repair at the SRAM inputs of release 1.3 (``doc/plan.rst``,
+The antenna repair at the SRAM inputs (``doc/plan.rst``,
 *Antennas at the SRAM inputs*) was reviewed from the specification and that
 section only. Its findings follow as AR-1 to AR-12.
 
@@ -558,7 +558,8 @@ section only. Its findings follow as AR-1 to AR-12.
        SRAM input net goes over its slew, capacitance or fanout limit.
      - minor
      - The diode sits within 60 um of its pin, or the stage stops.
-     - sign-off ``electrical`` on both revisions
+     - sign-off ``electrical`` on both revisions (route-18: 0 pins over in
+       each)
    * - AR-6
      - The reroute of an SRAM input net changes setup and hold at the
        macro pin after the last repair round, with nothing left to repair.
@@ -566,7 +567,8 @@ section only. Its findings follow as AR-1 to AR-12.
      - Only nets that receive a diode are rerouted. SRAM inputs have
        nanoseconds of setup slack, and their hold is judged at sign-off.
      - sign-off ``slack`` (setup and hold at every corner and mode) on both
-       revisions
+       revisions (route-18: setup +0.011 ns at slow and hold +0.054 ns at
+       fast in each)
    * - AR-7
      - In the saturating revision, diodes added after the change, and fill
        taken out and put back, count against the limit of 400 cells.
@@ -575,6 +577,7 @@ section only. Its findings follow as AR-1 to AR-12.
        adds one only where its own reroutes expose a pin. Fill is handled
        as the ECO already handles it.
      - sign-off ``eco_cells_added_or_moved`` on the saturating revision
+       (route-18: 231, none from the antenna stage)
    * - AR-8
      - The flow's antenna repair and the detailed route in the saturating
        revision move or reroute frozen items (tree, pins).
@@ -582,6 +585,7 @@ section only. Its findings follow as AR-1 to AR-12.
      - Every cell but the new diodes is locked during legalisation, and
        only nets that receive a diode lose their wires.
      - sign-off ``frozen`` and ``equiv`` on the saturating revision
+       (route-18: 11 of 11 frozen items, equiv and rtl pass)
    * - AR-9
      - No legal site near the pin, a site in another macro's keep-out, or
        a row without a tap.
@@ -589,11 +593,13 @@ section only. Its findings follow as AR-1 to AR-12.
      - The stage stops if a diode lies in any macro's keep-out or more
        than 60 um from its pin. Every row has its taps from the floorplan.
      - the stage's keep-out and distance test, sign-off ``drc`` and ``lvs``
+       (route-18: diodes 19.5 and 20.7 um from their pins, drc and lvs pass)
    * - AR-10
      - Routing violations at the macro's pin edge left by the reroute.
      - minor
      - The stage stops on any violation in the detailed route's report.
      - the stage's route report, sign-off ``drc`` on both revisions
+       (route-18: 0 router violations, drc passes on both)
    * - AR-11
      - SRAM clock pins left out of the count.
      - minor
@@ -605,4 +611,5 @@ section only. Its findings follow as AR-1 to AR-12.
      - minor
      - ``make signoff`` runs ``make check-antenna`` on both final GDS, and
        a missing GDS, deck or report fails it.
-     - ``make signoff`` of release 1.3, both revisions
+     - ``make signoff`` of 08dd995, both revisions (route-18: 0 markers
+       in each)

@@ -87,3 +87,8 @@ eco-route16,4593e02,6_final (route-16 ECO and make eco-fix; sign-off figures of 
 route-17,46008fa,6_final (make signoff from a clean clone; sign-off figures of the base; netlist and DEF equal to route-16),0.011,0,0.054,0,0,
 eco-route17,46008fa,6_final (route-17 ECO with make eco-fix; sign-off figures of the saturating revision; netlist and DEF equal to route-16),0.011,0,0.054,0,0,
 antenna-trial,46008fa,6_final (copy of route-16 base with one antenna diode beside stimulus SRAM 2 A_ADDR[7] and its net routed again; not extracted),,,,0,0,
+antenna-stage-base,08dd995,5_2_route_antenna (flow/antenna_macro.tcl of 08dd995 before its route-report stop was added; on a copy of route-17's 5_2_route_mended; 2 diodes; not extracted),,,,0,0,
+antenna-stage-eco,08dd995,6_1_fill (flow/antenna_macro.tcl of 08dd995 before its route-report stop was added; with fill; on a copy of route-17's saturating 6_1_fill; 2 diodes; not extracted),,,,0,0,
+antenna-check-route17,08dd995,6_final (make check-antenna on route-17's GDS of both revisions; 10 markers each; fails as it must),,,,,,
+route-18,08dd995,6_final (make signoff from a clean clone; sign-off figures of the base; 2 diodes by the SRAM antenna stage),0.011,0,0.054,0,0,
+eco-route18,08dd995,6_final (route-18 ECO with make eco-fix and make eco-antenna; sign-off figures of the saturating revision),0.011,0,0.054,0,0,

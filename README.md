@@ -38,9 +38,13 @@ PASS with `--record` and then with `--release` at 6.25 ns, with setup
 revision) on the workload against the goal of 29.0 mW (release 1.1: 20.04
 mW at 142 MHz). The project's own checks pass on both. Route-17 repeats
 route-16 (`runs/route16.rst`) byte for byte in both revisions' netlists and
-DEF and in `runs/signoff.csv`. Release 1.2's scripts and sources are those
-of commit 4593e02, and 46008fa and the commits after it change only
-records, documents and the pending list.
+DEF and in `runs/signoff.csv`. Release 1.2 is rebuilt from commit
+4593e02. The head's flow differs from it: `make route` and `make eco` add
+the antenna stage at the SRAM inputs and `make signoff` runs the antenna
+check, so `make signoff` of the head builds another layout, which is not
+signed off. Its run of release 1.2's RTL, `route-18` (`runs/route18.rst`),
+gave SIGNOFF PASS with `--record` on both revisions and with `--release`
+on the base, and 0 antenna markers on both.
 The tree's mean arrival (1.773 ns) and spread (0.545 ns) miss the plan's
 1.6 ns and 0.4 ns after four tree designs, and stay on `signoff/pending`
 with the tree's figures below. One SRAM address input breaks the kit's
