@@ -619,6 +619,10 @@ module maesteg_frm_tb;
   longint start_cycle = -1;
   bit     done_before = 1'b0;
 
+  // Starts that came with two outstanding. Each is counted after a seq_done
+  // up to two cycles later, and is dropped if none comes.
+  longint late_starts [$];
+
   // Playback followed on tx
   bit     tx_running = 1'b0;
   longint tx_cycle0 = -1;
@@ -673,6 +677,7 @@ module maesteg_frm_tb;
     tx_running = 1'b0;
     rx_active = 1'b0;
     capture_plans.delete();
+    late_starts.delete();
     playback_due = -1;
     capture_last = -1;
   endfunction
@@ -709,14 +714,17 @@ module maesteg_frm_tb;
       return;
     end
     if (outstanding >= 2) begin
-      dropped = 1'b1;
-      dropped_starts++;
+      late_starts.push_back(core_cycle);
       return;
     end
+    accept_start(core_cycle);
+  endfunction
+
+  function automatic void accept_start(longint start_at);
     outstanding++;
     accepted_starts++;
     if (!rx_active && captures_waiting == 0 && !(tx_running && capture_last < 0))
-      playback_due = core_cycle + 8;
+      playback_due = start_at + 8;
     captures_waiting++;
   endfunction
 
@@ -735,8 +743,14 @@ module maesteg_frm_tb;
         else outstanding--;
         done_count++;
         done_cycle = core_cycle;
+        if (late_starts.size() != 0) accept_start(late_starts.pop_front());
       end
       done_before = seq_done;
+      while (late_starts.size() != 0 && core_cycle - late_starts[0] >= 2) begin
+        void'(late_starts.pop_front());
+        dropped = 1'b1;
+        dropped_starts++;
+      end
     end else begin
       if (bench_ready && core_reset_edges >= 1 && seq_done) fail("seq_done during core reset");
       done_before = 1'b0;
@@ -1777,6 +1791,35 @@ module maesteg_frm_tb;
     check_results(0, 2, 0, "pending measurement");
     if (dropped_starts != 1 || done_count != 7)
       fail("a start three cycles before seq_done, with two outstanding, was not dropped");
+
+    // A start two cycles before a seq_done, with two outstanding, is counted
+    // after that done and gets a seq_done of its own
+    write_ok(ADDR_STATUS, 32'd1 << START_DROPPED);
+    write_ok(ADDR_RELEASE, 32'd1);
+    plan_capture(0, 1, 7, GAPS_NONE);
+    start_schedule.push_back(core_cycle + 16 - (core_cycle + 16 - first_start) % 8);
+    wait_core(20);
+    wait_playback(8);
+    plan_capture(0, 1, 7, GAPS_SPARSE);
+    start_measurement();
+    wait_capture(8, 3000);
+    predicted = capture_last + short_analysis;
+    plan_capture(0, 1, 7, GAPS_SPARSE);
+    start_schedule.push_back(predicted - 2);
+    wait_done(8, analysis_limit(2), "the measurement before the early start");
+    $display("start in core cycle %0d, seq_done in %0d", predicted - 2, done_cycle);
+    if (done_cycle != predicted)
+      fail($sformatf("seq_done in cycle %0d, predicted %0d: the start did not come two cycles before it",
+                     done_cycle, predicted));
+    check_status(-1, 0, 0, 0, 2, 0, "after a start two cycles before seq_done");
+    write_ok(ADDR_RELEASE, 32'd1);
+    wait_done(9, analysis_limit(2) + 400, "the measurement waiting for release");
+    check_results(0, 2, 0, "measurement waiting for release");
+    write_ok(ADDR_RELEASE, 32'd1);
+    wait_done(10, analysis_limit(2) + 400, "the start two cycles before seq_done");
+    check_results(0, 2, 0, "start two cycles before seq_done");
+    if (dropped_starts != 1 || accepted_starts != 10 || done_count != 10)
+      fail("a start two cycles before seq_done, with two outstanding, was not counted after the done");
   endtask
 
   // ---------------------------------------------------------------------------
