@@ -56,10 +56,12 @@ check-place:
 	$(ORFS) run CHECK_STAGE=3_3_place_gp RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
 	grep -q "^PLACE CHECK PASS" $(FLOW_LOGS)/check_place.log
 
+# A miss listed in the pending list reads OPEN and passes, like the command's
+PENDING_LIST ?= $(CURDIR)/signoff/pending
 check-floorplan:
 	rm -f $(FLOW_LOGS)/check_floorplan.log
-	$(ORFS) run CHECK_STAGE=3_5_place_dp RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
-	grep -q "^FLOORPLAN CHECK PASS" $(FLOW_LOGS)/check_floorplan.log
+	$(ORFS) run CHECK_STAGE=3_5_place_dp RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan PENDING_LIST=$(PENDING_LIST)
+	grep -E -q "^FLOORPLAN CHECK (PASS|OPEN)" $(FLOW_LOGS)/check_floorplan.log
 
 PICTURE_STAGE ?= 3_5_place_dp
 PICTURE_LAYERS ?= none
@@ -173,7 +175,7 @@ ci-early:
 #                  synthesis to GDS, then the saturating revision's ECO on the
 #                  base's routed database, the views of each, the sign-off
 #                  command on each and the project's own checks; fails unless
-#                  every one passes
+#                  every one passes or reads OPEN for a miss in signoff/pending
 # ---------------------------------------------------------------------------
 
 SIGNOFF_OUT = build/signoff/maesteg_frm

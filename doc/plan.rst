@@ -202,8 +202,11 @@ sites by 386 rows). The die adds a margin of 10 um on each side. The first
 estimate of 2,190 x 1,370 um assumed 0.69 mm2 of cells and read 57.3% once
 placed (``runs/place_outline.rst``). Release 1.2's RTL adds 425 flops and the
 Goertzel lanes' prefix adders (``runs/rtl_160.rst``) in the same core, and
-its placed scan design reads 0.970 mm2 of cells, 53.8%, which
-``scripts/check_floorplan.tcl`` holds within a point of 53.5%.
+its placed scan design reads 0.970 mm2 of cells, 53.8%, which misses
+the specification's 52% by 1.8 points. The outline stays frozen, so the
+miss is listed as ``floorplan-utilization`` in ``signoff/pending``.
+``scripts/check_floorplan.tcl`` holds the design to 52% within a point and
+reads OPEN, not PASS, while that row is listed.
 
 The accumulator stands in the north-west as two sandwiches, one per
 read-modify-write lane. The even sandwich has banks 0 of set A and set B in

@@ -61,7 +61,8 @@ Bench runs
        beats, and packets that arrive behind a local request.
    * - ``test=collisions``
      - Every row of the interface's *Meeting requests* table that the ports
-       can show.
+       can show, and a start two port cycles before a ``seq_done`` with two
+       measurements outstanding, which is counted after that done.
 
 Mutants and coverage
 --------------------
@@ -143,6 +144,14 @@ Project checks
        (route-17) it failed with ten markers in each revision, all on one
        gate behind stimulus SRAM 2's ``A_ADDR[7]`` (``runs/antenna_route17.txt``),
        and on a missing GDS it failed at once.
+   * - ``make check-ports``
+     - Every bench run on release 1.0's RTL and on ``rtl/``, with each
+       output port compared in every core and ring cycle. The release's
+       RTL first takes the function mends in ``tests/ports``, so only
+       changes that keep the ports pass. The sequencer's start window is
+       the one mend (``tests/ports/sequencer_start_window.patch``). Without
+       it the check fails in ``test=collisions`` at core cycle 43,324, where
+       the mended RTL plays back the start that the release drops.
 
 Saturating revision
 -------------------

@@ -45,13 +45,15 @@ module frm_sequencer (
   end
 
   // Outstanding count
-  // A done takes effect at the edge where seq_done rises, so a start in the
-  // same port cycle sees the lower count.
+  // A start is taken when fewer than two measurements are outstanding or when
+  // one of the two ends in the same cycle (analysis_done, seq_done at the next
+  // edge). With both ports registered, a seq_start up to two port cycles
+  // before a seq_done is therefore counted after that done.
   logic accept;
   logic drop;
 
-  assign accept = start_request & (outstanding != 2'd2);
-  assign drop   = start_request & (outstanding == 2'd2);
+  assign accept = start_request & ((outstanding != 2'd2) | analysis_done);
+  assign drop   = start_request & (outstanding == 2'd2) & ~analysis_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -21,11 +21,25 @@ proc um {value} {
 
 # Utilization
 # Cells and macros over the core, on the placed and scan-inserted design
-# before the clock tree, which is the basis on which the outline is fixed.
-# The outline was fixed at 52.0%; release 1.2's RTL adds 425 flops in the
-# same core, and with the lanes' prefix adders it places at 53.8%.
-set utilization_target 53.5
+# before the clock tree, the basis of the specification's 52%. A miss is
+# reported as open, not failed, only while signoff/pending lists it under
+# floorplan-utilization.
+set utilization_target 52.0
 set utilization_tolerance 1.0
+set utilization_key floorplan-utilization
+set listed_misses {}
+if {[info exists ::env(PENDING_LIST)]} {
+  if {[catch {open $::env(PENDING_LIST)} pending_file]} {
+    fail "cannot read the pending list $::env(PENDING_LIST)"
+  } else {
+    foreach line [split [read $pending_file] "\n"] {
+      if {[regexp {^(\S+)\s} $line -> key]} {
+        lappend listed_misses $key
+      }
+    }
+    close $pending_file
+  }
+}
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -43,8 +57,17 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
   [um [$core dx]] [um [$core dy]] $cell_area $macro_area $utilization]
+set open_misses {}
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail [format "utilization %.2f%% is not within %.1f points of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+  set message [format "utilization %.2f%% is not within %.1f points of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+  if {$utilization_key in $listed_misses} {
+    puts "OPEN: $message ($utilization_key in the pending list)"
+    lappend open_misses $utilization_key
+  } else {
+    fail $message
+  }
+} elseif {$utilization_key in $listed_misses} {
+  puts "NOTE: utilization meets its target, so $utilization_key can leave the pending list"
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 1.6) > 0.01} {
@@ -441,6 +464,10 @@ foreach net {VDD VSS} {
 if {$::failures} {
   puts "FLOORPLAN CHECK FAIL: $::failures problems"
   exit 1
+}
+if {[llength $open_misses]} {
+  puts "FLOORPLAN CHECK OPEN: [join $open_misses {, }]"
+  exit 0
 }
 puts "FLOORPLAN CHECK PASS"
 exit 0

@@ -12,15 +12,22 @@ work=${1:-build/checks/ports}
 base=${BASE:-393a5ed}
 rtl_dir=${RTL_DIR:-rtl}
 jobs=${PORT_JOBS:-3}
-for tool in git verilator python3 awk paste; do
+for tool in git verilator python3 awk paste patch; do
   command -v $tool >/dev/null || fail "no $tool on PATH"
 done
 [ -d "$rtl_dir" ] || fail "no folder $rtl_dir"
 rm -rf "$work"
 mkdir -p "$work/base" "$work/new"
 
-# Release RTL
+# Release RTL, with the function mends made since
+# Each patch in tests/ports changes the release's port behaviour on purpose,
+# so the comparison holds everything else to the release.
 git archive "$base" rtl design.json | tar -x -C "$work/base" || fail "cannot take rtl/ from $base"
+for mend in tests/ports/*.patch; do
+  [ -e "$mend" ] || continue
+  patch -p1 -F0 -N --no-backup-if-mismatch -s -d "$work/base" -i "$PWD/$mend" || fail "cannot apply $mend to $base"
+  echo "release tree mended by $mend"
+done
 
 # Design files of each tree, from its own design.json
 design_files() {

@@ -117,9 +117,10 @@ route-17 left unchanged. Release 1.1's column is route-12 at 142 MHz.
 | DRC, LVS, routing layers, TopMetal2 | clean, Metal1 to Metal5 | 0 DRC markers, LVS clean, 0 router violations; TopMetal2 check pass | 0 DRC markers, LVS clean, 0 router violations; TopMetal2 check pass | the same | yes |
 | 48-tone analysis after averaging | at most 16,600 cycles | 16,496 | 16,496 | 16,496 | yes |
 | Standard cells, SRAMs, outline | 14 SRAMs, the freeze's die | 45,248 logic cells, 64,489 placed; 14 SRAMs; 3,490,789 um2 | 45,470 logic cells, 64,748 placed; 14 SRAMs; unchanged | 40,973 logic cells, 63,212 placed | yes |
+| Core utilization, placed and scan-inserted | 52% at 1.6:1, fixed at RTL freeze | 53.84% | the base's placement | within a point of 52% | no, on pending (`floorplan-utilization`) |
 | Late change by ECO | at most 400 cells added or moved, frozen keep list, proved against the resynthesised patched RTL | | 231 added (230 by `eco/eco.tcl`, 1 by `eco/fix.tcl`), 0 moved, 6 base cells resized in place; frozen 11 of 11; equiv and rtl pass | 306 added | yes |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% lines and branches | 27 of 30, 20 of 20; 99.05%, 98.06% | 27 of 30, 20 of 20; 99.08%, 98.14% | 28 of 30; 99.02%, 98.01% | yes |
-| Scan, four-state reset, floorplan | own checks | pass (`make check-scan`: all eight chains shift through) | pass (scan, four-state reset, TopMetal2; the floorplan check runs on the base only) | pass | yes |
+| Scan, four-state reset, floorplan | own checks | pass (`make check-scan`: all eight chains shift through); the floorplan check passes every target but utilization, which it reads as open | pass (scan, four-state reset, TopMetal2; the floorplan check runs on the base only) | pass | yes |
 | Sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), --release SIGNOFF PASS (31 passed) | both PASS | yes |
 
 The clock tree against the plan's targets (`doc/plan.rst`, *Speed grade of
@@ -263,7 +264,7 @@ takes about 20 minutes on 8 cores.
 | `make eco-synth`, `make eco` | Synthesis of the patched RTL, and the ECO on the base's routed database (`FLOW_VARIANT=eco`), its last setup misses buffered by `make eco-fix` |
 | `make check-scan` | Scan shift simulation through all eight chains of a database, with the count of flops on chains |
 | `make check-xprop` | Four-state reset simulation of the RTL in Icarus |
-| `make check-ports` | Every bench run on the RTL of release 1.0 and on `rtl/` in Verilator, with each output port compared in every core and ring cycle (about a minute on 3 threads) |
+| `make check-ports` | Every bench run on the RTL of release 1.0, with the function mends in `tests/ports` applied, and on `rtl/` in Verilator, with each output port compared in every core and ring cycle (about a minute on 3 threads) |
 | `make check-tm2`, `make check-tm2-bad` | TopMetal2 spacing (TM2.bR) on a GDS, and the same check seen to fail on a copy with two close lines |
 | `make views` | Hand-off views of a revision (`FLOW_VARIANT=base` or `eco`): GDS, LEF, Liberty at slow and fast, netlist, SPEF per corner, SDC of each mode |
 | `make power-sources` | Feed points of the static drop, from the floorplan's TopMetal1 straps |
