@@ -198,9 +198,7 @@ so the sequencer gives one-cycle pulses. A measurement counts as
 
 * With fewer than two measurements outstanding, the start is accepted. If the
   capture side is idle, its capture begins; otherwise it is held as the
-  *pending* start and its capture begins as soon as the previous capture ends,
-  with the first ``tx_valid`` at most 16 cycles after the cycle in which the
-  previous capture's last word was at the ``rx`` port.
+  *pending* start and its capture begins as soon as the previous capture ends.
   At most one start is ever pending, because with one measurement outstanding
   the other accumulator set is always free.
 * With two measurements outstanding, the start is dropped and
@@ -221,8 +219,10 @@ When a capture begins, it takes the free accumulator set (A and B alternate,
 and the first capture after reset takes A) and latches ``CONTROL.periods`` and ``CAPTURE_DELAY``. The stimulus player
 starts at sample 0 and plays two samples per cycle, with ``tx_valid`` high in
 every cycle, wrapping from sample 1023 to sample 0, so one period is 512
-cycles. The first ``tx_valid`` cycle comes at most 8 cycles after the start
-is accepted or taken from pending.
+cycles. The first ``tx_valid`` cycle comes at most 8 cycles after the cycle
+in which ``seq_start`` was high at the port, or, if that is later, 16 cycles
+after the cycle in which the previous capture's last word was at the ``rx``
+port.
 
 Call the first cycle in which ``tx_valid`` is high at the port cycle 0, and
 let D be the latched ``CAPTURE_DELAY``. The capture takes the first
@@ -236,8 +236,8 @@ path to settle.
 
 The player keeps playing until the cycle in which the last captured word is at
 the ``rx`` port, and the first cycle with ``tx_valid`` low comes at most 8
-cycles after it. While no
-capture runs, ``tx_valid`` and ``tx_data`` are 0.
+cycles after it. While no capture runs, ``tx_valid`` is 0, and ``tx_data``
+is 0 in every cycle in which ``tx_valid`` is 0.
 
 Analysis
 ~~~~~~~~
@@ -253,9 +253,11 @@ for the next analysis. Reset sets it.
 With T tones and LANES lanes, the analysis makes ceil(T / (2 LANES)) passes
 over the averaged period. Pass p gives lane l the tones 2 LANES p + 2l and
 2 LANES p + 2l + 1. Each tone's four result words are written to the result
-store, and ``seq_done`` pulses after the last one is written. For 48 tones at
-6 lanes, ``seq_done`` comes at most 16,600 cycles after the cycle in which the
-last captured word was at the ``rx`` port, if ``results_free`` was already 1.
+store, and ``seq_done`` pulses after the last one is written. With T tones,
+``seq_done`` comes at most 184 + 4,104 ceil(T / (2 LANES)) cycles after the
+later of the cycle in which the last captured word was at the ``rx`` port and
+the previous ``seq_done``, if ``results_free`` was already 1. For 48 tones at
+6 lanes that is 16,600 cycles.
 
 The capture of the next measurement may run during an analysis. It uses the
 other accumulator set, which is free once its own analysis has ended.
@@ -322,17 +324,19 @@ Malformed input
 * A request with hop count 0 and an opcode other than 1 or 2 is two beats long
   and answered with BAD_OPCODE.
 * Beats that arrive while the node holds a packet to forward, executes a
-  local request or sends a packet are dropped, up to two cycles before the
-  last beat of the packet that it sends. From then on the node takes a new
-  packet, because its input and output registers overlap by two cycles. The
-  one-outstanding rule of the controller keeps this from happening.
+  local request or sends a packet are dropped up to and including the second
+  cycle before the cycle in which the node sends its last beat. A packet
+  whose first beat arrives in the cycle before that last beat, or later, is
+  taken. The one-outstanding rule of the controller keeps this from
+  happening.
 
 Timing
 ~~~~~~
 
 The node starts to send a forwarded packet at most 4 ``ring_clk`` cycles after
-its last beat arrives, and sends its beats on consecutive cycles. A local
-request is answered within 16 ``ring_clk`` cycles of its last beat. On the
+its last beat arrives, and sends its beats on consecutive cycles. The last
+beat of the response to a local request is sent within 16 ``ring_clk``
+cycles of the request's last beat. On the
 core side a register access takes 3 ``core_clk`` cycles from the synchronised
 request to the acknowledge, a tone-table or result read 7 and a stimulus read
 8, because the read data passes a register of its own before the response
@@ -505,7 +509,8 @@ Both resets assert asynchronously and release on the second edge of their own
 clock. Cycle counts after a reset rises start at the first rising edge of
 the clock after the rise, which ends cycle 1. Each must be held low for at least 8 ``ring_clk`` cycles (320 ns),
 which covers both synchronisers, the ring handshake and the core pipelines.
-SRAM contents are kept through either reset.
+SRAM contents and the tone-table staging register are kept through either
+reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -515,7 +520,8 @@ Every measurement ends without ``seq_done``: the capture and analysis stop,
 ``results_free`` is 1, and ``start_dropped``, CONTROL and CAPTURE_DELAY are 0,
 as is ``OVERFLOW.saturated`` in the saturating revision.
 The ring node keeps forwarding packets, and answers requests for this node
-with NOT_READY while the core side is in reset and until it has seen the core
+with NOT_READY (whatever the address; a request with an opcode other than 1
+or 2 still gets BAD_OPCODE) while the core side is in reset and until it has seen the core
 come out of reset (at most 4 ``ring_clk`` cycles after ``core_rst_n`` rises).
 
 Ring reset alone

@@ -372,9 +372,10 @@ ECO's sign-off.
 Not tested
 ----------
 
-- The two cycles in which the ring node takes a new packet before the last
-  beat of the one it sends. The bench sends nothing once a reply beat has
-  appeared.
+- Beats that the ring node drops up to and including the second cycle
+  before the cycle in which it sends its last beat, and a packet whose first
+  beat arrives in the cycle before that last beat, or later, which is taken.
+  The bench sends nothing once a reply beat has appeared.
 - ``RELEASE`` in the exact cycle an analysis begins, and a write of
   ``STATUS`` bit 8 in the exact cycle of a drop. A ring write's core cycle
   can't be placed from the ports, so the second is approximated with drops
