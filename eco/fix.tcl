@@ -67,7 +67,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
     if {[get_property $pin direction] eq "output" && $previous ne ""} {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      set odb_cell [[ord::get_db_block] findInst [get_full_name $cell]]
+      set odb_cell [sta::sta_to_db_inst $cell]
       set delay [expr {$arrival - $previous}]
       set slew [get_property $pin slew_max]
       if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]
@@ -107,7 +107,7 @@ dict for {pin_name record} $stages {
   lassign $record endpoint slack delay slew
   set pin [get_pins $pin_name]
   set net [get_nets -of_objects $pin]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {$inst eq "NULL"} {
     utl::error FLW 958 "fix.tcl: no instance for $pin_name"
   }

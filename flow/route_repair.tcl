@@ -76,21 +76,28 @@ proc mend_slew_nets {} {
   if {$rows != [sta::max_slew_violation_count]} {
     utl::error FLW 975 "route_repair.tcl: read $rows slew violations of [sta::max_slew_violation_count]"
   }
+
+  # Driver and loads by object
+  # The database spells bus bits with escapes that STA names leave out
+  # (u_accumulator.g_bank\[2\].dout\[9\]), so no name is looked up again.
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach name [dict keys $nets] {
-    set db_net [[ord::get_db_block] findNet $name]
+  dict for {name net} $nets {
     set driver ""
     set loads {}
     set lx 0
     set ly 0
-    foreach iterm [$db_net getITerms] {
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 966 "route_repair.tcl: no database pin for [get_full_name $pin] on $name"
+      }
       set box [[$iterm getInst] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      if {[$iterm isOutputSignal]} {
+      if {[get_property $pin direction] eq "output"} {
         set driver [list $x $y]
       } else {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend loads $pin
         set lx [expr {$lx + $x}]
         set ly [expr {$ly + $y}]
       }
@@ -139,7 +146,10 @@ proc mend_setup_paths {} {
     if {![llength $loads]} {
       utl::error FLW 978 "route_repair.tcl: $name drives no input"
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 959 "route_repair.tcl: no database instance for $name"
+    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
