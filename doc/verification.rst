@@ -144,6 +144,16 @@ Project checks
        (route-17) it failed with ten markers in each revision, all on one
        gate behind stimulus SRAM 2's ``A_ADDR[7]`` (``runs/antenna_route17.txt``),
        and on a missing GDS it failed at once.
+   * - ``make check-floorplan``
+     - Utilization (the specification's 52% within one point), core aspect,
+       legal placement, keep-outs, pin sides and order, macro places and
+       orientations, the eight scan chains, routing layers and supplies, on
+       the placed database. A miss whose key is in ``signoff/pending`` reads
+       OPEN and passes, so only utilization (``floorplan-utilization``) can.
+       On the placement of a clean clone of 1b71b54 it reads ``FLOORPLAN
+       CHECK OPEN: floorplan-utilization`` at 53.93%, and with an empty
+       pending list (``PENDING_LIST=/dev/null``) it fails with ``FAIL:
+       utilization 53.93% is not within 1.0 points of 52.0%``.
    * - ``make check-ports``
      - Every bench run on release 1.0's RTL and on ``rtl/``, with each
        output port compared in every core and ring cycle. The release's

@@ -39,12 +39,20 @@ revision) on the workload against the goal of 29.0 mW (release 1.1: 20.04
 mW at 142 MHz). The project's own checks pass on both. Route-17 repeats
 route-16 (`runs/route16.rst`) byte for byte in both revisions' netlists and
 DEF and in `runs/signoff.csv`. Release 1.2 is rebuilt from commit
-4593e02. The head's flow differs from it: `make route` and `make eco` add
-the antenna stage at the SRAM inputs and `make signoff` runs the antenna
-check, so `make signoff` of the head builds another layout, which is not
-signed off. Its run of release 1.2's RTL, `route-18` (`runs/route18.rst`),
-gave SIGNOFF PASS with `--record` on both revisions and with `--release`
-on the base, and 0 antenna markers on both.
+4593e02.
+
+**The head is not signed off.** Its RTL and flow differ from release 1.2's.
+The sequencer takes a start that arrives up to two port cycles before a
+`seq_done` with two measurements outstanding, as the interface states
+(release 1.2 drops a start two cycles before). `make route` and `make eco`
+add the antenna stage at the SRAM inputs, and `make signoff` runs the
+antenna check on both revisions. The flow's run of release 1.2's RTL,
+`route-18` (`runs/route18.rst`), gave SIGNOFF PASS with `--record` on both
+revisions and with `--release` on the base, and 0 antenna markers on both.
+The head's own layout has no finished run: `route-19`
+(`runs/route19.rst`), `make signoff` of the mended RTL, stopped in the
+second routing repair round on a script fault that commit 6dba956 mends,
+and the run resumed from that round did not reach sign-off.
 The tree's mean arrival (1.773 ns) and spread (0.545 ns) miss the plan's
 1.6 ns and 0.4 ns after four tree designs, and stay on `signoff/pending`
 with the tree's figures below. One SRAM address input breaks the kit's
@@ -120,7 +128,7 @@ route-17 left unchanged. Release 1.1's column is route-12 at 142 MHz.
 | Core utilization, placed and scan-inserted | 52% at 1.6:1, fixed at RTL freeze | 53.84% | the base's placement | within a point of 52% | no, on pending (`floorplan-utilization`) |
 | Late change by ECO | at most 400 cells added or moved, frozen keep list, proved against the resynthesised patched RTL | | 231 added (230 by `eco/eco.tcl`, 1 by `eco/fix.tcl`), 0 moved, 6 base cells resized in place; frozen 11 of 11; equiv and rtl pass | 306 added | yes |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% lines and branches | 27 of 30, 20 of 20; 99.05%, 98.06% | 27 of 30, 20 of 20; 99.08%, 98.14% | 28 of 30; 99.02%, 98.01% | yes |
-| Scan, four-state reset, floorplan | own checks | pass (`make check-scan`: all eight chains shift through); the floorplan check passes every target but utilization, which it reads as open | pass (scan, four-state reset, TopMetal2; the floorplan check runs on the base only) | pass | yes |
+| Scan, four-state reset, floorplan | own checks | pass (`make check-scan`: all eight chains shift through); the floorplan check passed every other target (its utilization is the row above) | pass (scan, four-state reset, TopMetal2; the floorplan check runs on the base only) | pass | yes |
 | Sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), --release SIGNOFF PASS (31 passed) | both PASS | yes |
 
 The clock tree against the plan's targets (`doc/plan.rst`, *Speed grade of
@@ -148,7 +156,9 @@ endpoints under 0.1 ns (5 in the Goertzel bank, 1 in the accumulator).
 
 What is open: the tree's mean arrival and spread (pending rows
 `clock-tree-mean-arrival` and `clock-tree-spread`), the surviving mutant
-`rtl-mutant-skid_select-reset` (`runs/rtl_160.rst`), and one antenna
+`rtl-mutant-skid_select-reset` (`runs/rtl_160.rst`), the core utilization
+of 53.84% against the specification's 52% (`floorplan-utilization`, the
+160 MHz RTL in the outline frozen before it), and one antenna
 (`antenna-sram-address-cumulative`, `runs/route17.rst`). Stimulus SRAM 2's
 `A_ADDR[7]` input reaches a cumulative ratio of 255 on Metal3 against the
 kit's 200 in both revisions, because its net joins the driver only through
