@@ -272,6 +272,7 @@ takes about 20 minutes on 8 cores.
 | `make final-timing` | The flow's last timing report, extracted and read per corner in the functional mode |
 | `make eco-src`, `make eco-function`, `make eco-xprop` | The saturating revision's patched sources, its bench, mutants and coverage, and its four-state check |
 | `make eco-synth`, `make eco` | Synthesis of the patched RTL, and the ECO on the base's routed database (`FLOW_VARIANT=eco`), its last setup misses buffered by `make eco-fix` |
+| `make check-floorplan` | Floorplan and scan targets on the placed database (run by `make place-detail` and `make signoff`); a miss listed in `signoff/pending` reads OPEN and passes, as utilization does |
 | `make check-scan` | Scan shift simulation through all eight chains of a database, with the count of flops on chains |
 | `make check-xprop` | Four-state reset simulation of the RTL in Icarus |
 | `make check-ports` | Every bench run on the RTL of release 1.0, with the function mends in `tests/ports` applied, and on `rtl/` in Verilator, with each output port compared in every core and ring cycle (about a minute on 3 threads) |
