@@ -792,7 +792,11 @@ limit of 400 cells.
 
 Left alone. SRAM outputs drive gates through the macro's drain, which the
 LEF declares (ANTENNADIFFAREA) and the flow counts. Nets between standard
-cells are the flow's own repair's, and supply pins carry no gate. The SRAM
+cells are the flow's own repair's, and supply pins carry no gate. That
+repair works from the same checker, so a standard-cell gate whose net joins
+its driver only through a higher metal is left exposed as well: route-20
+has one, at 200.01 on Metal4 in both revisions (``antenna-gate-cumulative``
+in the pending list, ``runs/route20.rst``). The SRAM
 clock pin (``A_CLK``) is a signal input in the LEF, so it is counted like
 the others.
 

@@ -143,7 +143,10 @@ Project checks
        Each marker is named by the SRAM that holds it. On release 1.2's GDS
        (route-17) it failed with ten markers in each revision, all on one
        gate behind stimulus SRAM 2's ``A_ADDR[7]`` (``runs/antenna_route17.txt``),
-       and on a missing GDS it failed at once.
+       and on a missing GDS it failed at once. On route-20 it fails both
+       revisions with twelve markers on one standard-cell gate, the input
+       of ``wire16228`` at 200.01 on Metal4 (``runs/route20.rst``), an open
+       miss (``antenna-gate-cumulative``).
    * - ``make check-floorplan``
      - Utilization (the specification's 52% within one point), core aspect,
        legal placement, keep-outs, pin sides and order, macro places and

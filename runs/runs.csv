@@ -93,3 +93,5 @@ antenna-check-route17,08dd995,6_final (make check-antenna on route-17's GDS of b
 route-18,08dd995,6_final (make signoff from a clean clone; sign-off figures of the base; 2 diodes by the SRAM antenna stage),0.011,0,0.054,0,0,
 eco-route18,08dd995,6_final (route-18 ECO with make eco-fix and make eco-antenna; sign-off figures of the saturating revision),0.011,0,0.054,0,0,
 route-19,1b71b54,5_2_route_antenna (make signoff stopped in routing repair round 2 on a script fault; resumed from that round with 6dba956's scripts by hand and stopped in the finish step; 3 SRAM antenna diodes; setup and hold from round 3's extraction at slow),0.015,,0.051,0,0,
+route-20,8609c89,6_final (make signoff from a clean clone; sign-off figures of the base; 3 SRAM antenna diodes; make check-antenna fails on one gate at 200.01),0.015,0,0.051,0,0,
+eco-route20,8609c89,6_final (route-20 ECO with make eco-fix and make eco-antenna; sign-off figures of the saturating revision; make check-antenna fails on the same gate),0.016,0,0.050,0,0,

@@ -8,7 +8,9 @@ periods, and runs a bank of Goertzel recurrences over the averaged period.
 Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
 The block is one flat level, `maesteg_frm`, in IHP SG13G2. Release 1.1 is
-signed off at 142 MHz, and release 1.2 is the 160 MHz speed grade (below).
+signed off at 142 MHz, and release 1.2 is the 160 MHz speed grade. The
+head's layout, run `route-20`, passes sign-off at 160 MHz with the mended
+sequencer, with one antenna miss of the project's own check open (below).
 It has six Goertzel lanes, 45,248 logic cells in release 1.2's base (64,489
 placed cells with ties, buffers, the clock tree and hold cells; 40,973 and
 63,212 in release 1.1) and 14 SRAM macros. Two revisions are
@@ -41,23 +43,33 @@ route-16 (`runs/route16.rst`) byte for byte in both revisions' netlists and
 DEF and in `runs/signoff.csv`. Release 1.2 is rebuilt from commit
 4593e02.
 
-**The head is not signed off.** Its RTL and flow differ from release 1.2's.
-The sequencer takes a start that arrives up to two port cycles before a
-`seq_done` with two measurements outstanding, as the interface states
-(release 1.2 drops a start two cycles before). `make route` and `make eco`
-add the antenna stage at the SRAM inputs, and `make signoff` runs the
-antenna check on both revisions. The flow's run of release 1.2's RTL,
-`route-18` (`runs/route18.rst`), gave SIGNOFF PASS with `--record` on both
-revisions and with `--release` on the base, and 0 antenna markers on both.
-The head's own layout has no finished run: `route-19`
-(`runs/route19.rst`), `make signoff` of the mended RTL, stopped in the
-second routing repair round on a script fault that commit 6dba956 mends,
-and the run resumed from that round did not reach sign-off.
-The tree's mean arrival (1.773 ns) and spread (0.545 ns) miss the plan's
-1.6 ns and 0.4 ns after four tree designs, and stay on `signoff/pending`
-with the tree's figures below. One SRAM address input breaks the kit's
-cumulative antenna ratio on Metal3 (255 against 200), which sign-off does
-not see. It is open (below).
+**The head: SIGNOFF PASS at 160 MHz, one antenna miss open.** The head's RTL and flow differ from
+release 1.2's. The sequencer takes a start that arrives up to two port
+cycles before a `seq_done` with two measurements outstanding, as the
+interface states (release 1.2 drops a start two cycles before), and `make
+route` and `make eco` add the antenna stage at the SRAM inputs. Its figures
+come from run `route-20` (`runs/route20.rst`): one `make signoff` of commit
+8609c89 in a clean clone with an empty build folder, which built both
+revisions. Both give SIGNOFF PASS with `--record` at 6.25 ns, and
+`--release` gives SIGNOFF PASS on the same databases (30 passed in the
+base, 31 in the saturating revision). Setup is +0.015 ns (base) and +0.016 ns (saturating
+revision) at slow, and power on the workload 25.31 mW and 25.39 mW against the
+goal of 29.0 mW. `make signoff` itself ends with an error: the project's
+antenna check (`make check-antenna`) fails on both revisions on one
+standard-cell gate at 200.01 against the kit's 200, which sign-off's
+antenna check does not see (pending row `antenna-gate-cumulative`, below).
+The SRAM inputs are clean in both. Commits after 8609c89 change only
+records, the pending list and documents. The tree's mean arrival (1.773 ns)
+and spread (0.586 ns) miss the plan's 1.6 ns and 0.4 ns after four tree
+designs, and stay on `signoff/pending` with the tree's figures below.
+
+![Route-20 base](doc/layout_route20.png)
+
+*Routed base of run `route-20`, the head (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+
+![Route-20 saturating revision](doc/layout_route20_eco.png)
+
+*The saturating revision of run `route-20` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are.*
 
 ![Route-16 base](doc/layout_route16.png)
 
@@ -95,6 +107,59 @@ from its placed, scan-inserted netlist (run `place-outline3`): a core of
 2,335.68 x 1,459.08 um in a die of 2,355.84 x 1,481.76 um. One change
 followed at commit 37ed638, a register stage in the ring read path, for the
 reason recorded in `runs/signoff_route1.rst`.
+
+## The head: targets and results
+
+Figures of both revisions come from run `route-20` (`runs/route20.rst`),
+one `make signoff` of 8609c89 from an empty build folder: the two `signoff
+run ... --record` runs inside it, the two `--release` runs on the same
+databases, and the project's own checks. Excerpts: `runs/tree_route20.txt`
+(`scripts/tree_report.tcl` on the base's final database with sign-off's
+slow extraction), `runs/paths_route20_base.txt`,
+`runs/paths_route20_eco.txt`, `runs/slack_bands_route20_base.txt` and
+`runs/slack_bands_route20_eco.txt` (`scripts/worst_paths.py` and
+`scripts/slack_bands.py` on each sign-off run). `runs/signoff.csv` holds
+the rows of the two `--record` runs. Release 1.2's column is route-17's
+base (its table is below).
+
+| Target | Specification | Base (route-20) | Saturating (route-20) | Release 1.2 base (route-17) | Met |
+|---|---|---|---|---|---|
+| Core clock, setup at slow (func) | 160 MHz (6.25 ns), 0.21 ns uncertainty, 5% OCV | +0.015 ns | +0.016 ns | +0.011 ns | yes |
+| Worst setup path at slow | | accumulator `sample_select_high[2]` to Goertzel `sample_hold[24]` (+0.015 ns) | accumulator `add_valid` to `g_bank[6].address[3]` (+0.016 ns) | Goertzel lane 3 `word_tone` to `operand_imag[20]` | |
+| Setup at typical and fast (func) | 0 ns or better | +1.869, +2.175 ns | +1.905, +2.175 ns | +1.615, +1.940 ns | yes |
+| Hold at slow, typical and fast (func) | 0 ns or better, 0.05 ns uncertainty | +0.156, +0.093, +0.051 ns | +0.156, +0.093, +0.050 ns | +0.158, +0.094, +0.054 ns | yes |
+| Scan shift, setup at slow (shift) | 50 MHz | +3.020 ns | +3.017 ns | +3.095 ns | yes |
+| Ring clock, port budgets, port register skew | 25 MHz; 2.8, 3.5 and 18 ns; 0.5 ns | met; port register skew 0.202 ns | met; 0.202 ns | met; 0.223 ns | yes |
+| Clock-pin slew at typical | 150 ps | 110.3 ps | 110.3 ps | 107.8 ps | yes |
+| Static IR drop | at most 3% per rail | 0.093% | 0.093% | 0.086% | yes |
+| Power on the workload at typical | at most 29.0 mW | 25.31 mW (clock tree 10.70 mW) | 25.39 mW (clock tree 10.72 mW) | 25.12 mW | yes |
+| DRC, LVS, routing layers, TopMetal2 | clean, Metal1 to Metal5 | 0 DRC markers, LVS clean, 0 router violations; TopMetal2 check pass | 0 DRC markers, LVS clean, 0 router violations; TopMetal2 check pass | the same | yes |
+| Antenna rule Ant.b (kit's 200), `make check-antenna` | within the kit's rules | sign-off's antenna check passes; own check fails: 12 markers on one gate, 200.01 on Metal4 | the same gate and markers | sign-off passes; own check fails at 255 (stimulus SRAM 2 `A_ADDR[7]`) | no, on pending (`antenna-gate-cumulative`) |
+| SRAM antenna stage | | 3 diodes (`ant_macro_0` to `ant_macro_2`), 0 SRAM inputs exposed after | 0 added, 0 exposed | no stage | |
+| 48-tone analysis after averaging | at most 16,600 cycles | 16,496 | 16,496 | 16,496 | yes |
+| Standard cells, SRAMs, outline | 14 SRAMs, the freeze's die | 45,330 logic cells, 64,719 placed; 14 SRAMs; 3,490,789 um2 | 45,489 logic cells, 64,960 placed; 14 SRAMs; unchanged | 45,248 logic cells, 64,489 placed | yes |
+| Core utilization, placed and scan-inserted | 52% at 1.6:1, fixed at RTL freeze | 53.93% | the base's placement | 53.84% | no, on pending (`floorplan-utilization`) |
+| Late change by ECO | at most 400 cells added or moved, frozen keep list, proved against the resynthesised patched RTL | | 229 added by `eco/eco.tcl`, 0 moved, 0 base cells resized, none by `eco/fix.tcl`; frozen 11 of 11; equiv and rtl pass | 231 added | yes |
+| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% lines and branches | 27 of 30, 20 of 20; 99.05%, 98.06% | 27 of 30, 20 of 20; 99.08%, 98.14% | 27 of 30, 20 of 20; 99.05%, 98.06% | yes |
+| Scan, four-state reset, floorplan | own checks | pass (8,152 of 8,152 flops on the eight chains, 0 unknown outputs after reset); the floorplan check reads OPEN on utilization only | pass (8,160 of 8,160 flops on chains, 0 unknown outputs of the patched RTL after reset, TopMetal2; the floorplan check runs on the base only) | pass | yes |
+| Sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), --release SIGNOFF PASS (31 passed) | both PASS | yes |
+| Clock tree, mean arrival and spread at slow | at most 1.6 ns and 0.4 ns (plan) | 1.773 ns, 0.586 ns (1.525 to 2.111 ns); 8 cells from the port; 420 hold cells | 1.774 ns, 0.587 ns over 8,043 registers | 1.773 ns, 0.545 ns; 394 hold cells | no, on pending |
+
+What is open in the head: the antenna miss above (`antenna-gate-cumulative`).
+The input of `wire16228`, a repair buffer on `stimulus_rdata[29]`, runs
+232 um on Metal4 and joins its driver only through Metal5 jumpers, so it
+reaches 200.01 against 200 with no diode counted. Sign-off's antenna check
+and the kit's deck as shipped pass it (the tool row
+`antenna-diode-per-layer`, where `make check-antenna` stands in). The SRAM
+antenna stage looks only at SRAM inputs, and a mend needs another layout
+of both revisions. Also open: the tree's mean arrival and spread, the
+surviving mutant `rtl-mutant-skid_select-reset` and the core utilization
+(`floorplan-utilization`), as in release 1.2.
+
+The ECO's fix stage (`eco/fix.tcl`, `make eco-fix`) stays in the flow: on
+route-20 the routed change met setup at slow (+0.016 ns on its own
+extraction) and the stage found nothing to buffer (`FLW-0952`). No script
+or patch of an earlier ECO or metal change is run by the head's build.
 
 ## Release 1.2: targets and results
 
@@ -154,7 +219,7 @@ stages, and the slowest gate clones drive up to five leaf buffers over
 slack band and unit are in the slack-band excerpts: the base has 6
 endpoints under 0.1 ns (5 in the Goertzel bank, 1 in the accumulator).
 
-What is open: the tree's mean arrival and spread (pending rows
+What is open in release 1.2: the tree's mean arrival and spread (pending rows
 `clock-tree-mean-arrival` and `clock-tree-spread`), the surviving mutant
 `rtl-mutant-skid_select-reset` (`runs/rtl_160.rst`), the core utilization
 of 53.84% against the specification's 52% (`floorplan-utilization`, the
@@ -167,7 +232,8 @@ Metal2 and reads 192, and the kit's deck counts the driver's drain, so
 sign-off passes it. The kit's deck run with diodes counted only where they
 join at or below each layer shows it. A diode beside the pin cleared it
 on a copy of route-16's base, but that change to the base is not in
-release 1.2.
+release 1.2. The head's SRAM antenna stage leaves no SRAM input over the
+rule (route-20, above).
 
 ## Targets and results of release 1.1
 
