@@ -103,7 +103,7 @@ Figure                                Base                    Saturating revisio
 ====================================  ======================  ======================
 Sign-off verdict (--record)           SIGNOFF PASS,           SIGNOFF PASS,
                                       29 passed               30 passed
-Sign-off verdict (--release)          SIGNOFF PASS,           not ended at this commit
+Sign-off verdict (--release)          SIGNOFF PASS,           SIGNOFF PASS,
                                       30 passed               31 passed
 Setup slack at slow (func)            +0.015 ns               +0.016 ns
 Setup at typical and fast (func)      +1.869, +2.175 ns       +1.905, +2.175 ns
