@@ -22,6 +22,13 @@ set group_diameter [expr {200 * $dbu}]
 # crosses a macro, east to west, so a part that straddles a row is wired
 # round its end: on a trial on route-12's placement such level-4 nets in the
 # accumulator bands came 0.7 ns late.
+# Where the shares don't fit, the cut takes the parts that each side needs,
+# drawing the extra ones from the free sinks of the buffer being split
+# (::spare_parts). On route-20 the west end of the odd band had 2 parts for
+# 94 items above banks 3 and 7 and 12 below them, so both level-3 nets
+# straddled the row, and the one that was routed round the row's east end
+# and the result store brought 22 registers 0.20 ns of wire and a 0.41 ns
+# edge (latest register 2.111 ns at sign-off).
 # An item is {x y pins weight}: a leaf driver's clock pin (weight 1), a
 # built buffer's input, or an SRAM's group of pins, each of which takes a
 # sink of the last-but-one level and so weighs a whole last-level net
@@ -36,6 +43,7 @@ proc weight {items} {
 proc macro_cut {items parts capacity} {
   set best ""
   set best_balance 0.0
+  set parted 0
   set count [weight $items]
   foreach box $::tree_macros {
     lassign $box x0 y0 x1 y1
@@ -58,6 +66,7 @@ proc macro_cut {items parts capacity} {
       if {!$low || !$high} {
         continue
       }
+      set parted 1
       set middle [expr {$axis ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
       set below {}
       set above {}
@@ -70,15 +79,23 @@ proc macro_cut {items parts capacity} {
       }
       set share [expr {double([weight $below]) / $count}]
       set below_parts [expr {max(1, min($parts - 1, int(round($parts * $share))))}]
-      if {[weight $below] > $below_parts * $capacity || [weight $above] > ($parts - $below_parts) * $capacity} {
-        continue
+      set above_parts [expr {$parts - $below_parts}]
+      if {[weight $below] > $below_parts * $capacity || [weight $above] > $above_parts * $capacity} {
+        set below_parts [expr {max(1, int(ceil(double([weight $below]) / $capacity)))}]
+        set above_parts [expr {max(1, int(ceil(double([weight $above]) / $capacity)))}]
+        if {$below_parts + $above_parts > $parts + $::spare_parts} {
+          continue
+        }
       }
       set balance [expr {min($share, 1.0 - $share)}]
       if {$balance > $best_balance} {
         set best_balance $balance
-        set best [list $below $below_parts $above [expr {$parts - $below_parts}]]
+        set best [list $below $below_parts $above $above_parts]
       }
     }
+  }
+  if {$parted && $best eq ""} {
+    incr ::row_straddles
   }
   return $best
 }
@@ -90,6 +107,7 @@ proc split_parts {items parts capacity} {
   set cut [macro_cut $items $parts $capacity]
   if {$cut ne ""} {
     lassign $cut below below_parts above above_parts
+    incr ::spare_parts [expr {$parts - $below_parts - $above_parts}]
     return [concat [split_parts $below $below_parts $capacity] [split_parts $above $above_parts $capacity]]
   }
   set xs {}
@@ -184,6 +202,7 @@ proc place_at {inst location} {
   $inst setPlacementStatus PLACED
 }
 
+set ::row_straddles 0
 set ::tree_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -398,6 +417,7 @@ foreach entry $::sram_clock_pins {
   # At most four leaf drivers for each SRAM buffer, since the read
   # registers line the macro's 417 to 784 um pin edge
   set pins {}
+  set ::spare_parts 0
   foreach part [split_parts $drivers [expr {([llength $drivers] + 3) / 4}] 4] {
     set buffer [odb::dbInst_create $block $sram_master "clksram_$sram_index"]
     set net [new_clock_net "clknet_sram_$sram_index"]
@@ -484,6 +504,10 @@ proc build_level {items level levels} {
       }
     }
     if {[llength $items]} {
+      set ::spare_parts [expr {$fanout_limit - max($parts, 1)}]
+      foreach child $children {
+        incr ::spare_parts [expr {-[llength [lindex $child 2]]}]
+      }
       foreach part [split_parts $items [expr {max($parts, 1)}] $capacity] {
         lappend children [build_level $part [expr {$level + 1}] $levels]
       }
@@ -507,6 +531,9 @@ proc build_level {items level levels} {
   return [list {*}$location [$buffer findITerm A]]
 }
 set root [build_level $leaf_drivers 1 $levels]
+if {$::row_straddles} {
+  utl::warn FLW 941 "$::row_straddles parts of the tree straddle a macro row, with no free sink for the cut"
+}
 utl::info FLW 937 "$levels levels above the leaf drivers: [dict values $::tree_buffers] buffers by level"
 
 # Trunk from the pin
