@@ -96,9 +96,10 @@ grt: cts
 # nets near a limit or short of hold (5_2_route_resized.odb). A third round
 # reads the functional constraints without the room for the late change,
 # buffers the weak drivers of paths that still miss (5_2_route_mended.odb).
-# The SRAM inputs' antenna stage then counts each macro pin's own ratio and
-# puts a diode by each pin within 10% of the rule (5_2_route_antenna.odb),
-# and the fill step takes that as 5_2_route.odb.
+# The antenna stage then adds each gate input's own ratio (an SRAM pin's, a
+# cell's Metal1) to the checker's and puts a diode by each pin within 10% of
+# the rule (5_2_route_antenna.odb), and the fill step takes that as
+# 5_2_route.odb.
 route: grt
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb
@@ -109,13 +110,13 @@ route: grt
 	cp $(FLOW_RESULTS)/5_2_route_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Antenna repair at the SRAMs' input pins (flow/antenna_macro.tcl): the
-# flow's antenna repair leaves out the ratio that each macro pin holds inside
-# the macro (its LEF's ANTENNAMAXAREACAR)
+# Antenna repair at every gate input (flow/antenna_gates.tcl): the flow's
+# antenna repair leaves out the ratio that each pin holds inside its cell (an
+# SRAM LEF's ANTENNAMAXAREACAR, a standard cell's Metal1 pin)
 .PHONY: route-antenna
 route-antenna:
 	rm -f $(FLOW_RESULTS)/5_2_route_antenna.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_macro.tcl ANTENNA_IN=5_2_route_mended ANTENNA_OUT=5_2_route_antenna \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_gates.tcl ANTENNA_IN=5_2_route_mended ANTENNA_OUT=5_2_route_antenna \
 	  ANTENNA_REPORT=5_2_route_antenna.rpt RUN_LOG_NAME_STEM=5_2_route_antenna
 	grep -q "FLW-0983\|^write_db.*5_2_route_antenna.odb" $(FLOW_LOGS)/5_2_route_antenna.log
 	test -s $(FLOW_RESULTS)/5_2_route_antenna.odb

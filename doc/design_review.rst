@@ -510,8 +510,8 @@ findings follow as R12-1 to R12-21, with the fix that the plan then took.
      - none needed
      - sign-off port budgets and port register skew
 
-The antenna repair at the SRAM inputs (``doc/plan.rst``,
-*Antennas at the SRAM inputs*) was reviewed from the specification and that
+The antenna repair, when it covered only the SRAM inputs (``doc/plan.rst``,
+*Antennas at gate inputs*), was reviewed from the specification and that
 section only. Its findings follow as AR-1 to AR-12.
 
 .. list-table::

@@ -747,58 +747,62 @@ wherever the next flop's branch is later than the first one's by more than
 the clock-to-Q at fast, and with the margin of 0.1 ns nearly every such pair
 between two branches took a cell.
 
-Antennas at the SRAM inputs
----------------------------
+Antennas at gate inputs
+-----------------------
 
-Exposure. Each SRAM input pin already carries wiring inside the macro: its
-LEF gives that as the pin's ANTENNAMAXAREACAR (up to 62.7 on Metal2 for the
-256x32 SRAM, against a gate area of 0.20 um2). The kit's rule Ant.b holds
-the cumulative metal ratio of a gate without a protection diode to 200 on
-each layer, counting the macro's wiring and the top's together. The flow's
-antenna check and repair count only the top's wiring, so a top-level route
-to an SRAM input may reach the limit unseen. It is exposed when the pin side
-of the net reaches its driver only through a higher metal, since the
-driver's drain then protects nothing on the lower layers. On route-17,
-stimulus SRAM 2's ``A_ADDR[7]`` read 192.24 in the flow's check and 255 in
-the kit's deck with diodes counted only where they join.
+Exposure. The kit's rule Ant.b holds the cumulative metal ratio of a gate
+without a protection diode to 200 on each layer. The kit's deck counts the
+wiring that a pin holds inside its cell together with the top's routes, on
+every layer: an SRAM input's wiring, which its LEF gives as the pin's
+ANTENNAMAXAREACAR (up to 62.7 on Metal2 for the 256x32 SRAM, against a gate
+area of 0.20 um2), and a standard-cell input's Metal1 pin (0.59 for the
+``A`` pin of ``sg13g2_buf_4``, 0.18 um2 of Metal1 over 0.31 um2 of gate).
+The flow's antenna checker and repair count only the routes, and they pass
+any pin under 200 by that count. Route-20's base before the stage had 39
+cell pins between 180 and 200 with their own Metal1 added. A driver's drain protects a
+gate only from the layer where it joins upward, so a pin is exposed when its
+side of the net reaches the driver only through a higher metal. The
+checker's per-layer report already takes that into account, and its figures
+for route-20's ``wire16228/A`` (0.46, 51.12 and 147.85 on Metal2 to Metal4)
+equal the deck's. The deck adds that pin's own Metal1 ratio of 0.59, which
+takes the sum on Metal4 from 199.43 to 200.01.
 
-Query. The stage (``flow/antenna_macro.tcl``) reads each SRAM's input pins
-from the database (every instance whose master is a block, every signal
-input of it) and, net by net, the per-layer cumulative ratio that the flow's
-antenna checker reports for the pin, with the required ratio there (200, or
-the diode-protected figure where a diode already joins at or below the
-layer). It adds the pin's own ANTENNAMAXAREACAR, read from the LEFs that the
-flow reads, and counts the pin as exposed when the sum is within 10% of the
-required ratio (180 against 200). No net is named in the flow.
+Query. The stage (``flow/antenna_gates.tcl``) runs the flow's checker once
+over the whole block with its per-layer report. For every gate pin it lists,
+it takes the cumulative ratio on each metal layer and the required ratio
+there (200, or the diode-protected figure where a diode already joins at or
+below the layer), and adds the pin's own ratio. That is an SRAM pin's
+ANTENNAMAXAREACAR from the LEFs that the flow reads, or a cell pin's Metal1
+area over its ANTENNAGATEAREA from the cell LEF. A pin is exposed when the
+sum comes within 10% of the required ratio (180 against 200). No net is
+named in the flow. The stage fails if the checker leaves out an SRAM input
+or prints a pin line that it cannot read.
 
-Repair. Each exposed pin gets one ``sg13g2_antennanp`` (``ant_macro_N``),
-placed on the rows beyond the macro's 10 um keep-out on the side that its
-pin faces, and legalised alone with every other cell locked. Fill cells come
-out first where the database has them and go back after. Only the nets that
-received a diode lose their wires and are routed again (incremental global
-route, then detailed route); the flow's own antenna check and repair follow
-on the whole block. The count is repeated on every SRAM input, and the stage
-fails if any pin is still over the rule, the flow's check finds a violation,
-a diode lands in a macro's keep-out or more than 60 um from its pin, or a
-net is unrouted.
+Repair. Each exposed pin gets one ``sg13g2_antennanp`` (``ant_pin_N``). A
+cell pin's diode is put on the cell's own row at the pin, and an SRAM pin's
+on the rows beyond the macro's 10 um keep-out on the side that the pin
+faces. The diodes are legalised alone with every other cell locked. Fill
+cells come out first where the database has them and go back after. Only
+the nets that received a diode lose their wires and are routed again
+(incremental global route, then detailed route), and the flow's own antenna
+check and repair follow on the whole block. The count is then repeated on
+every gate input, and the stage fails if any pin is still over the rule,
+the flow's check finds a violation, a diode lands in a macro's keep-out or
+more than 60 um from its pin, or a net is unrouted.
 
 Where it runs. In the base flow, after the third repair round on the routed
 database and before fill (``make route-antenna``, 5_2_route_mended to
-5_2_route_antenna), so that placement, tree and routing stay release 1.2's
-but for the diodes and their nets. In the saturating revision, after the
-ECO and its fix on 6_1_fill (``make eco-antenna``), so that the change's own
-reroutes are counted too; a diode added there counts into the change's
-limit of 400 cells.
+5_2_route_antenna). In the saturating revision, after the ECO and its fix
+on 6_1_fill (``make eco-antenna``), so that the change's own reroutes are
+counted too. A diode added there counts into the change's limit of 400
+cells.
 
 Left alone. SRAM outputs drive gates through the macro's drain, which the
-LEF declares (ANTENNADIFFAREA) and the flow counts. Nets between standard
-cells are the flow's own repair's, and supply pins carry no gate. That
-repair works from the same checker, so a standard-cell gate whose net joins
-its driver only through a higher metal is left exposed as well: route-20
-has one, at 200.01 on Metal4 in both revisions (``antenna-gate-cumulative``
-in the pending list, ``runs/route20.rst``). The SRAM
+LEF declares (ANTENNADIFFAREA) and the flow counts. Supply pins carry no
+gate. The via ratios (Ant.d) have no part inside a cell to add. The SRAM
 clock pin (``A_CLK``) is a signal input in the LEF, so it is counted like
-the others.
+the others. The margin of 10% is the plan's choice and is not derived from
+the kit's documents.
 
 Check. ``make check-antenna`` runs the kit's antenna deck with each diode
 counted only where it joins at or below the layer on the final GDS of each

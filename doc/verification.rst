@@ -146,7 +146,9 @@ Project checks
        and on a missing GDS it failed at once. On route-20 it fails both
        revisions with twelve markers on one standard-cell gate, the input
        of ``wire16228`` at 200.01 on Metal4 (``runs/route20.rst``), an open
-       miss (``antenna-gate-cumulative``).
+       miss (``antenna-gate-cumulative``). On a copy of route-20's base
+       re-finished after the antenna stage at every gate input it read 0
+       markers (``runs/mend_trials.rst``).
    * - ``make check-floorplan``
      - Utilization (the specification's 52% within one point), core aspect,
        legal placement, keep-outs, pin sides and order, macro places and

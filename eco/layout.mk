@@ -41,12 +41,12 @@ eco-fix:
 	$(ECO_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/fix.tcl RUN_LOG_NAME_STEM=6_eco_fix
 	grep -q "FLW-0952\|^write_db.*6_1_fill.odb" $(ECO_LOGS)/6_eco_fix.log
 
-# The SRAM inputs' antenna stage of the base flow (flow/antenna_macro.tcl)
+# The base flow's antenna stage at every gate input (flow/antenna_gates.tcl)
 # on the ECO's routed database, its reroutes and the fix's included: fill
 # cells come out around new diodes and go in again; it writes 6_1_fill.odb
 # again, or leaves it where no pin is exposed
 .PHONY: eco-antenna
 eco-antenna:
-	$(ECO_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/antenna_macro.tcl ANTENNA_IN=6_1_fill ANTENNA_OUT=6_1_fill \
+	$(ECO_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/antenna_gates.tcl ANTENNA_IN=6_1_fill ANTENNA_OUT=6_1_fill \
 	  ANTENNA_FILL=1 ANTENNA_REPORT=6_eco_antenna.rpt RUN_LOG_NAME_STEM=6_eco_antenna
 	grep -q "FLW-0983\|^write_db.*6_1_fill.odb" $(ECO_LOGS)/6_eco_antenna.log

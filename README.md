@@ -9,8 +9,9 @@ Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
 The block is one flat level, `maesteg_frm`, in IHP SG13G2. Release 1.1 is
 signed off at 142 MHz, and release 1.2 is the 160 MHz speed grade. The
-head's layout, run `route-20`, passes sign-off at 160 MHz with the mended
-sequencer, with one antenna miss of the project's own check open (below).
+head is not signed off: its flow has mends to the antenna stage and the
+clock tree that no layout has yet, and its last layout, run `route-20`,
+fails the project's own antenna check (below).
 It has six Goertzel lanes, 45,248 logic cells in release 1.2's base (64,489
 placed cells with ties, buffers, the clock tree and hold cells; 40,973 and
 63,212 in release 1.1) and 14 SRAM macros. Two revisions are
@@ -43,70 +44,33 @@ route-16 (`runs/route16.rst`) byte for byte in both revisions' netlists and
 DEF and in `runs/signoff.csv`. Release 1.2 is rebuilt from commit
 4593e02.
 
-**The head: SIGNOFF PASS at 160 MHz, one antenna miss open.** The head's RTL and flow differ from
-release 1.2's. The sequencer takes a start that arrives up to two port
-cycles before a `seq_done` with two measurements outstanding, as the
-interface states (release 1.2 drops a start two cycles before), and `make
-route` and `make eco` add the antenna stage at the SRAM inputs. Its figures
-come from run `route-20` (`runs/route20.rst`): one `make signoff` of commit
-8609c89 in a clean clone with an empty build folder, which built both
-revisions. Both give SIGNOFF PASS with `--record` at 6.25 ns, and
-`--release` gives SIGNOFF PASS on the same databases (30 passed in the
-base, 31 in the saturating revision). Setup is +0.015 ns (base) and +0.016 ns (saturating
-revision) at slow, and power on the workload 25.31 mW and 25.39 mW against the
-goal of 29.0 mW. `make signoff` itself ends with an error: the project's
-antenna check (`make check-antenna`) fails on both revisions on one
-standard-cell gate at 200.01 against the kit's 200, which sign-off's
-antenna check does not see (pending row `antenna-gate-cumulative`, below).
-The SRAM inputs are clean in both. Commits after 8609c89 change only
-records, the pending list and documents. The tree's mean arrival (1.773 ns)
-and spread (0.586 ns) miss the plan's 1.6 ns and 0.4 ns after four tree
-designs, and stay on `signoff/pending` with the tree's figures below.
+**The head: not signed off.** The head's RTL and flow differ from release
+1.2's. The sequencer takes a start that arrives up to two port cycles
+before a `seq_done` with two measurements outstanding, as the interface
+states (release 1.2 drops a start two cycles before). Its last layout is
+run `route-20` (`runs/route20.rst`): one `make signoff` of commit 8609c89 in
+a clean clone with an empty build folder, which built both revisions. Both
+give SIGNOFF PASS with `--record` and `--release` at 6.25 ns, but `make
+signoff` ends with an error, because the project's antenna check (`make
+check-antenna`) fails on both revisions on one standard-cell gate at 200.01
+against the kit's 200. The head's flow has two mends since
+(`runs/mend_trials.rst`), each tried on route-20's saved stages and not yet
+laid out:
 
-![Route-20 base](doc/layout_route20.png)
+- The antenna stage (`flow/antenna_gates.tcl`, in `make route` and `make
+  eco`) adds every gate input's own ratio (a cell's Metal1 pin, an SRAM's
+  ANTENNAMAXAREACAR) to the flow's count and puts a diode by each pin
+  within 10% of the rule. On route-20's base it placed 42 diodes, and `make
+  check-antenna` read 0 markers on the re-finished GDS.
+- The tree builder (`flow/clock_build.tcl`) gives each side of a cut along
+  a macro row the parts it needs, so no level-3 net straddles a row. On
+  route-20's placement the spread at global route fell from 0.648 to 0.430
+  ns.
 
-*Routed base of run `route-20`, the head (`make picture-units PICTURE_STAGE=6_final`): SRAMs grey, Goertzel lane registers in blues, accumulator red, stimulus green, other logic pale.*
+While any row stays in `signoff/pending` (the antenna gate, the tree's mean
+arrival and spread, the surviving mutant and the utilization), the head is
+not signed off. The figures below are route-20's.
 
-![Route-20 saturating revision](doc/layout_route20_eco.png)
-
-*The saturating revision of run `route-20` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are.*
-
-![Route-16 base](doc/layout_route16.png)
-
-*Routed base of run `route-16` (`make picture-units PICTURE_STAGE=6_final`), registers coloured by unit as above. Its DEF and netlist are those of route-15 and route-17.*
-
-![Route-16 saturating revision](doc/layout_route16_eco.png)
-
-*The saturating revision of run `route-16` (`make picture-units PICTURE_STAGE=6_final FLOW_VARIANT=eco`): the late change's cells in black, drawn 4 um larger than they are. Its DEF and netlist are those of route-17.*
-
-**Release 1.1, signed off at 142 MHz.** Release 1.1 recovers power: the clock tree is
-built from small buffers, sized to its loads and balanced again after
-sizing, and five clock gates stop the registers that clocked every cycle
-while the core waits (`doc/plan.rst`, *Power recovery*). Its commit is
-d62dc9f and its run is `route-12` (`runs/route12.rst`): one `make signoff`
-of d62dc9f in a clean clone with an empty build folder built both revisions
-and gave SIGNOFF PASS for `maesteg_frm` (29 passed) and `maesteg_frm_eco`
-(30 passed), both with `--record`, with the project's own checks passing,
-and then `signoff run signoff/maesteg_frm.toml --release` gave SIGNOFF PASS
-(30 passed) and `signoff run signoff/maesteg_frm_eco.toml --release` SIGNOFF
-PASS (31 passed) on the same databases. Route-12 repeats route-11
-(`runs/route11.rst`) byte for byte in both revisions' netlists and DEF and
-in every sign-off figure but the RTL simulation's run time. Power on the
-workload is 20.04 mW (base) and 20.10 mW (saturating revision) against the
-specification's goal of at most 29.0 mW (38.65 and 38.81 mW in release
-1.0). The late change is larger than the specification's expected size
-(about 120 gates and one flop): see `doc/plan.rst`, *Late change*.
-
-**Release 1.0** (commit 393a5ed, run `route-7`, `runs/route7.rst`,
-`runs/release_1_0.rst`) stays reproducible from its commit: SIGNOFF PASS
-and `signoff run --release` PASS for both revisions, 38.65 mW (base) and
-38.81 mW (saturating revision).
-
-**RTL freeze.** The RTL was frozen at commit efb5df4, with the outline fixed
-from its placed, scan-inserted netlist (run `place-outline3`): a core of
-2,335.68 x 1,459.08 um in a die of 2,355.84 x 1,481.76 um. One change
-followed at commit 37ed638, a register stage in the ring read path, for the
-reason recorded in `runs/signoff_route1.rst`.
 
 ## The head: targets and results
 
@@ -135,7 +99,7 @@ base (its table is below).
 | Power on the workload at typical | at most 29.0 mW | 25.31 mW (clock tree 10.70 mW) | 25.39 mW (clock tree 10.72 mW) | 25.12 mW | yes |
 | DRC, LVS, routing layers, TopMetal2 | clean, Metal1 to Metal5 | 0 DRC markers, LVS clean, 0 router violations; TopMetal2 check pass | 0 DRC markers, LVS clean, 0 router violations; TopMetal2 check pass | the same | yes |
 | Antenna rule Ant.b (kit's 200), `make check-antenna` | within the kit's rules | sign-off's antenna check passes; own check fails: 12 markers on one gate, 200.01 on Metal4 | the same gate and markers | sign-off passes; own check fails at 255 (stimulus SRAM 2 `A_ADDR[7]`) | no, on pending (`antenna-gate-cumulative`) |
-| SRAM antenna stage | | 3 diodes (`ant_macro_0` to `ant_macro_2`), 0 SRAM inputs exposed after | 0 added, 0 exposed | no stage | |
+| Antenna stage (SRAM inputs only in route-20) | | 3 diodes (`ant_macro_0` to `ant_macro_2`), 0 SRAM inputs exposed after | 0 added, 0 exposed | no stage | |
 | 48-tone analysis after averaging | at most 16,600 cycles | 16,496 | 16,496 | 16,496 | yes |
 | Standard cells, SRAMs, outline | 14 SRAMs, the freeze's die | 45,330 logic cells, 64,719 placed; 14 SRAMs; 3,490,789 um2 | 45,489 logic cells, 64,960 placed; 14 SRAMs; unchanged | 45,248 logic cells, 64,489 placed | yes |
 | Core utilization, placed and scan-inserted | 52% at 1.6:1, fixed at RTL freeze | 53.93% | the base's placement | 53.84% | no, on pending (`floorplan-utilization`) |
@@ -145,16 +109,13 @@ base (its table is below).
 | Sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), --release SIGNOFF PASS (31 passed) | both PASS | yes |
 | Clock tree, mean arrival and spread at slow | at most 1.6 ns and 0.4 ns (plan) | 1.773 ns, 0.586 ns (1.525 to 2.111 ns); 8 cells from the port; 420 hold cells | 1.774 ns, 0.587 ns over 8,043 registers | 1.773 ns, 0.545 ns; 394 hold cells | no, on pending |
 
-What is open in the head: the antenna miss above (`antenna-gate-cumulative`).
-The input of `wire16228`, a repair buffer on `stimulus_rdata[29]`, runs
-232 um on Metal4 and joins its driver only through Metal5 jumpers, so it
-reaches 200.01 against 200 with no diode counted. Sign-off's antenna check
-and the kit's deck as shipped pass it (the tool row
-`antenna-diode-per-layer`, where `make check-antenna` stands in). The SRAM
-antenna stage looks only at SRAM inputs, and a mend needs another layout
-of both revisions. Also open: the tree's mean arrival and spread, the
-surviving mutant `rtl-mutant-skid_select-reset` and the core utilization
-(`floorplan-utilization`), as in release 1.2.
+What is open in the head: the antenna miss above (`antenna-gate-cumulative`),
+whose mend awaits a layout of both revisions, the tree's mean arrival and
+spread, the surviving mutant `rtl-mutant-skid_select-reset` and the core
+utilization (`floorplan-utilization`). Sign-off's antenna check passes
+route-20's gate, because it leaves out the pin's own Metal1 as the flow's
+count did (the tool row `antenna-diode-per-layer`, where `make
+check-antenna` stands in).
 
 The ECO's fix stage (`eco/fix.tcl`, `make eco-fix`) stays in the flow: on
 route-20 the routed change met setup at slow (+0.016 ns on its own
@@ -232,7 +193,7 @@ Metal2 and reads 192, and the kit's deck counts the driver's drain, so
 sign-off passes it. The kit's deck run with diodes counted only where they
 join at or below each layer shows it. A diode beside the pin cleared it
 on a copy of route-16's base, but that change to the base is not in
-release 1.2. The head's SRAM antenna stage leaves no SRAM input over the
+release 1.2. Route-20's SRAM antenna stage left no SRAM input over the
 rule (route-20, above).
 
 ## Targets and results of release 1.1
