@@ -98,8 +98,12 @@ grt: cts
 # buffers the weak drivers of paths that still miss (5_2_route_mended.odb).
 # The antenna stage then adds each gate input's own ratio (an SRAM pin's, a
 # cell's Metal1) to the checker's and puts a diode by each pin within 10% of
-# the rule (5_2_route_antenna.odb), and the fill step takes that as
-# 5_2_route.odb.
+# the rule (5_2_route_antenna.odb). Neither the third round nor the antenna
+# stage's reroute is extracted, so the fix stage (eco/fix.tcl, as the late
+# change's) extracts the result, buffers the weakest stage of each path that
+# still misses setup at slow, routes those nets again and runs the antenna
+# stage once more on them (5_2_route_fixed.odb, a copy where nothing misses).
+# The fill step takes that as 5_2_route.odb.
 route: grt
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb
@@ -107,7 +111,8 @@ route: grt
 	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=2 REPAIR_IN=5_2_route_repaired REPAIR_OUT=5_2_route_resized
 	$(MAKE) --no-print-directory route-repair REPAIR_ROUND=3 REPAIR_IN=5_2_route_resized REPAIR_OUT=5_2_route_mended
 	$(MAKE) --no-print-directory route-antenna
-	cp $(FLOW_RESULTS)/5_2_route_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory route-fix
+	cp $(FLOW_RESULTS)/5_2_route_fixed.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Antenna repair at every gate input (flow/antenna_gates.tcl): the flow's
@@ -120,6 +125,24 @@ route-antenna:
 	  ANTENNA_REPORT=5_2_route_antenna.rpt RUN_LOG_NAME_STEM=5_2_route_antenna
 	grep -q "FLW-0983\|^write_db.*5_2_route_antenna.odb" $(FLOW_LOGS)/5_2_route_antenna.log
 	test -s $(FLOW_RESULTS)/5_2_route_antenna.odb
+
+# The last setup misses of the routed base, buffered at their weakest stage
+# (eco/fix.tcl on 5_2_route_antenna.odb), and the antenna stage again on the
+# buffered database; where nothing misses, the database is copied unchanged
+.PHONY: route-fix
+route-fix:
+	rm -f $(FLOW_RESULTS)/5_2_route_fixed.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/fix.tcl FIX_IN=5_2_route_antenna FIX_OUT=5_2_route_fixed FIX_SDC=5_1_grt.sdc \
+	  FIX_NAME=route_fix FIX_FILL=0 RUN_LOG_NAME_STEM=5_2_route_fixed
+	if grep -q "FLW-0952" $(FLOW_LOGS)/5_2_route_fixed.log; then \
+	  cp $(FLOW_RESULTS)/5_2_route_antenna.odb $(FLOW_RESULTS)/5_2_route_fixed.odb; \
+	else \
+	  grep -q "^write_db.*5_2_route_fixed.odb" $(FLOW_LOGS)/5_2_route_fixed.log && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_gates.tcl ANTENNA_IN=5_2_route_fixed ANTENNA_OUT=5_2_route_fixed \
+	    ANTENNA_REPORT=5_2_route_fixed_antenna.rpt RUN_LOG_NAME_STEM=5_2_route_fixed_antenna && \
+	  grep -q "FLW-0983\|^write_db.*5_2_route_fixed.odb" $(FLOW_LOGS)/5_2_route_fixed_antenna.log; \
+	fi
+	test -s $(FLOW_RESULTS)/5_2_route_fixed.odb
 
 .PHONY: route-repair
 route-repair:

@@ -540,7 +540,12 @@ that still misses setup at slow gets a ``buf_4`` at the output of the logic
 cell with the longest stage delay on its worst path (output slew above
 0.4 ns), placed beside that cell with every other cell locked, and the
 buffer's two nets are routed again. Where nothing misses it changes
-nothing.
+nothing. The same stage closes the base's routing (``make route-fix``, after
+the antenna stage), since neither the third repair round nor the antenna
+stage's reroute is extracted before fill: on route-21 the third round left
++0.008 ns at slow, and the antenna stage's reroute of 33 diode nets and
+their neighbours took the base's worst path to -0.008 ns, an ``o21ai_1``
+driving 0.067 pF with a slew of 1.0 ns (``runs/route21.rst``).
 
 Each repair is one round of sizing up and down and pin swaps. A second
 round, which held the resizes undone for lack of room, stopped at its first
@@ -792,7 +797,10 @@ more than 60 um from its pin, or a net is unrouted.
 
 Where it runs. In the base flow, after the third repair round on the routed
 database and before fill (``make route-antenna``, 5_2_route_mended to
-5_2_route_antenna). In the saturating revision, after the ECO and its fix
+5_2_route_antenna). The base's fix stage follows it (``make route-fix``,
+5_2_route_antenna to 5_2_route_fixed): ``eco/fix.tcl``, as in the late
+change, on the stage's own extraction, and where it buffers a stage, this
+antenna stage runs once more on the result. In the saturating revision, after the ECO and its fix
 on 6_1_fill (``make eco-antenna``), so that the change's own reroutes are
 counted too. A diode added there counts into the change's limit of 400
 cells.

@@ -1,7 +1,10 @@
-# Last setup misses of the routed change, mended by buffering their weakest stage
+# Last setup misses of a routed database, mended by buffering their weakest stage
 #
-# Runs on the ECO's 6_1_fill.odb after eco/eco.tcl and writes it again. The
-# ECO's repairs only size cells and swap pins, and sizing needs room beside
+# Runs on the ECO's 6_1_fill.odb after eco/eco.tcl and writes it again
+# (make eco-fix), and on the base's routed database after its antenna stage
+# (make route-fix: FIX_IN=5_2_route_antenna, FIX_OUT=5_2_route_fixed,
+# FIX_SDC=5_1_grt.sdc, FIX_NAME=route_fix, FIX_FILL=0). The
+# repairs of both only size cells and swap pins, and sizing needs room beside
 # the cell, which the base's full rows seldom give. On route-16's saturating
 # revision one endpoint was left at -0.017 ns at sign-off
 # (u_accumulator.sample_select_low[6] to u_goertzel_bank.sample_hold[11]):
@@ -19,7 +22,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] .. flow corner_spef.tcl]
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach {name default} {FIX_IN 6_1_fill FIX_SDC eco_routed.sdc FIX_NAME eco_fix FIX_FILL 1} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    set ::env($name) $default
+  }
+}
+if {![info exists ::env(FIX_OUT)] || $::env(FIX_OUT) eq ""} {
+  set ::env(FIX_OUT) $::env(FIX_IN)
+}
+read_db $::env(RESULTS_DIR)/$::env(FIX_IN).odb
 set ::clock_tree_built 1
 set ::env(FLOW_ECO_ROOM) 0
 read_sdc $::env(PROJECT_SDC)
@@ -37,7 +48,7 @@ set ::extract_script [file join [file dirname [file normalize [info script]]] ..
 proc extract_and_read {stage} {
   write_db $::env(RESULTS_DIR)/$stage.odb
   set log $::env(LOG_DIR)/${stage}_extract.log
-  exec env EXTRACT_STAGE=$stage EXTRACT_SDC=eco_routed.sdc $::env(OPENROAD_EXE) -exit -no_init \
+  exec env EXTRACT_STAGE=$stage EXTRACT_SDC=$::env(FIX_SDC) $::env(OPENROAD_EXE) -exit -no_init \
     -threads $::env(NUM_CORES) $::extract_script > $log 2>@1
   if {[catch {exec grep -q "FLW-0970" $log}]} {
     utl::error FLW 953 "fix.tcl: extraction of $stage did not finish (see $log)"
@@ -50,7 +61,7 @@ proc slow_worst {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
 
-extract_and_read eco_fix_start
+extract_and_read $::env(FIX_NAME)_start
 set start_worst [slow_worst]
 utl::info FLW 950 "routed change before the fix: worst setup slack [format %.3f $start_worst] ns at slow"
 
@@ -89,7 +100,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
 
 if {[dict size $stages] == 0} {
   utl::info FLW 952 "fix.tcl: nothing to buffer"
-  file delete $::env(RESULTS_DIR)/eco_fix_start.spef
+  file delete $::env(RESULTS_DIR)/$::env(FIX_NAME)_start.spef
   exit
 }
 
@@ -113,7 +124,7 @@ dict for {pin_name record} $stages {
   }
   set x [expr {[[$inst getBBox] xMin] / double([$block getDbUnitsPerMicron])}]
   set y [expr {[[$inst getBBox] yMin] / double([$block getDbUnitsPerMicron])}]
-  set name eco_fix_$count
+  set name $::env(FIX_NAME)_$count
   insert_buffer -buffer_cell $::fix_buffer -net $net -location [list $x $y] -buffer_name $name -net_name $name
   utl::info FLW 954 "$pin_name (stage delay [format %.3f $delay] ns, slew [format %.3f $slew] ns) on the worst path to $endpoint ([format %.3f $slack] ns): buffered"
   incr count
@@ -153,23 +164,25 @@ foreach name [lsort -unique $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_fix_congestion.rpt
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_fix_route_drc.rpt -verbose 1]
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(FIX_NAME)_congestion.rpt
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/$::env(FIX_NAME)_route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_arguments
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_fix_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(FIX_NAME)_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 956 "fix.tcl: unrouted nets after the fix"
 }
 
-extract_and_read eco_fix_end
+extract_and_read $::env(FIX_NAME)_end
 utl::info FLW 957 "routed change after the fix: worst setup slack [format %.3f [slow_worst]] ns at slow (before: [format %.3f $start_worst] ns), $count buffers added"
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3
 
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {$::env(FIX_FILL)} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(FIX_OUT).odb
