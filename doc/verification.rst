@@ -148,7 +148,8 @@ Project checks
        of ``wire16228`` at 200.01 on Metal4 (``runs/route20.rst``), an open
        miss (``antenna-gate-cumulative``). On a copy of route-20's base
        re-finished after the antenna stage at every gate input it read 0
-       markers (``runs/mend_trials.rst``).
+       markers (``runs/mend_trials.rst``), and on route-21's base, the
+       first layout with that stage, 0 markers (``runs/route21.rst``).
    * - ``make check-floorplan``
      - Utilization (the specification's 52% within one point), core aspect,
        legal placement, keep-outs, pin sides and order, macro places and

@@ -95,3 +95,5 @@ eco-route18,08dd995,6_final (route-18 ECO with make eco-fix and make eco-antenna
 route-19,1b71b54,5_2_route_antenna (make signoff stopped in routing repair round 2 on a script fault; resumed from that round with 6dba956's scripts by hand and stopped in the finish step; 3 SRAM antenna diodes; setup and hold from round 3's extraction at slow),0.015,,0.051,0,0,
 route-20,8609c89,6_final (make signoff from a clean clone; sign-off figures of the base; 3 SRAM antenna diodes; make check-antenna fails on one gate at 200.01),0.015,0,0.051,0,0,
 eco-route20,8609c89,6_final (route-20 ECO with make eco-fix and make eco-antenna; sign-off figures of the saturating revision; make check-antenna fails on the same gate),0.016,0,0.050,0,0,
+route-21,b028a36,6_final (make signoff from a clean clone stopped in the saturating revision's ECO before sign-off; base figures from the flow's final timing; 33 antenna diodes; make check-antenna passes the base with 0 markers; overflow and router violations not read),-0.008,-0.008,0.060,,,
+route21-fix-trial,b028a36,6_final (route-21's base stages with make route-fix (added after b028a36) by hand; 1 buffer and 1 more antenna diode; flow's final timing; overflow and router violations not read),0.015,0,0.060,,,

@@ -9,9 +9,10 @@ Each tone gives its direct and image response as four 32-bit words, which
 firmware reads over the register ring to solve gain, phase and IQ leakage.
 The block is one flat level, `maesteg_frm`, in IHP SG13G2. Release 1.1 is
 signed off at 142 MHz, and release 1.2 is the 160 MHz speed grade. The
-head is not signed off: its flow has mends to the antenna stage and the
-clock tree that no layout has yet, and its last layout, run `route-20`,
-fails the project's own antenna check (below).
+head is not signed off: no layout of its flow has reached sign-off. Its
+last complete run, `route-20`, fails the project's own antenna check, and
+its last layout, `route-21`, misses setup by 0.008 ns in the base and was
+stopped before sign-off (below).
 It has six Goertzel lanes, 45,248 logic cells in release 1.2's base (64,489
 placed cells with ties, buffers, the clock tree and hold cells; 40,973 and
 63,212 in release 1.1) and 14 SRAM macros. Two revisions are
@@ -53,23 +54,42 @@ a clean clone with an empty build folder, which built both revisions. Both
 give SIGNOFF PASS with `--record` and `--release` at 6.25 ns, but `make
 signoff` ends with an error, because the project's antenna check (`make
 check-antenna`) fails on both revisions on one standard-cell gate at 200.01
-against the kit's 200. The head's flow has two mends since
-(`runs/mend_trials.rst`), each tried on route-20's saved stages and not yet
-laid out:
+against the kit's 200. The head's flow has three mends since:
 
 - The antenna stage (`flow/antenna_gates.tcl`, in `make route` and `make
   eco`) adds every gate input's own ratio (a cell's Metal1 pin, an SRAM's
   ANTENNAMAXAREACAR) to the flow's count and puts a diode by each pin
-  within 10% of the rule. On route-20's base it placed 42 diodes, and `make
-  check-antenna` read 0 markers on the re-finished GDS.
+  within 10% of the rule.
 - The tree builder (`flow/clock_build.tcl`) gives each side of a cut along
-  a macro row the parts it needs, so no level-3 net straddles a row. On
-  route-20's placement the spread at global route fell from 0.648 to 0.430
-  ns.
+  a macro row the parts it needs, so no level-3 net straddles a row.
+- The base's routing ends with a fix stage (`make route-fix`, after the
+  antenna stage): `eco/fix.tcl`, which the saturating revision already runs
+  after its ECO, buffers the slowest stage of each path that still misses
+  setup at slow on its own extraction, and the antenna stage runs again on
+  the result.
+
+Run `route-21` (`runs/route21.rst`) is one `make signoff` of b028a36 in a
+clean clone, with the first two mends. It built the base to its GDS and was
+stopped in the saturating revision's ECO, before either sign-off run. Its
+base, read with the flow's own final timing and slow extraction (which give
+sign-off's figures on route-20's base):
+
+- setup -0.008 ns at slow, hold +0.060 ns: the antenna stage's reroute of
+  33 diode nets took 16 ps from a path whose `o21ai_1` drives 0.067 pF, and
+  no extraction followed it. This is the miss that the fix stage mends; on
+  a copy of route-21's base stages it buffered that cell, and the final
+  timing read +0.015 ns setup and +0.060 ns hold at slow, with `make
+  check-antenna` passing its GDS.
+- `make check-antenna` on the base GDS: pass, 0 markers (route-20: 12).
+- tree at slow: mean arrival 1.784 ns, spread 0.525 ns (1.540 to 2.065 ns),
+  against release 1.2's 1.773 ns and 0.545 ns and the plan's 1.6 ns and
+  0.4 ns. The spread is within release 1.2's, and the mean is 11 ps later
+  (`runs/tree_route21.txt`).
 
 While any row stays in `signoff/pending` (the antenna gate, the tree's mean
 arrival and spread, the surviving mutant and the utilization), the head is
-not signed off. The figures below are route-20's.
+not signed off. The table below is route-20's, the last run of the head's
+RTL that reached sign-off; it ran the flow before these mends.
 
 
 ## The head: targets and results
@@ -109,10 +129,13 @@ base (its table is below).
 | Sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), --release SIGNOFF PASS (31 passed) | both PASS | yes |
 | Clock tree, mean arrival and spread at slow | at most 1.6 ns and 0.4 ns (plan) | 1.773 ns, 0.586 ns (1.525 to 2.111 ns); 8 cells from the port; 420 hold cells | 1.774 ns, 0.587 ns over 8,043 registers | 1.773 ns, 0.545 ns; 394 hold cells | no, on pending |
 
-What is open in the head: the antenna miss above (`antenna-gate-cumulative`),
-whose mend awaits a layout of both revisions, the tree's mean arrival and
-spread, the surviving mutant `rtl-mutant-skid_select-reset` and the core
-utilization (`floorplan-utilization`). Sign-off's antenna check passes
+What is open in the head: one `make signoff` of both revisions with the
+three mends, from a clean checkout, then `--release`; until then the
+antenna miss (`antenna-gate-cumulative`) stays listed. The tree's mean
+arrival (1.784 ns on route-21's base, later than release 1.2's 1.773 ns)
+and spread (0.525 ns) miss the plan's targets, and the surviving mutant
+`rtl-mutant-skid_select-reset` and the core utilization
+(`floorplan-utilization`) stay listed. Sign-off's antenna check passes
 route-20's gate, because it leaves out the pin's own Metal1 as the flow's
 count did (the tool row `antenna-diode-per-layer`, where `make
 check-antenna` stands in).
