@@ -48,8 +48,8 @@ DEF and in `runs/signoff.csv`. Release 1.2 is rebuilt from commit
 **The head: not signed off.** The head's RTL and flow differ from release
 1.2's. The sequencer takes a start that arrives up to two port cycles
 before a `seq_done` with two measurements outstanding, as the interface
-states (release 1.2 drops a start two cycles before). Its last layout is
-run `route-20` (`runs/route20.rst`): one `make signoff` of commit 8609c89 in
+states (release 1.2 drops a start two cycles before). Its last run that
+reached sign-off is `route-20` (`runs/route20.rst`): one `make signoff` of commit 8609c89 in
 a clean clone with an empty build folder, which built both revisions. Both
 give SIGNOFF PASS with `--record` and `--release` at 6.25 ns, but `make
 signoff` ends with an error, because the project's antenna check (`make
